@@ -1,0 +1,387 @@
+Vardar-DDNP interface
+=====================
+
+This page gives what you see at the ports of ``vardar_ddnp``: the signals, the
+command and response words, the status registers, the outcome of every command
+in every state, and the reset timing. The function behind them is in
+:doc:`specification`.
+
+Ports
+-----
+
+Every compute-domain input is sampled on the rising edge of ``clk`` and every
+output changes after it. ``bm_in`` and ``bm_out`` belong to ``fab_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - compute clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - compute reset, active low, asynchronous, at least 4 cycles
+   * - ``eq_sample``
+     - in
+     - 32
+     - north
+     - four 8-bit samples, sample 0 in bits 7:0
+   * - ``eq_valid``
+     - in
+     - 1
+     - north
+     - ``eq_sample`` holds a word; no backpressure
+   * - ``eq_sector_start``
+     - in
+     - 1
+     - north
+     - with ``eq_valid``: first word of a sector
+   * - ``eq_sector_end``
+     - in
+     - 1
+     - north
+     - with ``eq_valid``: last word of a sector
+   * - ``seq_cmd_data``
+     - in
+     - 32
+     - north
+     - command word
+   * - ``seq_cmd_valid``, ``seq_cmd_ready``
+     - in, out
+     - 1, 1
+     - north
+     - command handshake; ``seq_cmd_ready`` is a register
+   * - ``seq_rsp_data``
+     - out
+     - 32
+     - north
+     - response word
+   * - ``seq_rsp_valid``, ``seq_rsp_ready``
+     - out, in
+     - 1, 1
+     - north
+     - response handshake
+   * - ``dec_data``
+     - in
+     - 32
+     - south
+     - 32 decisions, decision 32*i + j in bit j of word i
+   * - ``dec_start``
+     - in
+     - 1
+     - south
+     - first word of a write-back
+   * - ``dec_valid``, ``dec_ready``
+     - in, out
+     - 1, 1
+     - south
+     - decision handshake; ``dec_ready`` is a register
+   * - ``llr_valid``
+     - out
+     - 2
+     - south
+     - slot 0 and slot 1 hold an LLR
+   * - ``llr_ready``
+     - in
+     - 1
+     - south
+     - both slots may move; goes only to registers
+   * - ``llr_value0``, ``llr_index0``
+     - out
+     - 6, 16
+     - south
+     - slot 0: LLR and bit index (lane 0)
+   * - ``llr_value1``, ``llr_index1``
+     - out
+     - 6, 16
+     - south
+     - slot 1: LLR and bit index (lane 1)
+   * - ``fab_clk``
+     - in
+     - 1
+     - west
+     - fabric clock, 600 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - west
+     - fabric reset, active low, asynchronous, at least 4 cycles
+   * - ``bm_in``
+     - in
+     - 288
+     - west
+     - buffer-manager bus in
+   * - ``bm_out``
+     - out
+     - 288
+     - east
+     - ``bm_in`` two ``fab_clk`` cycles later
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 0 in function mode, 1 in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - 16 scan chains; chains 14 and 15 hold the pass-through flops
+
+A handshake moves a word in a cycle where valid and ready are both high. Valid
+never falls, and the data never changes, before the word moves. Port budgets
+are in the locked limits: inputs arrive 444 ps (``eq_``), 556 ps (``seq_``,
+``scan_``), 500 ps (``dec_``, ``llr_``) and 833 ps (``bm_``) after the clock,
+and outputs leave the same budgets to the receiver.
+
+Commands
+--------
+
+Every command is one 32-bit word, so a packet never spans words and the
+command stream needs no realignment after a reset. Bits 31:28 give the opcode.
+Every command gets exactly one response word, except ``RETRY``, which gets one
+at its end, or at once if it is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Action
+   * - 1
+     - ``TARGET``
+     - 7:0 g0, 15:8 g1, 18:16 metric shift, 21:19 reliability shift
+     - sets the target taps and shifts
+   * - 2
+     - ``STEPS``
+     - 4:0 k_p (14 to 20), 9:5 k_b (3 to 12), 14:10 k_v (3 to 12)
+     - sets the LMS steps
+   * - 3
+     - ``PARAM_TAPS``
+     - 4:0 word, 14:5 p1, 24:15 p2
+     - writes p1 and p2 of a working-memory word
+   * - 4
+     - ``PARAM_BIAS``
+     - 4:0 word, 14:5 bias
+     - writes the bias of a word
+   * - 5
+     - ``PARAM_VAR``
+     - 4:0 word, 20:5 variance (1 to 65535)
+     - writes the variance of a word
+   * - 6
+     - ``PARAM_READ``
+     - 4:0 word, 6:5 part (0 taps, 1 bias, 2 variance)
+     - returns one part of a word
+   * - 7
+     - ``ARM``
+     - none
+     - arms capture of the next sector
+   * - 8
+     - ``DISARM``
+     - none
+     - cancels an arm that has not started
+   * - 9
+     - ``WRITEBACK``
+     - 10:0 word count C (1 to 1,280)
+     - opens a decision write-back
+   * - 10
+     - ``RETRY``
+     - 15:0 N (256 to 40,960), 17:16 start set, 19:18 result set
+     - runs a retry
+   * - 11
+     - ``STATUS``
+     - 2:0 register (0 to 4)
+     - returns a status register
+   * - 12
+     - ``ECC_DIAG``
+     - 6:0 sample mask, 13:7 decision mask
+     - sets the check-bit masks for writes
+
+Bits not named are ignored. Opcodes 0, 13, 14 and 15 are unknown.
+
+Responses
+---------
+
+A response word holds the opcode in bits 31:28, a status code in bits 27:24 and
+data in bits 23:0. A command with any status but 0 changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - done
+   * - 1
+     - ``UNKNOWN``
+     - unknown opcode
+   * - 3
+     - ``RANGE``
+     - a field is out of range (steps, variance 0, count, status register)
+   * - 4
+     - ``BUSY``
+     - refused in the present state (see the order table)
+   * - 5
+     - ``LENGTH``
+     - retry length not in 256 to 4 x captured words, or no valid sector
+   * - 6
+     - ``DECISIONS``
+     - fewer than ceil(N / 32) decision words in the latest write-back since
+       the last capture started
+
+Data bits are 0 except for these commands:
+
+- ``PARAM_READ``: part 0 gives p1 in 9:0 and p2 in 19:10, part 1 the bias in
+  9:0, part 2 the variance in 15:0. A part of 3 gives ``RANGE``.
+- ``STATUS``: the register, below.
+- ``RETRY`` with ``OK``: bits 16:0 the cycle count (saturating), bit 17 a
+  double error in the retrain pass, bits 23:18 the single-error count
+  (saturating at 63). The cycle count is the number of ``clk`` edges from the
+  edge that takes the ``RETRY`` word to the edge that moves the last LLR, so a
+  retry whose last LLR moved 1,000 edges after the command reports 1,000. The
+  requirement is at most 56,500 for N = 37,000 with ``llr_ready`` held high.
+
+Status registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - 0
+     - 13:0
+     - captured word count
+   * -
+     - 14, 15, 16, 17
+     - capture armed, capture running, sector valid, capture overflow
+   * -
+     - 18, 19
+     - write-back open, retry running
+   * - 1
+     - 10:0
+     - decision words written in the latest write-back
+   * -
+     - 11
+     - decisions valid (not invalidated by a capture start or a reset)
+   * - 2
+     - 15:0
+     - single errors in the last retrain pass (saturating)
+   * -
+     - 16
+     - double error in the last retrain pass
+   * - 3
+     - 16:0
+     - cycle count of the last retry
+   * - 4
+     - 13:0
+     - the two ``ECC_DIAG`` masks
+
+Reset values: g0 = 32, g1 = 16, metric shift 6, reliability shift 2, k_p = 16,
+k_b = 6, k_v = 6, masks 0, every count and flag 0. The working memory, sample
+memory and decision memory are not cleared.
+
+Capture
+-------
+
+Samples that arrive while capture is not armed are dropped. While armed, words
+before the first start mark are dropped. Capture then writes every word with
+``eq_valid`` high, in order, one word a cycle. It ends with the word that
+carries ``eq_sector_end``, which is written. A word that carries
+``eq_sector_start`` during a capture restarts it at word 0. A word with both
+marks is a one-word sector. If a capture reaches 10,240 words without an end
+mark, the block writes no more, sets the overflow flag, and the sector stays
+invalid; the arm is used up.
+
+Decision write-back
+-------------------
+
+``WRITEBACK`` sets the expected count C, clears the count of written words, and
+opens the write-back. ``dec_ready`` is then high, and the block accepts and
+discards words until a word with ``dec_start``. That word is written as word 0,
+and later words go to words 1 to C - 1. A word with ``dec_start`` while the
+write-back is open restarts it at word 0 with a count of 1. After word C - 1
+the write-back closes and ``dec_ready`` falls. A write-back whose count
+reaches C is complete. A second ``WRITEBACK`` while one is open restarts it.
+
+Order and collisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Capture armed or running
+     - Write-back open
+     - Retry running
+   * - ``TARGET``, ``STEPS``, ``PARAM_*`` writes
+     - done
+     - done
+     - ``BUSY``
+   * - ``PARAM_READ``, ``STATUS``, ``ECC_DIAG``
+     - done
+     - done
+     - done, except ``PARAM_READ`` (``BUSY``)
+   * - ``ARM``
+     - done (already armed: no change, ``OK``)
+     - ``BUSY``
+     - ``BUSY``
+   * - ``DISARM``
+     - ``OK`` if not yet started; ``BUSY`` while running
+     - ``OK``
+     - ``OK`` (nothing armed)
+   * - ``WRITEBACK``
+     - ``BUSY``
+     - restarts it
+     - ``BUSY``
+   * - ``RETRY``
+     - ``BUSY``
+     - ``BUSY``
+     - ``BUSY``
+
+``RETRY`` is checked in this order: ``BUSY``, then ``LENGTH`` (no valid
+sector, or N outside 256 to 4 x captured words), then ``DECISIONS``. The start
+of a capture makes the sector and the decisions invalid, so decisions must be
+written after the capture they belong to.
+
+Where two requests meet on one resource, the outcome is fixed:
+
+- Capture and retry never share the sample memory, because each refuses the
+  other.
+- Write-back and retry never share the decision memory, for the same reason.
+- Two lanes that want the same sample SRAM in one cycle: lane 0 is served
+  first, lane 1 a cycle later. Each lane's prefetch hides the wait, and the
+  LLRs do not change.
+- A read and a write of one working-memory word in one cycle: the read returns
+  the old value; the retrainer's bypass supplies the new one.
+- The retry response and a command response ready in one cycle: the retry
+  response goes first. While the response register is full the block stops
+  taking commands.
+
+Resets
+------
+
+``rst_n`` is taken through two ``clk`` flops. Counting the rising edge at which
+``rst_n`` is first sampled low as edge 1, the synchronized reset asserts after
+edge 2. ``seq_cmd_ready``, ``dec_ready``, ``seq_rsp_valid`` and ``llr_valid``
+are low from edge 2 on. A transfer at edge 1 or edge 2 may be accepted and is
+then lost in the reset. When ``rst_n`` rises, counting the first edge that
+samples it high as edge 1, the synchronized reset ends after edge 2, and the
+ready outputs can rise after edge 3; a command can be sent in the cycle after
+edge 3. ``fab_rst_n`` works the same way on ``fab_clk``, and ``bm_out`` is 0
+from edge 3 until new data has passed both stages.
+
+A compute reset does not touch the pass-through, and a fabric reset does not
+touch the compute domain.

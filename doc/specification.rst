@@ -1,0 +1,484 @@
+Vardar-DDNP specification
+=========================
+
+Vardar-DDNP is the sector-retry block of the read channel. It keeps the
+equalized samples of the last captured sector. On a retry command it retrains a
+data-dependent noise predictor on that sector from the LDPC decoder's tentative
+decisions, re-detects the sector with the new parameters, and sends soft
+decisions back to the decoder. It is one flat ASAP7 hard macro, ``vardar_ddnp``,
+with two clocks: ``clk`` at 900 MHz for everything but the pass-through, and
+``fab_clk`` at 600 MHz for the two register stages of the buffer-manager bus.
+
+The ports, commands, responses and status registers are given in
+:doc:`interface`. This page gives the function, the number formats, the units
+with their internal interfaces, clocking, resets, modes and the floorplan. The
+reference model in ``model/`` follows this page bit for bit.
+
+Normal operation
+----------------
+
+You use the block in four steps.
+
+1. Capture. An ``ARM`` command arms capture. The next equalizer word that has
+   ``eq_valid`` and ``eq_sector_start`` high becomes word 0 of the sector, and
+   every following valid word is written, up to and including the word with
+   ``eq_sector_end``. The block records the word count and marks the sector
+   valid. An arm captures one sector and then disarms. The start of a capture
+   marks the stored sector and the stored decisions invalid.
+2. Decision write-back. A ``WRITEBACK`` command opens a write-back of C words.
+   The LDPC decoder writes its tentative decisions over ``dec_``, 32 a word,
+   decision 0 in bit 0. The first word carries ``dec_start``.
+3. Retry. A ``RETRY`` command names the sector length N in bits, the start
+   parameter set and the result set. The block copies the start set into the
+   result set, retrains the result set over the whole sector at one sample per
+   cycle, loads the parameter store from the result set, and runs the detector
+   lanes. LLRs leave over ``llr_``.
+4. Completion. When the last LLR has been transferred, the block sends the
+   retry response with the cycle count and the ECC events.
+
+Each sample is one bit of the sector, so N samples are N bits. Sample i of the
+sector is byte ``i mod 4`` of word ``i / 4`` (bits ``8*(i mod 4)+7`` down to
+``8*(i mod 4)``).
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``x >>> k`` is an arithmetic shift right,
+which truncates toward minus infinity. ``sat_w(x)`` clamps x to the signed range
+of w bits, ``usat_w(x)`` to the range 0 to 2^w - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - sample y
+     - 8
+     - signed integer
+   * - decision b, symbol a
+     - 1
+     - a = 2b - 1
+   * - target taps g0, g1
+     - 8 each
+     - signed integer, in sample units
+   * - noise n
+     - 10
+     - signed integer, never saturates (range -383 to 384 fits)
+   * - predictor taps p1, p2
+     - 10 each
+     - signed, 8 fraction bits (value / 256)
+   * - bias
+     - 10
+     - signed integer
+   * - variance v
+     - 16
+     - unsigned integer, 1 to 65535
+   * - prediction error e
+     - 10
+     - signed integer, saturated
+   * - weight w (inverse variance)
+     - 10
+     - unsigned, ``usat_10(2^14 / v)``, truncated
+   * - log term l
+     - 10
+     - unsigned, see below
+   * - branch metric m
+     - 12
+     - unsigned, saturated
+   * - path metric
+     - 16
+     - unsigned, modulo 2^16
+   * - reliability
+     - 5
+     - unsigned, 0 to 31
+   * - LLR
+     - 6
+     - signed, -31 to 31; positive means bit 1
+
+Noise and prediction error
+--------------------------
+
+For sample k with decisions b_k and b_(k-1)::
+
+    n_k  = y_k - g0*a_k - g1*a_(k-1)
+    c    = 4*b_k + 2*b_(k-1) + b_(k-2)                       context, 0 to 7
+    pred = (p1_c*n_(k-1) + p2_c*n_(k-2)) >>> 8              21-bit sum
+    e_k  = sat_10(n_k - bias_c - pred)
+
+The products are 10 by 10 bits signed. The same formula is used in the
+retrainer, with the decisions from the decision memory, and in the lanes, with
+the decisions that each trellis branch assumes.
+
+Retrainer
+---------
+
+The retrainer walks samples 0 to N-1 of the sector, one a cycle. Before sample
+0, n_(-1) = n_(-2) = 0 and b_(-1) = b_(-2) = 0 (so a_(-1) = -1).
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+The 32x46 working memory holds four parameter sets of eight contexts. Word
+``8*set + c`` holds context c of a set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - p1
+   * - 19:10
+     - p2
+   * - 29:20
+     - bias
+   * - 45:30
+     - variance
+
+LMS update
+~~~~~~~~~~
+
+Every update has a configured power-of-two step, and its shift is dithered so
+that truncation has no mean error. A 32-bit Galois LFSR s is loaded with
+``32'h9E37_79B9`` when a retry is accepted. Sample k uses the state s_k, and the
+LFSR then steps once::
+
+    step(s) = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)
+
+With ``mask(k) = 2^k - 1`` and the values read for the error of sample k (see
+below), the deltas are::
+
+    dp1 = (e_k*n_(k-1) + (s_k[19:0]  & mask(k_p))) >>> k_p
+    dp2 = (e_k*n_(k-2) + (s_k[31:12] & mask(k_p))) >>> k_p
+    db  = (e_k         + (s_k[11:0]  & mask(k_b))) >>> k_b
+    dv  = (usat_16(e_k*e_k) - v_read + (s_k[31:20] & mask(k_v))) >>> k_v
+
+Each delta is added to the newest value of context c, that is, the value after
+the updates of every sample before k::
+
+    p1   = sat_10(p1_newest + dp1)
+    p2   = sat_10(p2_newest + dp2)
+    bias = sat_10(bias_newest + db)
+    v    = min(max(v_newest + dv, 1), 65535)
+
+The variance never falls below 1, so the store never divides by 0.
+
+Update delay
+~~~~~~~~~~~~
+
+The values read for the error of sample k (p1, p2, bias and v_read) are those
+after the updates of every sample up to k - 6, and none later. The updates of
+samples k - 5 to k - 1 are still in the pipeline at that time. They reach the
+final add of sample k through a bypass, so the final add always starts from the
+newest value. In the model this is a table that keeps the last six snapshots of
+the working values.
+
+Stable step range
+~~~~~~~~~~~~~~~~~
+
+Take the bias loop with a constant input x and step mu = 2^-k_b. With the
+six-sample delay, ``bias_k = bias_(k-1) + mu*(x - bias_(k-6))`` has the
+characteristic polynomial ``z^6 - z^5 + mu``. Its largest root lies outside the
+unit circle for mu above 0.2846: 1.18 for k = 0, 1.08 for k = 1, 0.98 for
+k = 2, 0.90 for k = 3. The variance loop is the same. A step of 2^-2 is stable
+but rings for hundreds of samples, so configuration accepts k_b and k_v from 3
+to 12, which keeps a gain margin of 2.3.
+
+For the taps the loop gain is ``2^-k_p * (n_(k-1)^2 + n_(k-2)^2) / 256``. With
+|n| at most 384 the sum of squares is below 2^19, so the loop gain stays below
+``2^(11 - k_p)``. Holding it to the same 2^-3 as the other loops gives k_p from
+14 to 20.
+
+Parameter store
+---------------
+
+After retraining, the store reads the eight contexts of the result set and
+derives, for each context::
+
+    w = usat_10(floor(2^14 / v))
+    m = index of the leading one of v (0 to 15)
+    f = bits m-1 down to m-4 of v, with zeros below bit 0
+    L = 16*m + f                                        log2(v) in 1/16 units
+    l = (L*89) >>> 5                                    about 64 ln(v)
+
+It holds p1, p2, bias, w and l of every context, with the target taps and the
+metric and reliability shifts, and drives them to every lane. The values stay
+static while the lanes run.
+
+Detector lanes
+--------------
+
+Trellis
+~~~~~~~
+
+The trellis has eight states ``s = 4*b_(k-1) + 2*b_(k-2) + b_(k-3)``. Input b_k
+leads from s to ``s' = 4*b_k + (s >> 1)``, so the next state equals the
+context c of the branch, and the two predecessors of s' are
+``((s' & 3) << 1) | j`` for j = 0, 1. Each branch knows b_k to b_(k-3), so it
+knows n_k, n_(k-1), n_(k-2) and its context.
+
+Branch metric
+~~~~~~~~~~~~~
+
+For the branch from s to s' with prediction error e::
+
+    q = usat_10((e*e) >>> 2)
+    m = usat_12(((q*w_c) >>> metric_shift) + l_c)
+
+The noise candidates n_(k-1) and n_(k-2) are those that the lane computed for
+the previous two samples. At the first sample of a lane's run they are 0, and
+at its second n_(k-2) is 0.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+All path metrics start at 0. For each s' the candidates are
+``x_j = pm[((s' & 3) << 1) | j] + m_j`` (modulo 2^16). The survivor is j = 1 only
+if ``x_1 - x_0`` is negative as a signed 16-bit number; a tie keeps j = 0. The
+difference d = |x_1 - x_0| (as a signed 16-bit number) gives the reliability
+``delta = min(d >> rel_shift, 31)``.
+
+Soft output
+~~~~~~~~~~~
+
+Each state keeps a register-exchange survivor of 32 positions, each a hard bit
+and a 5-bit reliability. Position 0 is the newest bit. At a lane's start every
+hard bit is 0 and every reliability 31. For s' with survivor state w and the
+other predecessor o::
+
+    hard[s'][0] = b_k = s' >> 2,  rel[s'][0] = 31
+    for i = 1..31:
+        hard[s'][i] = hard[w][i-1]
+        rel[s'][i]  = (hard[w][i-1] != hard[o][i-1]) ? min(rel[w][i-1], delta)
+                                                     : rel[w][i-1]
+
+After sample k the best state is the one with the smallest path metric, by
+signed 16-bit differences, and the lowest index on a tie. Position 31 of the
+best state gives the decision and reliability r of bit k - 31, and its LLR is
+``+r`` for a 1 and ``-r`` for a 0.
+
+Segments
+~~~~~~~~
+
+With L = ceil(N / LANES), lane i owns bits ``i*L`` up to but not including
+``min((i+1)*L, N)``. It processes samples from ``max(0, i*L - 32)`` (warm-up)
+to ``min(N - 1, (i+1)*L + 30)``, and after sample k sends bit k - 31 if that bit
+is its own. The last lane reaches sample N - 1 and then flushes: it sends bits
+N - 31 to N - 1 from positions 30 down to 0 of the best state after sample
+N - 1, skipping any bit that is not its own. Each lane sends its bits in
+increasing order. Because N is at least 256 every segment holds at least 128
+bits.
+
+Sample and decision memories
+----------------------------
+
+Word i of the sector lies in SRAM ``i / 2048`` at address ``i mod 2048``, so the
+five 2048x39 SRAMs hold 10,240 words (40,960 samples). The decision SRAM holds
+2,048 words. Every word carries a (39,32) SEC-DED code: bits 31:0 are data and
+bits 38:32 the check bits. Data bit j has the column h_j, the j-th of the 7-bit
+values of weight 3 in increasing order (7, 11, 13, 14, 19, 21, 22, 25, ...), and
+check bit i is the XOR of the data bits whose column has bit i set. On a read
+the syndrome is the stored check bits XOR the recomputed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - 0
+     - clean
+   * - equal to some h_j
+     - data bit j is inverted back, single error
+   * - weight 1
+     - check bit in error, data used as read, single error
+   * - anything else
+     - double error, data used as read
+
+The diagnostic register ``ECC_DIAG`` gives two masks of 7 bits. Every write of
+a sample word, or of a decision word, stores its check bits XORed with that
+memory's mask, so one set bit gives a single error on every word written and
+two set bits a double error.
+
+Single errors are corrected by every reader, but counted, and double errors
+flagged, only in the retrain pass, which reads every sample word and decision
+word of the sector exactly once. A word read by two lanes therefore counts
+once.
+
+Units
+-----
+
+Every unit runs on ``clk`` and takes the synchronized reset ``rst`` (active
+high, synchronous) and ``scan_en``, which only goes to its clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``ddnp_packet_decoder``
+     - commands in, responses out, configuration registers, checks and dispatch
+   * - ``ddnp_capture``
+     - sector framing, write address, SEC-DED encode of samples
+   * - ``ddnp_sample_memory``
+     - five SRAM wrappers, read arbitration, SEC-DED decode
+   * - ``ddnp_decision_memory``
+     - ``dec_`` port, one SRAM wrapper, retrainer read port
+   * - ``ddnp_secded_encode``, ``ddnp_secded_decode``
+     - the (39,32) code
+   * - ``ddnp_retrainer``
+     - error, LMS updates, bypass, working memory and its host port
+   * - ``ddnp_parameter_store``
+     - derives w and l, holds and drives every context to the lanes
+   * - ``ddnp_lane``
+     - sample fetch, branch metrics, ACS, SOVA, LLR buffer
+   * - ``ddnp_retry_control``
+     - retry sequence, segments, cycle count, completion response
+   * - ``ddnp_llr_output``
+     - the two LLR slots of the ``llr_`` port
+   * - ``ddnp_passthrough``
+     - two stages of ``bm_in`` to ``bm_out`` on ``fab_clk``
+   * - ``ddnp_clock_gate``
+     - wrapper of the kit's ICG cell, open in reset
+   * - ``ddnp_reset_sync``
+     - two-flop reset synchronizer
+   * - ``ddnp_sram_2048x39``, ``ddnp_regfile_32x46``
+     - wrappers of the two memory macros
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+These signals connect the units. Widths in brackets. A pulse is high for one
+cycle.
+
+Read client of the sample memory (client 0 is the retrainer, client 1 + i is
+lane i). The client holds ``req`` and ``addr`` until ``gnt``. Read data returns
+in request order, a fixed number of cycles (at most four) after ``gnt``, with
+``rvalid``. Within one SRAM, the lowest client number wins a cycle; different
+SRAMs serve different clients in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction (client view)
+     - Meaning
+   * - ``req``, ``addr[13:0]``
+     - out
+     - word index 0 to 10,239
+   * - ``gnt``
+     - in
+     - request taken this cycle
+   * - ``rvalid``, ``rdata[31:0]``
+     - in
+     - corrected data word
+   * - ``rsingle``, ``rdouble``
+     - in
+     - error flags with ``rvalid`` (client 0 only)
+
+The decision memory has one read client (the retrainer) with the same
+handshake, ``addr[10:0]``.
+
+Parameter broadcast from the store to every lane: ``par_g0[7:0]``,
+``par_g1[7:0]``, ``par_metric_shift[2:0]``, ``par_rel_shift[2:0]``, and for
+each context c the slices ``[10*c +: 10]`` of ``par_p1[79:0]``,
+``par_p2[79:0]``, ``par_bias[79:0]``, ``par_weight[79:0]`` and
+``par_logvar[79:0]``.
+
+Lane job, from retry control: ``start`` (pulse) with ``first_sample[15:0]``,
+``last_sample[15:0]``, ``first_bit[15:0]``, ``end_bit[15:0]`` (exclusive) and
+``flush``. The lane answers with ``busy``, high from the cycle after ``start``
+until its last LLR has left its buffer. LLR stream from each lane:
+``llr_valid``, ``llr_ready``, ``llr_value[5:0]``, ``llr_index[15:0]``, with the
+usual valid/ready rule: a word moves in a cycle where both are high, and valid
+never falls before it moves.
+
+Working-memory host port of the retrainer, served only while the retrainer is
+idle: ``host_rd_en``, ``host_rd_addr[4:0]``, ``host_rd_data[45:0]`` (one cycle
+after ``host_rd_en``), ``host_wr_en``, ``host_wr_addr[4:0]``,
+``host_wr_data[45:0]``, ``host_wr_mask[45:0]``. The packet decoder uses it
+between retries and the parameter store during a retry; the top selects
+between them with the retry-busy flag.
+
+Retry sequence
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles for N = 37,000, two lanes
+   * - accept, copy start set to result set
+     - about 12
+   * - retrain samples 0 to N-1, with pipeline fill
+     - N + about 20
+   * - load the store (eight divisions)
+     - about 150
+   * - lanes: N/2 + 31 (lane 0) or N/2 + 32 + 31 (lane 1), with pipeline fill
+     - 18,563 + about 20
+   * - drain the LLR buffers and the port
+     - about 5
+   * - total
+     - about 55,800, against the required 56,500
+
+One lane would take N + 31 detect cycles (about 74,200 in all), and a third
+lane would wait behind the two-slot ``llr_`` port, so the design has two lanes.
+The parameter ``LANES`` (1 to 3) stays in the RTL for trial synthesis. With
+three lanes, slot 0 alternates between lanes 0 and 2.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - every register but the pass-through, and all seven SRAMs
+   * - ``fab_clk``
+     - 1.667 ns
+     - 10 ns
+     - the two pass-through stages
+
+The clocks are asynchronous and no signal crosses between them. Clock gates
+are instantiated in the RTL through ``ddnp_clock_gate``, whose enable is the
+unit's enable OR the synchronized reset, and whose test enable is ``scan_en``.
+At least 90% of the compute-domain flops sit behind a clock gate; the
+pass-through stages are not counted.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_n``, ``fab_rst_n``), taken
+through two flops of its own clock. Every other register resets synchronously,
+because the kit's scan flops have no asynchronous reset. A reset pulse must be
+at least four cycles of its clock wide.
+
+A compute reset clears every compute register, aborts the running command with
+no response, closes an open write-back, disarms capture, and marks the captured
+sector and the decisions invalid. SRAM contents are kept. A fabric reset
+clears both pass-through stages to zero and touches nothing else. Every clock
+gate is open while its domain's reset is asserted, so the reset reaches flops
+behind a gate that is closed at the time. Ready and valid outputs are the AND
+of their register and the inverted synchronized reset. :doc:`interface` gives
+the edge counts.
+
+Modes
+-----
+
+``func`` holds ``scan_en`` at 0. ``shift`` holds it at 1 with both clocks at
+100 MHz. Scan uses 16 chains of mux-D scan flops, stitched by location after
+the first global placement: 14 chains of compute flops and 2 of pass-through
+flops, never mixed. ``scan_in`` and ``scan_out`` stand in the RTL, with the
+outputs tied low until stitching. The sign-off modes hold ``scan_en`` by case
+analysis. The flow's own constraints leave it free with an input delay, because
+the timer passes no clock edge through a gate whose test enable is held at 1,
+and the shift paths behind the gates would otherwise get no hold repair.
+
+The design is flat, so there is one level and no flat-timing script across
+levels.
