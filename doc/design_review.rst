@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each case below was worked through the plan, and
+the plan or the specification was fixed. The last column names the testbench
+run (``+test=NAME`` of ``tb/vardar_ddnp_tb.sv``) or the flow run that covers
+the case. Cases D1 to D3 came from a second reading of the plan, and S1 to S3
+were found while writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A retry is accepted while capture is armed. A sector start 3,000 cycles
+       later overwrites SRAM 0 under the retrainer, and the response still
+       reports success.
+     - high
+     - A retry is refused while capture is armed or running, and an arm during
+       a retry. A capture start invalidates the sector and the decisions.
+     - ``commands``
+   * - R2
+     - The decision port has no framing. A second write-back wraps, a reset
+       leaves the rest misaligned, and a write-back during a retry overtakes
+       the retrainer's reads.
+     - high
+     - ``WRITEBACK`` opens each write-back with its count and restarts the
+       pointer. ``dec_ready`` is high only while words are outstanding. A
+       reset closes the write-back, and a retry needs ceil(N / 32) words.
+     - ``commands``, ``reset_compute``
+   * - R3
+     - With synchronous reset and gated clocks, a gate closed at reset keeps a
+       stale ``llr_valid`` high after reset.
+     - high
+     - Every clock gate is open while its domain's reset is asserted. Resets
+       are at least four cycles wide.
+     - ``reset_compute``, gate-level runs from all ones
+   * - R4
+     - ``seq_cmd_ready`` is high for a cycle after ``rst_n`` falls, so a
+       command is accepted and lost.
+     - medium
+     - Ready and valid outputs are ANDed with the inverted synchronized reset.
+       :doc:`interface` gives the edge counts.
+     - ``reset_compute``
+   * - R5
+     - N = 0 or 1 leaves empty segments. N beyond the captured sector trains on
+       stale words. A sector with no end mark wraps into SRAM 0.
+     - medium
+     - Capture stops at 10,240 words with an overflow flag. A retry needs
+       256 <= N <= 4 x captured words.
+     - ``commands``, ``capture``, ``lengths``
+   * - R6
+     - The variance update has two readings. Steps of k = 0 or 1 make the
+       bias and variance loops unstable, and the variance can reach 0.
+     - medium
+     - Every delta is computed from the values read for the error, before a
+       plain final add. The variance is held at 1 or more. Steps below 3 (bias,
+       variance) and 14 (taps) are refused.
+     - ``commands``, ``convergence``, model self-test
+   * - R7
+     - A lane of more than about 25,000 cells makes one lane the nearest to
+       51,000 cells, and one lane misses the retry time.
+     - high
+     - Synthesis counts cells for one, two and three lanes. The design keeps
+       two lanes.
+     - runs/synthesis_lanes.rst, ``workload``
+   * - R8
+     - A single error in a word that two readers fetch is counted twice.
+     - medium
+     - Corrections are counted, and double errors flagged, only in the
+       retrain pass.
+     - ``ecc``
+   * - R9
+     - With ``scan_en`` held at 1 the timer passes no edge through the clock
+       gates, so shift paths get no hold repair in the flow.
+     - medium
+     - The flow's constraints leave ``scan_en`` free with an input delay. The
+       sign-off modes hold it by case analysis.
+     - flow SDC, sign-off shift mode
+   * - D1
+     - Truncating LMS updates are biased. With k_b = 6 and errors of +20 or
+       -20, 20 >>> 6 is 0 but -20 >>> 6 is -1, so the bias drifts to about
+       -20. The variance falls to 1 where the true value is 24.
+     - high
+     - Each update adds k bits of a 32-bit LFSR, reloaded at every retry,
+       before its shift by k, so the mean error of the shift is zero.
+     - ``convergence``, model self-test
+   * - D2
+     - A compute reset falls between a multi-word command's header and its
+       payload, or while the decoder holds decision word 600. The payload is
+       read as a header, and old decision words land at the new addresses.
+     - high
+     - Every command is a single word. A write-back discards words until one
+       with ``dec_start``, which is word 0.
+     - ``reset_compute``
+   * - D3
+     - Two write-backs of 600 words make 1,200 words, so a 1,157-word retry is
+       accepted with half its decisions stale.
+     - high
+     - The decision count covers only the latest write-back. An arm is refused
+       while a write-back is open, and a write-back while capture is armed or
+       running.
+     - ``commands``
+   * - S1
+     - A status response and the retry's completion response are due in the
+       same cycle, and one is lost or their order depends on timing.
+     - medium
+     - The retry response goes first. Commands stall while the response
+       register is full.
+     - ``commands``
+   * - S2
+     - Both lanes read the same sample SRAM near the segment boundary, and the
+       outcome depends on arbitration.
+     - low
+     - Lane 0 wins. Each lane's prefetch hides the wait and the LLRs do not
+       depend on it.
+     - ``workload``, ``backpressure``
+   * - S3
+     - The retrainer reads a working word in the cycle its update is written.
+       The macro returns the old value.
+     - medium
+     - The bypass covers every update still in flight, including the one
+       written in the same cycle.
+     - ``workload``, ``convergence``
