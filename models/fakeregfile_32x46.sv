@@ -1,0 +1,31 @@
+// 32x46 register file macro model
+
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [45:0] words [32];
+
+  // Write masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Register read data, which misses a write on the same edge
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= words[raddr_in];
+    end
+  end
+
+endmodule
