@@ -1,0 +1,1187 @@
+// Vardar-DDNP top-level testbench
+
+module vardar_ddnp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ddnp_tb_pkg::*;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic [31:0]  eq_sample;
+  logic         eq_valid;
+  logic         eq_sector_start;
+  logic         eq_sector_end;
+  logic [31:0]  seq_cmd_data;
+  logic         seq_cmd_valid;
+  logic         seq_cmd_ready;
+  logic [31:0]  seq_rsp_data;
+  logic         seq_rsp_valid;
+  logic         seq_rsp_ready;
+  logic [31:0]  dec_data;
+  logic         dec_start;
+  logic         dec_valid;
+  logic         dec_ready;
+  logic [1:0]   llr_valid;
+  logic         llr_ready;
+  logic [5:0]   llr_value0;
+  logic [15:0]  llr_index0;
+  logic [5:0]   llr_value1;
+  logic [15:0]  llr_index1;
+  logic         fab_clk;
+  logic         fab_rst_n;
+  logic [287:0] bm_in;
+  logic [287:0] bm_out;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  vardar_ddnp dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .eq_sample       (eq_sample),
+    .eq_valid        (eq_valid),
+    .eq_sector_start (eq_sector_start),
+    .eq_sector_end   (eq_sector_end),
+    .seq_cmd_data    (seq_cmd_data),
+    .seq_cmd_valid   (seq_cmd_valid),
+    .seq_cmd_ready   (seq_cmd_ready),
+    .seq_rsp_data    (seq_rsp_data),
+    .seq_rsp_valid   (seq_rsp_valid),
+    .seq_rsp_ready   (seq_rsp_ready),
+    .dec_data        (dec_data),
+    .dec_start       (dec_start),
+    .dec_valid       (dec_valid),
+    .dec_ready       (dec_ready),
+    .llr_valid       (llr_valid),
+    .llr_ready       (llr_ready),
+    .llr_value0      (llr_value0),
+    .llr_index0      (llr_index0),
+    .llr_value1      (llr_value1),
+    .llr_index1      (llr_index1),
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .bm_in           (bm_in),
+    .bm_out          (bm_out),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Fabric side
+  logic fab_reset_request;
+  int   bus_errors;
+  int   bus_checked;
+
+  ddnp_tb_bus bus (
+    .fab_clk       (fab_clk),
+    .reset_request (fab_reset_request),
+    .fab_rst_n     (fab_rst_n),
+    .bm_in         (bm_in),
+    .bm_out        (bm_out),
+    .errors        (bus_errors),
+    .checked       (bus_checked)
+  );
+
+  // Run state
+  ddnp_model_pkg::ddnp_model model;
+  string     test_name;
+  int        seed;
+  int        errors;
+  int        cycle;
+  int        watchdog_cycles;
+  real       period_ns;
+
+  // Compute reset as seen by the block
+  int        reset_request;
+  bit        sync0;
+  bit        sync1;
+  bit        previous_reset_edge;
+  bit        checks_on;
+  int        normal_edges;
+  int        reset_count;
+
+  // Port drivers
+  typedef struct {
+    logic [31:0] data;
+    bit          valid;
+    bit          start;
+    bit          end_mark;
+  } eq_item_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          start;
+  } dec_item_t;
+
+  eq_item_t    eq_queue[$];
+  dec_item_t   dec_queue[$];
+  logic [31:0] cmd_queue[$];
+  logic [31:0] cmd_after_reset[$];
+  int          cmd_gap_percent;
+  int          dec_gap_percent;
+  int          rsp_ready_percent;
+  int          llr_ready_percent;
+  bit          cmd_moved;
+  bit          dec_moved;
+  int          cmds_moved;
+  int          dec_words_moved;
+
+  // Scoreboard
+  typedef struct {
+    logic [31:0] command;
+    logic [31:0] response;
+    logic [31:0] mask;
+  } expected_t;
+
+  expected_t   rsp_expected[$];
+  logic [31:0] last_response;
+  bit          retry_pending;
+  int          retry_accept_cycle;
+  int          retry_last_llr_cycle;
+  int          last_retry_cycles;
+  int          retries_done;
+  int          llrs_moved[2];
+  int          llrs_total;
+  int          responses_checked;
+  bit          writeback_confirmed;
+  bit          rsp_waiting;
+  logic [31:0] rsp_held;
+  bit [1:0]    llr_waiting;
+  logic [21:0] llr_held[2];
+
+  // Current sector
+  bit          sector_bits[];
+  logic [31:0] sector_words[];
+
+  initial begin
+    rst_n = 1'b0;
+    eq_sample = '0;
+    eq_valid = 1'b0;
+    eq_sector_start = 1'b0;
+    eq_sector_end = 1'b0;
+    seq_cmd_data = '0;
+    seq_cmd_valid = 1'b0;
+    seq_rsp_ready = 1'b1;
+    dec_data = '0;
+    dec_start = 1'b0;
+    dec_valid = 1'b0;
+    llr_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fab_reset_request = 1'b1;
+    errors = 0;
+    cycle = 0;
+    watchdog_cycles = 100000;
+    reset_request = 8;
+    sync0 = 1'b0;
+    sync1 = 1'b0;
+    previous_reset_edge = 1'b1;
+    checks_on = 1'b0;
+    normal_edges = 0;
+    reset_count = 0;
+    cmd_gap_percent = 0;
+    dec_gap_percent = 0;
+    rsp_ready_percent = 100;
+    llr_ready_percent = 100;
+    cmd_moved = 1'b0;
+    dec_moved = 1'b0;
+    cmds_moved = 0;
+    dec_words_moved = 0;
+    last_response = '0;
+    retry_pending = 1'b0;
+    retry_accept_cycle = 0;
+    retry_last_llr_cycle = 0;
+    last_retry_cycles = 0;
+    retries_done = 0;
+    llrs_moved = '{0, 0};
+    llrs_total = 0;
+    responses_checked = 0;
+    writeback_confirmed = 1'b0;
+    rsp_waiting = 1'b0;
+    rsp_held = '0;
+    llr_waiting = '0;
+    llr_held = '{22'd0, 22'd0};
+  end
+
+  // Clocks
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Fabric clock, started off phase so that its edges drift against clk
+  initial begin
+    fab_clk = 1'b0;
+    #0.293;
+    forever begin
+      #0.834 fab_clk = 1'b1;
+      #0.833 fab_clk = 1'b0;
+    end
+  end
+
+  // Reporting
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25) $display("ERROR [%0d] %s", cycle, text);
+    if (errors == 25) $display("ERROR further messages suppressed");
+  endfunction
+
+  function automatic void finish_run();
+    $display("[%0d] summary: %0d responses, %0d LLRs, %0d retries, %0d compute resets, %0d bus cycles checked",
+             cycle, responses_checked, llrs_total, retries_done, reset_count, bus_checked);
+    if (errors == 0 && bus_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d compute errors, %0d bus errors)", errors, bus_errors);
+    $finish;
+  endfunction
+
+  function automatic string hex(logic [31:0] value);
+    return $sformatf("%08h", value);
+  endfunction
+
+  // Model reset at the first edge that the block spends in reset
+  function automatic void reset_scoreboard();
+    if (retry_pending) begin
+      $display("[%0d] retry aborted by reset after %0d + %0d LLRs, %0d + %0d discarded", cycle,
+               llrs_moved[0], llrs_moved[1], model.llr[0].size(), model.llr[1].size());
+    end
+    model.reset();
+    model.llr[0].delete();
+    model.llr[1].delete();
+    retry_pending = 1'b0;
+    rsp_expected.delete();
+    writeback_confirmed = 1'b0;
+    last_retry_cycles = 0;
+    rsp_waiting = 1'b0;
+    llr_waiting = '0;
+  endfunction
+
+  function automatic void issue_command(logic [31:0] word);
+    logic [31:0] response;
+    bit          immediate;
+    immediate = model.command(word, response);
+    cmds_moved++;
+    if (immediate) begin
+      rsp_expected.push_back('{command: word, response: response, mask: model.response_mask});
+    end else if (word[31:28] == OP_RETRY) begin
+      retry_pending = 1'b1;
+      retry_accept_cycle = cycle;
+      retry_last_llr_cycle = cycle;
+      llrs_moved = '{0, 0};
+      $display("[%0d] retry accepted: N=%0d, set %0d to %0d, expecting %0d + %0d LLRs", cycle,
+               word[15:0], word[17:16], word[19:18], model.llr[0].size(), model.llr[1].size());
+    end else begin
+      fail($sformatf("model gave no response to command %s", hex(word)));
+    end
+  endfunction
+
+  function automatic void finish_retry(logic [31:0] data);
+    logic [31:0] expected;
+    int          measured;
+    measured = retry_last_llr_cycle - retry_accept_cycle;
+    expected = model.retry_response;
+    if (model.llr[0].size() != 0 || model.llr[1].size() != 0) begin
+      fail($sformatf("retry response with %0d + %0d LLRs still expected", model.llr[0].size(),
+                     model.llr[1].size()));
+    end
+    if (data[31:17] !== expected[31:17]) begin
+      fail($sformatf("retry response %s, expected %s in bits 31:17", hex(data), hex(expected)));
+    end
+    if (int'(data[16:0]) != ((measured > 131071) ? 131071 : measured)) begin
+      fail($sformatf("retry response reports %0d cycles, measured %0d", data[16:0], measured));
+    end
+    last_retry_cycles = (measured > 131071) ? 131071 : measured;
+    retries_done++;
+    $display("[%0d] retry done: %0d + %0d LLRs, %0d cycles, single errors %0d, double %0d", cycle,
+             llrs_moved[0], llrs_moved[1], measured, data[23:18], data[17]);
+    model.retry_finished(last_retry_cycles);
+    retry_pending = 1'b0;
+  endfunction
+
+  function automatic void check_response(logic [31:0] data);
+    expected_t   entry;
+    logic [31:0] expected;
+    responses_checked++;
+    last_response = data;
+    if (retry_pending && data[31:28] == OP_RETRY && data[27:24] == ST_OK) begin
+      finish_retry(data);
+      return;
+    end
+    if (rsp_expected.size() == 0) begin
+      fail($sformatf("response %s with none expected", hex(data)));
+      return;
+    end
+    entry = rsp_expected.pop_front();
+    expected = entry.response;
+
+    // Compare only the bits that the model predicts, such as a counter read mid-retry
+    if ((data & entry.mask) !== (expected & entry.mask)) begin
+      fail($sformatf("response to %s is %s, expected %s under mask %s", hex(entry.command), hex(data),
+                     hex(expected), hex(entry.mask)));
+    end
+    if (entry.command[31:28] == OP_WRITEBACK && expected[27:24] == ST_OK) writeback_confirmed = 1'b1;
+  endfunction
+
+  function automatic void check_llr(int slot);
+    ddnp_model_pkg::llr_t expected;
+    int   index;
+    int   value;
+    index = (slot == 0) ? int'(llr_index0) : int'(llr_index1);
+    value = (slot == 0) ? int'($signed(llr_value0)) : int'($signed(llr_value1));
+    llrs_total++;
+    if (model.llr[slot].size() == 0) begin
+      fail($sformatf("slot %0d moved LLR %0d at index %0d with none expected", slot, value, index));
+      return;
+    end
+    expected = model.llr[slot].pop_front();
+    llrs_moved[slot]++;
+    retry_last_llr_cycle = cycle;
+    if (index != expected.index || value != expected.value) begin
+      fail($sformatf("slot %0d LLR %0d: index %0d value %0d, expected index %0d value %0d", slot,
+                     llrs_moved[slot] - 1, index, value, expected.index, expected.value));
+    end
+  endfunction
+
+  // Output checks on the values that the last edge left
+  function automatic void check_outputs(bit reset_window);
+    if ($isunknown({seq_cmd_ready, seq_rsp_valid, dec_ready, llr_valid, scan_out})) begin
+      fail("control output unknown");
+    end
+    if (seq_rsp_valid === 1'b1 && $isunknown(seq_rsp_data)) fail("seq_rsp_data unknown while valid");
+    if (llr_valid[0] === 1'b1 && $isunknown({llr_value0, llr_index0})) fail("slot 0 unknown while valid");
+    if (llr_valid[1] === 1'b1 && $isunknown({llr_value1, llr_index1})) fail("slot 1 unknown while valid");
+
+    // Ready and valid low while the synchronized reset is asserted
+    if (reset_window && (seq_cmd_ready || seq_rsp_valid || dec_ready || llr_valid != 2'b00)) begin
+      fail($sformatf("handshake output high in reset: cmd_ready %b rsp_valid %b dec_ready %b llr_valid %b",
+                     seq_cmd_ready, seq_rsp_valid, dec_ready, llr_valid));
+    end
+    if (reset_window) return;
+
+    // Hold every offered word until it moves
+    if (rsp_waiting && (!seq_rsp_valid || seq_rsp_data !== rsp_held)) begin
+      fail($sformatf("response %s withdrawn or changed before it moved", hex(rsp_held)));
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (llr_waiting[slot]) begin
+        if (!llr_valid[slot] || (slot == 0 ? {llr_value0, llr_index0} : {llr_value1, llr_index1}) !== llr_held[slot]) begin
+          fail($sformatf("slot %0d LLR withdrawn or changed before it moved", slot));
+        end
+      end
+      if (llr_valid[slot] && model.llr[slot].size() == 0) begin
+        fail($sformatf("slot %0d valid with no LLR expected", slot));
+      end
+    end
+    if (seq_rsp_valid && rsp_expected.size() == 0 && !retry_pending) begin
+      fail($sformatf("response %s offered with none expected", hex(seq_rsp_data)));
+    end
+
+    // Decision port open exactly while a write-back is open
+    if (dec_ready && !model.dec_open()) fail("dec_ready high with no write-back open");
+    if (!model.dec_open()) writeback_confirmed = 1'b0;
+    if (writeback_confirmed && !dec_ready) fail("dec_ready low during an open write-back");
+  endfunction
+
+  // Cycle engine. Every port is driven and observed at the falling edge, between the
+  // rising edges that sample it, so the bench never races the block's flops.
+  always @(negedge clk) begin
+    bit reset_edge;
+    bit reset_window;
+    cycle++;
+    reset_edge = !sync1;
+    reset_window = reset_edge || previous_reset_edge;
+    if (cycle >= 4) checks_on = 1'b1;
+    if (checks_on) check_outputs(reset_window);
+
+    // Enter reset
+    if (checks_on && reset_edge && !previous_reset_edge) begin
+      reset_count++;
+      $display("[%0d] compute reset reaches the block", cycle);
+      reset_scoreboard();
+    end
+
+    // Drive rst_n
+    if (reset_request > 0) begin
+      rst_n = 1'b0;
+      reset_request--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    // Send the queued access in the cycle after edge 3 of the release
+    if (normal_edges == 1 && cmd_after_reset.size() != 0 && !seq_cmd_valid) begin
+      $display("[%0d] access in the first cycle after reset", cycle);
+      while (cmd_after_reset.size() != 0) cmd_queue.push_front(cmd_after_reset.pop_back());
+      seq_cmd_data = cmd_queue.pop_front();
+      seq_cmd_valid = 1'b1;
+    end
+
+    // Drive the equalizer
+    if (eq_queue.size() != 0) begin
+      eq_item_t item;
+      item = eq_queue.pop_front();
+      eq_sample = item.data;
+      eq_valid = item.valid;
+      eq_sector_start = item.start;
+      eq_sector_end = item.end_mark;
+    end else begin
+      eq_valid = 1'b0;
+      eq_sector_start = 1'b0;
+      eq_sector_end = 1'b0;
+    end
+
+    // Drive the decoder
+    if (dec_valid && dec_moved) dec_valid = 1'b0;
+    dec_moved = 1'b0;
+    if (!dec_valid && dec_queue.size() != 0 && int'($urandom_range(99)) >= dec_gap_percent) begin
+      dec_item_t item;
+      item = dec_queue.pop_front();
+      dec_data = item.data;
+      dec_start = item.start;
+      dec_valid = 1'b1;
+    end
+
+    // Drive the sequencer
+    if (seq_cmd_valid && cmd_moved) seq_cmd_valid = 1'b0;
+    cmd_moved = 1'b0;
+    if (!seq_cmd_valid && cmd_queue.size() != 0 && int'($urandom_range(99)) >= cmd_gap_percent) begin
+      seq_cmd_data = cmd_queue.pop_front();
+      seq_cmd_valid = 1'b1;
+    end
+    seq_rsp_ready = int'($urandom_range(99)) < rsp_ready_percent;
+    llr_ready = int'($urandom_range(99)) < llr_ready_percent;
+
+    // Transfers at the next edge
+    if (!reset_edge && checks_on) begin
+      if (eq_valid) model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
+      if (dec_valid && dec_ready) begin
+        model.dec_word(dec_data, dec_start);
+        dec_moved = 1'b1;
+        dec_words_moved++;
+      end
+      if (seq_cmd_valid && seq_cmd_ready) begin
+        issue_command(seq_cmd_data);
+        cmd_moved = 1'b1;
+      end
+      if (llr_valid[0] && llr_ready) check_llr(0);
+      if (llr_valid[1] && llr_ready) check_llr(1);
+      if (seq_rsp_valid && seq_rsp_ready) check_response(seq_rsp_data);
+    end
+    rsp_waiting = seq_rsp_valid && !seq_rsp_ready && !reset_edge;
+    rsp_held = seq_rsp_data;
+    llr_waiting[0] = llr_valid[0] && !llr_ready && !reset_edge;
+    llr_waiting[1] = llr_valid[1] && !llr_ready && !reset_edge;
+    llr_held[0] = {llr_value0, llr_index0};
+    llr_held[1] = {llr_value1, llr_index1};
+
+    // Follow the reset synchronizer through the next edge
+    sync1 = sync0;
+    sync0 = rst_n;
+    previous_reset_edge = reset_edge;
+    normal_edges = reset_edge ? 0 : normal_edges + 1;
+
+    if (errors >= 40 || bus_errors >= 10) finish_run();
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR [%0d] watchdog: run exceeded %0d cycles", cycle, watchdog_cycles);
+      errors++;
+      finish_run();
+    end
+  end
+
+  // Sequence helpers
+  task automatic step(string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  task automatic settle(int cycles = 16);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_commands();
+    while (cmd_queue.size() != 0 || (seq_cmd_valid && !cmd_moved) || rsp_expected.size() != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic send(logic [31:0] word);
+    cmd_queue.push_back(word);
+    wait_commands();
+  endtask
+
+  task automatic send_expect(logic [31:0] word, logic [3:0] status);
+    send(word);
+    if (last_response[27:24] !== status) begin
+      fail($sformatf("command %s answered %s, the case needs status %0d", hex(word), hex(last_response), status));
+    end
+  endtask
+
+  task automatic wait_eq();
+    while (eq_queue.size() != 0) @(posedge clk);
+  endtask
+
+  task automatic wait_dec();
+    while (dec_queue.size() != 0 || (dec_valid && !dec_moved)) @(posedge clk);
+  endtask
+
+  task automatic wait_retry();
+    while (retry_pending) @(posedge clk);
+    settle(4);
+  endtask
+
+  task automatic compute_reset(int cycles);
+    reset_request = cycles;
+    while (reset_request != 0 || !sync1 || normal_edges < 3) @(posedge clk);
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    $display("[%0d] fabric reset for %0d fab_clk cycles", cycle, cycles);
+    @(posedge fab_clk);
+    fab_reset_request = 1'b1;
+    repeat (cycles) @(posedge fab_clk);
+    fab_reset_request = 1'b0;
+  endtask
+
+  task automatic push_idle(int cycles);
+    eq_item_t item;
+    item = '{data: 32'd0, valid: 1'b0, start: 1'b0, end_mark: 1'b0};
+    repeat (cycles) eq_queue.push_back(item);
+  endtask
+
+  // Queue sector words first to last, with idle cycles at random
+  task automatic push_words(int first, int last, int gap_percent, bit mark_start, bit mark_end);
+    eq_item_t item;
+    for (int i = first; i <= last; i++) begin
+      while (int'($urandom_range(99)) < gap_percent) push_idle(1);
+      item.data = sector_words[i];
+      item.valid = 1'b1;
+      item.start = mark_start && i == first;
+      item.end_mark = mark_end && i == last;
+      eq_queue.push_back(item);
+    end
+  endtask
+
+  task automatic push_junk_words(int count, bit marks);
+    eq_item_t item;
+    for (int i = 0; i < count; i++) begin
+      item.data = $urandom();
+      item.valid = 1'b1;
+      item.start = marks && i == 0;
+      item.end_mark = marks && i == count - 1;
+      eq_queue.push_back(item);
+    end
+  endtask
+
+  task automatic new_sector(int words, noise_kind_t kind = NOISE_GAUSS, int spread = 6, int g0 = 32, int g1 = 16);
+    make_sector(words, g0, g1, kind, spread, sector_bits, sector_words);
+  endtask
+
+  task automatic capture(int words, int gap_percent = 0);
+    step($sformatf("capture %0d words", words));
+    send_expect(cmd_arm(), ST_OK);
+    settle(4);
+    push_words(0, words - 1, gap_percent, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+  endtask
+
+  // Queue decision words first to first + count - 1, after some words without a start mark
+  task automatic push_decisions(int n, int flips, int junk, int first = 0, int count = -1);
+    logic [31:0] words[];
+    dec_item_t   item;
+    pack_decisions(sector_bits, n, flips, words);
+    if (count < 0) count = words.size() - first;
+    for (int i = 0; i < junk; i++) begin
+      item = '{data: $urandom(), start: 1'b0};
+      dec_queue.push_back(item);
+    end
+    for (int i = first; i < first + count; i++) begin
+      item = '{data: words[i], start: i == 0};
+      dec_queue.push_back(item);
+    end
+  endtask
+
+  task automatic write_back(int n, int flips = 0, int junk = 0);
+    int count;
+    count = (n + 31) / 32;
+    step($sformatf("write back %0d decision words", count));
+    send_expect(cmd_writeback(count), ST_OK);
+    push_decisions(n, flips, junk);
+    wait_dec();
+    settle();
+  endtask
+
+  task automatic retry(int n, int start_set = 0, int result_set = 1);
+    send(cmd_retry(n, start_set, result_set));
+    if (!retry_pending) fail($sformatf("retry of %0d refused: %s", n, hex(last_response)));
+    wait_retry();
+  endtask
+
+  // Capture, write back and retry one sector
+  task automatic sector_retry(int n, int words = 0, int flips = 8, noise_kind_t kind = NOISE_GAUSS,
+                              int spread = 6, int start_set = 0, int result_set = 1);
+    if (words == 0) words = (n + 3) / 4;
+    new_sector(words, kind, spread);
+    capture(words);
+    write_back(n, flips);
+    retry(n, start_set, result_set);
+  endtask
+
+  task automatic init_set(int set, int p1 = 0, int p2 = 0, int bias = 0, int variance = 256);
+    step($sformatf("load parameter set %0d", set));
+    for (int c = 0; c < 8; c++) begin
+      send(cmd_param_taps(8 * set + c, p1 + 3 * c, p2 - 2 * c));
+      send(cmd_param_bias(8 * set + c, bias + c - 4));
+      send(cmd_param_var(8 * set + c, variance + 16 * c));
+    end
+  endtask
+
+  task automatic read_status();
+    for (int r = 0; r < 5; r++) send(cmd_status(r));
+  endtask
+
+  task automatic wait_quiet();
+    wait_commands();
+    wait_eq();
+    wait_dec();
+    wait_retry();
+    settle(8);
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    watchdog_cycles = 90000;
+    init_set(0);
+    sector_retry(37000, 0, 40);
+    $display("FIGURE retry_cycles %0d", last_retry_cycles);
+    if (last_retry_cycles > 56500) fail($sformatf("retry took %0d cycles, limit 56,500", last_retry_cycles));
+  endtask
+
+  task automatic test_idle();
+    int quiet_start;
+    watchdog_cycles = 12000;
+    step("configure");
+    send_expect(cmd_target(30, 14, 5, 3), ST_OK);
+    send_expect(cmd_steps(16, 6, 6), ST_OK);
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    init_set(0);
+    read_status();
+    step("idle for 4000 cycles");
+    quiet_start = responses_checked + llrs_total + dec_words_moved;
+    settle(4000);
+    if (responses_checked + llrs_total + dec_words_moved != quiet_start) fail("port activity while idle");
+    $display("[%0d] no response, LLR or decision transfer while idle", cycle);
+    read_status();
+  endtask
+
+  task automatic test_capture();
+    watchdog_cycles = 40000;
+    new_sector(600);
+
+    step("words while not armed are dropped");
+    push_words(0, 99, 0, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+    read_status();
+
+    step("junk before the start mark, then a sector with gaps");
+    send_expect(cmd_arm(), ST_OK);
+    send(cmd_status(0));
+    push_junk_words(20, 1'b0);
+    push_words(0, 499, 20, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+    read_status();
+
+    step("start mark inside a capture restarts it");
+    send_expect(cmd_arm(), ST_OK);
+    push_words(0, 149, 0, 1'b1, 1'b0);
+    push_words(150, 449, 5, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+    send(cmd_status(0));
+
+    step("one-word sector");
+    send_expect(cmd_arm(), ST_OK);
+    push_words(7, 7, 0, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+    send(cmd_status(0));
+
+    step("disarm before the start, then an unarmed sector");
+    send_expect(cmd_arm(), ST_OK);
+    send_expect(cmd_disarm(), ST_OK);
+    push_words(0, 63, 0, 1'b1, 1'b1);
+    wait_eq();
+    settle();
+    send(cmd_status(0));
+
+    step("status while running, disarm refused, arm again");
+    send_expect(cmd_arm(), ST_OK);
+    push_words(0, 299, 0, 1'b1, 1'b0);
+    wait_eq();
+    settle();
+    send(cmd_status(0));
+    send_expect(cmd_disarm(), ST_BUSY);
+    send_expect(cmd_arm(), ST_OK);
+    push_words(300, 599, 0, 1'b0, 1'b1);
+    wait_eq();
+    settle();
+    read_status();
+
+    step("overflow at 10240 words");
+    new_sector(10300);
+    send_expect(cmd_arm(), ST_OK);
+    push_words(0, 10259, 0, 1'b1, 1'b0);
+    push_words(10260, 10299, 0, 1'b0, 1'b1);
+    wait_eq();
+    settle();
+    read_status();
+    send_expect(cmd_retry(256, 0, 1), ST_LENGTH);
+
+    step("capture after the overflow");
+    new_sector(2000);
+    capture(2000);
+    read_status();
+  endtask
+
+  task automatic test_backpressure();
+    int taken;
+    watchdog_cycles = 60000;
+    init_set(0);
+    init_set(1, 5, -3, 2, 300);
+    cmd_gap_percent = 30;
+    dec_gap_percent = 30;
+    rsp_ready_percent = 60;
+    llr_ready_percent = 50;
+
+    step("response port held off with a burst of commands");
+    rsp_ready_percent = 0;
+    taken = cmds_moved;
+    for (int r = 0; r < 5; r++) cmd_queue.push_back(cmd_status(r));
+    cmd_queue.push_back(cmd_param_read(3, 0));
+    cmd_queue.push_back(cmd_param_read(9, 2));
+    settle(60);
+    $display("[%0d] %0d of 7 commands taken with the response port held", cycle, cmds_moved - taken);
+    rsp_ready_percent = 60;
+    wait_commands();
+
+    step("retry of 3000 bits with random llr_ready");
+    new_sector(750);
+    capture(750, 10);
+    write_back(3000, 12, 3);
+    retry(3000, 0, 2);
+
+    step("retry of 2100 bits with llr_ready stalls");
+    new_sector(530);
+    capture(530, 10);
+    write_back(2100, 5, 0);
+    send(cmd_retry(2100, 1, 3));
+    fork
+      begin
+        while (retry_pending) begin
+          llr_ready_percent = 0;
+          settle(int'($urandom_range(40, 200)));
+          llr_ready_percent = int'($urandom_range(20, 100));
+          settle(int'($urandom_range(40, 300)));
+        end
+      end
+    join
+    llr_ready_percent = 100;
+    wait_retry();
+    for (int c = 0; c < 8; c++) send(cmd_param_read(24 + c, c % 3));
+    read_status();
+  endtask
+
+  task automatic test_commands();
+    int accepted;
+    watchdog_cycles = 40000;
+    init_set(0);
+
+    step("unknown opcodes");
+    send_expect(32'h0123_4567, ST_UNKNOWN);
+    send_expect(32'hD000_0000, ST_UNKNOWN);
+    send_expect(32'hE5A5_A5A5, ST_UNKNOWN);
+    send_expect(32'hFFFF_FFFF, ST_UNKNOWN);
+
+    step("field ranges");
+    send_expect(cmd_steps(13, 6, 6), ST_RANGE);
+    send_expect(cmd_steps(21, 6, 6), ST_RANGE);
+    send_expect(cmd_steps(16, 2, 6), ST_RANGE);
+    send_expect(cmd_steps(16, 13, 6), ST_RANGE);
+    send_expect(cmd_steps(16, 6, 2), ST_RANGE);
+    send_expect(cmd_steps(16, 6, 13), ST_RANGE);
+    send_expect(cmd_steps(14, 3, 12), ST_OK);
+    send_expect(cmd_steps(20, 12, 3), ST_OK);
+    send_expect(cmd_param_var(5, 0), ST_RANGE);
+    send_expect(cmd_param_var(31, 65535), ST_OK);
+    send_expect(cmd_param_read(31, 2), ST_OK);
+    send_expect(cmd_param_read(4, 3), ST_RANGE);
+    send_expect(cmd_status(5), ST_RANGE);
+    send_expect(cmd_status(7), ST_RANGE);
+    send_expect(cmd_writeback(0), ST_RANGE);
+    send_expect(cmd_writeback(1281), ST_RANGE);
+    send_expect(cmd_writeback(2047), ST_RANGE);
+    send_expect(cmd_target(-20, 100, 7, 0), ST_OK);
+    send_expect(cmd_ecc_diag(7'h7F, 7'h55), ST_OK);
+    send(cmd_status(4));
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    send_expect(cmd_steps(16, 6, 6), ST_OK);
+    send_expect(cmd_target(32, 16, 6, 2), ST_OK);
+    send_expect(cmd_arm() | 32'h0ABC_DEF0, ST_OK);
+    send_expect(cmd_disarm() | 32'h0000_0001, ST_OK);
+
+    step("retry with no valid sector");
+    send_expect(cmd_retry(256, 0, 1), ST_LENGTH);
+
+    step("commands while capture is armed");
+    send_expect(cmd_arm(), ST_OK);
+    send_expect(cmd_arm(), ST_OK);
+    send_expect(cmd_target(32, 16, 6, 2), ST_OK);
+    send_expect(cmd_steps(16, 6, 6), ST_OK);
+    send_expect(cmd_param_taps(9, 10, -10), ST_OK);
+    send_expect(cmd_param_bias(9, -7), ST_OK);
+    send_expect(cmd_param_var(9, 500), ST_OK);
+    send_expect(cmd_param_read(9, 0), ST_OK);
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    send(cmd_status(0));
+    send_expect(cmd_writeback(8), ST_BUSY);
+    send_expect(cmd_retry(256, 0, 1), ST_BUSY);
+    send_expect(cmd_disarm(), ST_OK);
+    send_expect(cmd_arm(), ST_OK);
+
+    step("commands while capture is running");
+    new_sector(9250);
+    push_words(0, 999, 0, 1'b1, 1'b0);
+    wait_eq();
+    settle();
+    send(cmd_status(0));
+    send_expect(cmd_disarm(), ST_BUSY);
+    send_expect(cmd_arm(), ST_OK);
+    send_expect(cmd_writeback(8), ST_BUSY);
+    send_expect(cmd_retry(256, 0, 1), ST_BUSY);
+    send_expect(cmd_param_bias(10, 3), ST_OK);
+    send_expect(cmd_param_read(10, 1), ST_OK);
+    push_words(1000, 9249, 0, 1'b0, 1'b1);
+    wait_eq();
+    settle();
+    read_status();
+
+    step("length checks against 9250 captured words");
+    send_expect(cmd_retry(37000, 0, 1), ST_DECISIONS);
+    send_expect(cmd_retry(255, 0, 1), ST_LENGTH);
+    send_expect(cmd_retry(0, 0, 1), ST_LENGTH);
+    send_expect(cmd_retry(37001, 0, 1), ST_LENGTH);
+    send_expect(cmd_retry(40961, 0, 1), ST_LENGTH);
+    send_expect(cmd_retry(65535, 0, 1), ST_LENGTH);
+
+    step("commands while a write-back is open");
+    send_expect(cmd_writeback(600), ST_OK);
+    push_decisions(37000, 0, 2, 0, 300);
+    wait_dec();
+    settle();
+    send(cmd_status(1));
+    send_expect(cmd_arm(), ST_BUSY);
+    send_expect(cmd_disarm(), ST_OK);
+    send_expect(cmd_retry(37000, 0, 1), ST_BUSY);
+    send_expect(cmd_target(32, 16, 6, 2), ST_OK);
+    send_expect(cmd_param_var(10, 77), ST_OK);
+    send_expect(cmd_param_read(10, 2), ST_OK);
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    read_status();
+
+    step("write-back restarts by start mark and by command");
+    push_decisions(37000, 0, 0, 0, 200);
+    wait_dec();
+    settle();
+    send(cmd_status(1));
+    send_expect(cmd_writeback(600), ST_OK);
+    push_decisions(37000, 3, 1, 0, 600);
+    wait_dec();
+    settle();
+    send(cmd_status(1));
+
+    step("two write-backs of 600 words do not make 1157");
+    send_expect(cmd_writeback(600), ST_OK);
+    push_decisions(37000, 0, 0, 0, 600);
+    wait_dec();
+    settle();
+    read_status();
+    send_expect(cmd_retry(37000, 0, 1), ST_DECISIONS);
+    send_expect(cmd_retry(36993, 0, 1), ST_DECISIONS);
+
+    step("short sector for the retry-running column");
+    new_sector(512);
+    capture(512);
+    write_back(2048, 10);
+    send(cmd_retry(2048, 0, 1));
+    if (!retry_pending) fail("retry of 2048 refused");
+    accepted = cycle;
+
+    step("commands while a retry runs");
+    send_expect(cmd_target(32, 16, 6, 2), ST_BUSY);
+    send_expect(cmd_steps(16, 6, 6), ST_BUSY);
+    send_expect(cmd_param_taps(0, 1, 1), ST_BUSY);
+    send_expect(cmd_param_bias(0, 1), ST_BUSY);
+    send_expect(cmd_param_var(0, 1), ST_BUSY);
+    send_expect(cmd_param_read(0, 0), ST_BUSY);
+    send(cmd_status(0));
+    send(cmd_status(1));
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    send_expect(cmd_arm(), ST_BUSY);
+    send_expect(cmd_disarm(), ST_OK);
+    send_expect(cmd_writeback(64), ST_BUSY);
+    send_expect(cmd_retry(2048, 1, 2), ST_BUSY);
+    send_expect(32'hE000_0000, ST_UNKNOWN);
+    $display("[%0d] retry-running commands done %0d cycles after the retry was taken", cycle, cycle - accepted);
+
+    step("sector marks during retraining");
+    push_junk_words(40, 1'b1);
+    wait_eq();
+    while (retry_pending && llrs_moved[0] < 100) @(posedge clk);
+    step("sector marks during detection");
+    push_junk_words(40, 1'b1);
+    push_idle(30);
+    push_junk_words(1, 1'b1);
+    wait_retry();
+    read_status();
+    send(cmd_param_read(9, 0));
+    send(cmd_param_read(12, 2));
+  endtask
+
+  task automatic test_reset_compute();
+    int moved_before;
+    watchdog_cycles = 40000;
+    init_set(0);
+
+    step("compute reset in mid-capture");
+    new_sector(2000);
+    send_expect(cmd_arm(), ST_OK);
+    settle(4);
+    push_words(0, 1999, 0, 1'b1, 1'b1);
+    settle(700);
+    cmd_after_reset.push_back(cmd_status(0));
+    compute_reset(5);
+    wait_commands();
+    read_status();
+    wait_eq();
+    settle();
+    send_expect(cmd_retry(256, 0, 1), ST_LENGTH);
+
+    step("compute reset in mid-write-back with a word held valid");
+    new_sector(300);
+    capture(300);
+    send_expect(cmd_writeback(38), ST_OK);
+    push_decisions(1200, 0, 0);
+    moved_before = dec_words_moved;
+    while (dec_words_moved < moved_before + 12) @(posedge clk);
+    cmd_after_reset.push_back(cmd_status(1));
+    compute_reset(6);
+    wait_commands();
+    if (!dec_valid) fail("the decoder word was not held through reset");
+    read_status();
+    send_expect(cmd_retry(1200, 0, 1), ST_LENGTH);
+
+    step("compute reset in mid-retry with LLRs moving");
+    new_sector(512);
+    capture(512);
+    write_back(2048, 6);
+    send(cmd_retry(2048, 0, 1));
+    while (retry_pending && llrs_moved[0] + llrs_moved[1] < 200) @(posedge clk);
+    cmd_after_reset.push_back(cmd_status(0));
+    compute_reset(4);
+    wait_commands();
+    read_status();
+
+    step("full retry after the resets, with stale decoder words first");
+    new_sector(400);
+    capture(400);
+    dec_queue.push_back('{data: 32'hDEAD_BEEF, start: 1'b0});
+    dec_queue.push_back('{data: 32'h0BAD_F00D, start: 1'b0});
+    settle(8);
+    if (!dec_valid) fail("stale decoder word not offered");
+    write_back(1600, 4, 3);
+    retry(1600, 0, 1);
+    read_status();
+  endtask
+
+  task automatic test_reset_fabric();
+    watchdog_cycles = 40000;
+    init_set(0);
+    fork
+      begin
+        settle(500);
+        fabric_reset(4);
+        settle(1500);
+        fabric_reset(7);
+        settle(2500);
+        fabric_reset(5);
+      end
+      begin
+        sector_retry(2600, 0, 6);
+        sector_retry(1300, 0, 2, NOISE_GAUSS, 9, 0, 2);
+      end
+    join
+    read_status();
+  endtask
+
+  task automatic test_ecc();
+    watchdog_cycles = 40000;
+    init_set(0);
+
+    step("single error on every sample word");
+    send_expect(cmd_ecc_diag(7'h08, 0), ST_OK);
+    send(cmd_status(4));
+    sector_retry(256);
+    send(cmd_status(2));
+
+    step("double error on every sample word");
+    send_expect(cmd_ecc_diag(7'h21, 0), ST_OK);
+    sector_retry(300);
+    send(cmd_status(2));
+
+    step("single error on every decision word");
+    send_expect(cmd_ecc_diag(0, 7'h40), ST_OK);
+    send(cmd_status(4));
+    sector_retry(256);
+    send(cmd_status(2));
+
+    step("double error on every decision word");
+    send_expect(cmd_ecc_diag(0, 7'h05), ST_OK);
+    sector_retry(512);
+    send(cmd_status(2));
+
+    step("single errors on both memories");
+    send_expect(cmd_ecc_diag(7'h10, 7'h02), ST_OK);
+    sector_retry(1000);
+    read_status();
+
+    step("clean retry clears the counts");
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    sector_retry(400);
+    read_status();
+  endtask
+
+  task automatic test_lengths();
+    watchdog_cycles = 110000;
+    init_set(0);
+    init_set(2, -4, 6, -3, 700);
+    step("shortest sector");
+    sector_retry(256);
+    step("one bit past the shortest");
+    sector_retry(257, 0, 3, NOISE_GAUSS, 6, 2, 3);
+    step("longest sector");
+    sector_retry(40960, 0, 30);
+    read_status();
+  endtask
+
+  // Read a result set back and hold it to the noise that made it
+  task automatic check_convergence(int set, int variance, int spread, int bias_limit);
+    int p1;
+    int p2;
+    int bias;
+    int measured;
+    int bias_sum;
+    int variance_sum;
+    bias_sum = 0;
+    variance_sum = 0;
+    for (int c = 0; c < 8; c++) begin
+      send(cmd_param_read(8 * set + c, 0));
+      p1 = int'($signed(last_response[9:0]));
+      p2 = int'($signed(last_response[19:10]));
+      send(cmd_param_read(8 * set + c, 1));
+      bias = int'($signed(last_response[9:0]));
+      send(cmd_param_read(8 * set + c, 2));
+      measured = int'(last_response[15:0]);
+      $display("[%0d] set %0d context %0d: p1 %0d p2 %0d bias %0d variance %0d", cycle, set, c, p1, p2,
+               bias, measured);
+      bias_sum += bias;
+      variance_sum += measured;
+      if (bias > bias_limit || bias < -bias_limit) fail($sformatf("context %0d bias %0d not near 0", c, bias));
+      if (measured > variance + spread || measured < variance - spread) begin
+        fail($sformatf("context %0d variance %0d not near %0d", c, measured, variance));
+      end
+      if (p1 > 32 || p1 < -32 || p2 > 32 || p2 < -32) begin
+        fail($sformatf("context %0d taps %0d, %0d not near 0 for white noise", c, p1, p2));
+      end
+    end
+
+    // Truncation without dither would pull the mean bias down by several units and the
+    // variance toward 1, while the floor in the prediction lifts the bias by about half a unit
+    $display("[%0d] set %0d: mean bias %0.2f, mean variance %0.1f", cycle, set, bias_sum / 8.0,
+             variance_sum / 8.0);
+    if (bias_sum > 4 * bias_limit || bias_sum < -4 * bias_limit) begin
+      fail($sformatf("mean bias %0.2f not near 0", bias_sum / 8.0));
+    end
+    if (variance_sum > 8 * variance + 4 * spread || variance_sum < 8 * variance - 4 * spread) begin
+      fail($sformatf("mean variance %0.1f not near %0d", variance_sum / 8.0, variance));
+    end
+  endtask
+
+  task automatic test_convergence();
+    watchdog_cycles = 40000;
+    send_expect(cmd_steps(16, 6, 6), ST_OK);
+    send_expect(cmd_target(32, 16, 6, 2), ST_OK);
+    step("start set 0: bias 40, variance 1000");
+    for (int c = 0; c < 8; c++) begin
+      send(cmd_param_taps(c, 0, 0));
+      send(cmd_param_bias(c, 40));
+      send(cmd_param_var(c, 1000));
+    end
+
+    step("noise of +20 or -20");
+    sector_retry(4096, 0, 0, NOISE_PLUS_MINUS, 20, 0, 1);
+    check_convergence(1, 400, 80, 12);
+
+    step("noise spread evenly over -8 to 8");
+    sector_retry(4096, 0, 0, NOISE_UNIFORM, 8, 0, 2);
+    check_convergence(2, 24, 14, 8);
+  endtask
+
+  // Run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new(2);
+    $display("[0] test %s, seed %0d", test_name, seed);
+
+    // Release both resets
+    repeat (6) @(posedge fab_clk);
+    fab_reset_request = 1'b0;
+    while (reset_request != 0 || normal_edges < 3) @(posedge clk);
+    step("out of reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "capture": test_capture();
+      "backpressure": test_backpressure();
+      "commands": test_commands();
+      "reset_compute": test_reset_compute();
+      "reset_fabric": test_reset_fabric();
+      "ecc": test_ecc();
+      "lengths": test_lengths();
+      "convergence": test_convergence();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Drain and confirm nothing is left
+    wait_quiet();
+    if (model.llr[0].size() != 0 || model.llr[1].size() != 0) fail("LLRs still expected at the end");
+    if (rsp_expected.size() != 0) fail("responses still expected at the end");
+    finish_run();
+  end
+
+endmodule

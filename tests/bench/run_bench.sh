@@ -1,0 +1,64 @@
+#!/bin/bash
+# Build the top-level testbench and run every test
+
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/bench
+simulator=verilator
+kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period_ns=1.111
+
+# Runs and their seeds, as the bench configuration lists them
+runs=(
+  "+test=workload +seed=1"
+  "+test=idle +seed=2"
+  "+test=capture +seed=3"
+  "+test=backpressure +seed=4"
+  "+test=commands +seed=5"
+  "+test=reset_compute +seed=6"
+  "+test=reset_fabric +seed=7"
+  "+test=ecc +seed=8"
+  "+test=lengths +seed=9"
+  "+test=convergence +seed=10"
+)
+
+# Sources in compile order
+files=(model/ddnp_model_pkg.sv rtl/*.sv models/*.sv "$kit_cells" tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv tb/vardar_ddnp_tb.sv)
+
+# Build once
+echo "building the bench in $build"
+mkdir -p "$build"
+build_start=$(date +%s.%N)
+if ! $simulator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module vardar_ddnp_tb -Mdir "$build/obj" --build-jobs 3 -o vardar_ddnp_tb \
+    "${files[@]}" > "$build/build.log" 2>&1; then
+  tail -30 "$build/build.log"
+  echo "FAIL build"
+  exit 1
+fi
+echo "built in $(echo "$(date +%s.%N) - $build_start" | bc) s"
+
+# Run each test
+failures=0
+total=0
+for entry in "${runs[@]}"; do
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log="$build/$(echo "$entry" | sed 's/^+test=//; s/ .*//').log"
+  start=$(date +%s.%N)
+  timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  # The simulator reports after $finish, so take the last line of the bench's own
+  last=$(grep -v -E '^- |^FIGURE ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|^%(Error|Fatal)" "$log"; then
+    printf "pass  %-32s %6.2f s\n" "$name" "$seconds"
+  else
+    printf "FAIL  %-32s %6.2f s  (%s)\n" "$name" "$seconds" "$(grep -m1 -E 'ERROR|BENCH FAIL|Error' "$log" || echo "$last")"
+    failures=$((failures + 1))
+  fi
+  grep -h "^FIGURE" "$log" || true
+done
+
+printf "total run time %.2f s, %d of %d runs failed\n" "$total" "$failures" "${#runs[@]}"
+[ "$failures" -eq 0 ]
