@@ -275,7 +275,8 @@ Status registers
      - decision words written in the latest write-back
    * -
      - 11
-     - decisions valid (not invalidated by a capture start or a reset)
+     - decisions valid: set when a write-back opens, cleared by a capture
+       start and by a reset
    * - 2
      - 15:0
      - single errors in the last retrain pass (saturating)
@@ -335,7 +336,7 @@ Order and collisions
      - done
      - done, except ``PARAM_READ`` (``BUSY``)
    * - ``ARM``
-     - done (already armed: no change, ``OK``)
+     - ``OK`` with no change (already armed, or a capture running)
      - ``BUSY``
      - ``BUSY``
    * - ``DISARM``
