@@ -206,7 +206,9 @@ at its end, or at once if it is refused.
      - 6:0 sample mask, 13:7 decision mask
      - sets the check-bit masks for writes
 
-Bits not named are ignored. Opcodes 0, 13, 14 and 15 are unknown.
+Bits not named are ignored. Opcodes 0, 13, 14 and 15 are unknown. A command
+that is refused in the present state gets ``BUSY`` even if a field is also out
+of range.
 
 Responses
 ---------
@@ -266,7 +268,8 @@ Status registers
      - captured word count
    * -
      - 14, 15, 16, 17
-     - capture armed, capture running, sector valid, capture overflow
+     - capture armed (waiting for a start mark), capture running, sector
+       valid, capture overflow (cleared by the next capture start)
    * -
      - 18, 19
      - write-back open, retry running
@@ -279,7 +282,8 @@ Status registers
        start and by a reset
    * - 2
      - 15:0
-     - single errors in the last retrain pass (saturating)
+     - single errors in sample and decision words of the last retrain pass
+       (saturating); it counts up while the pass runs
    * -
      - 16
      - double error in the last retrain pass

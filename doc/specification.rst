@@ -64,7 +64,7 @@ of w bits, ``usat_w(x)`` to the range 0 to 2^w - 1.
      - signed integer, in sample units
    * - noise n
      - 10
-     - signed integer, never saturates (range -383 to 384 fits)
+     - signed integer, never saturates (range -384 to 383 fits)
    * - predictor taps p1, p2
      - 10 each
      - signed, 8 fraction bits (value / 256)
@@ -267,8 +267,8 @@ to ``min(N - 1, (i+1)*L + 30)``, and after sample k sends bit k - 31 if that bit
 is its own. The last lane reaches sample N - 1 and then flushes: it sends bits
 N - 31 to N - 1 from positions 30 down to 0 of the best state after sample
 N - 1, skipping any bit that is not its own. Each lane sends its bits in
-increasing order. Because N is at least 256 every segment holds at least 128
-bits.
+increasing order. Because N is at least 256, every segment of the two-lane
+design holds at least 128 bits, so only the last lane reaches sample N - 1.
 
 Sample and decision memories
 ----------------------------
@@ -424,7 +424,8 @@ Retry sequence
 One lane would take N + 31 detect cycles (about 74,200 in all), and a third
 lane would wait behind the two-slot ``llr_`` port, so the design has two lanes.
 The parameter ``LANES`` (1 to 3) stays in the RTL for trial synthesis. With
-three lanes, slot 0 alternates between lanes 0 and 2.
+three lanes, slot 0 carries lane 0's first LLR, then lane 2's first, and so on
+in strict turn, and the rest of lane 0's LLRs once lane 2 has sent its last.
 
 Clocking
 --------
