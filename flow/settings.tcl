@@ -1,0 +1,117 @@
+# Layout settings
+
+set design vardar_ddnp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+set layout_dir build/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+set_thread_count 8
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_2048x39.lef \
+  $platform_dir/lef/fakeregfile_32x46.lef]
+
+# Setup corner only: slow, 0.63 V, 100 C
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                 SEQ_${vt}_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
+  $platform_dir/lib/NLDM/fakeregfile_32x46.lib
+
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.3
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+set sample_ram_master fakeram7_2048x39
+set working_ram_master fakeregfile_32x46
+set decision_ram_pattern *u_decisions*
+
+set west_strip_width 10.0
+set east_strip_width 6.0
+set bus_stage_1_cells *u_passthrough*stage1*
+set bus_stage_2_cells *u_passthrough*stage2*
+set ram_channel_width 10.0
+set ram_halo 1.0
+set wall_south_share 0.5
+# Macro corners sit on this grid so that the M4 pins land on tracks and the rows cut cleanly
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Position of the working memory within the logic east of the wall, as shares of its width and the core height
+set working_ram_x_share 0.2
+set working_ram_y_share 0.5
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins: edge, first and last share of the edge, port patterns in order
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_groups {
+  {north 0.04 0.40 {eq_sample* eq_valid eq_sector_start eq_sector_end}}
+  {north 0.45 0.50 {clk rst_n}}
+  {north 0.54 0.96 {seq_cmd_data* seq_cmd_valid seq_cmd_ready seq_rsp_data* seq_rsp_valid seq_rsp_ready}}
+  {south 0.04 0.36 {scan_en scan_in* scan_out*}}
+  {south 0.40 0.62 {dec_data* dec_start dec_valid dec_ready}}
+  {south 0.66 0.96 {llr_valid* llr_ready llr_value0* llr_index0* llr_value1* llr_index1*}}
+  {west  0.02 0.98 {fab_clk fab_rst_n bm_in*}}
+  {east  0.02 0.98 {bm_out*}}
+}
+
+# Power grid
+set power_pin_layer M9
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M8 straps sit in the gaps between M6 pairs, so that the M6 to M9 via stacks never land under an M8 strap of the other net
+set m8_strap {width 1.6 spacing 9.2 pitch 21.6 offset 2.749}
+set m9_strap {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
+# Cut pitches above M6 avoid the V6 to V8 spacing faults of the default via arrays
+set upper_cut_pitch 0.114
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density 0.60
+# Repair aims this far past zero (ps), for the skew that the clock tree will add
+set setup_repair_margin 50
+
+# Scan
+set compute_clock clk
+set fabric_clock fab_clk
+set compute_chains 14
+set fabric_chains 2
+set reset_ports {rst_n fab_rst_n}
+set scan_enable_port scan_en
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Timing reports
+set report_path_count 10

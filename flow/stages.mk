@@ -1,0 +1,64 @@
+# Layout stages
+
+LAYOUT_DIR ?= build/layout
+SYNTH_NETLIST ?= build/synth/vardar_ddnp.v
+FLOW_SDC ?= constraints/flow.sdc
+LAYOUT_SDC_INPUTS ?= constraints/vardar_ddnp.sdc constraints/flow.sdc
+
+LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
+layout_helpers := flow/settings.tcl flow/common.tcl
+
+layout_inputs_1_floorplan := flow/floorplan.tcl $(layout_helpers) $(SYNTH_NETLIST)
+layout_inputs_2_scan_swap := flow/scan_swap.tcl $(layout_helpers) $(LAYOUT_DIR)/1_floorplan.odb
+layout_inputs_3_pdn := flow/pdn.tcl $(layout_helpers) $(LAYOUT_DIR)/2_scan_swap.odb
+layout_inputs_4_global_place := flow/global_place.tcl $(layout_helpers) $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_5_scan_stitch := flow/scan_stitch.tcl $(layout_helpers) $(LAYOUT_DIR)/4_global_place.odb
+layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SDC_INPUTS)
+
+# A stage reruns only when the content of one of its inputs changes: the digest file is rewritten only then
+define layout_stage
+$(LAYOUT_DIR)/$(1).inputs: $$(layout_inputs_$(1)) layout_force
+	@mkdir -p $(LAYOUT_DIR)
+	@sha256sum $$(layout_inputs_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
+	@test -n "$$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "== layout stage $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
+	@( LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC="$(FLOW_SDC)" \
+	   $$(PNR) flow/$(2).tcl; echo $$$$? > $(LAYOUT_DIR)/logs/$(1).status ) 2>&1 | tee $(LAYOUT_DIR)/logs/$(1).log
+	@status=$$$$(cat $(LAYOUT_DIR)/logs/$(1).status); \
+	 if [ "$$$$status" != 0 ]; then rm -f $$@; echo "layout stage $(1) failed"; exit 1; fi
+
+$(2): $(LAYOUT_DIR)/$(1).odb
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
+
+# Floorplan and scan targets on the stitched placement
+check_floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_scan_swap.def \
+	  --placed $(LAYOUT_DIR)/5_scan_stitch.def --settings flow/settings.tcl
+
+# Picture of the placed design
+doc/layout_placed.png: $(LAYOUT_DIR)/6_detail_place.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/6_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+layout: $(LAYOUT_DIR)/6_detail_place.odb
+
+layout_force:
+
+.PHONY: layout layout_force check_floorplan floorplan scan_swap pdn global_place scan_stitch detail_place
+
+# The floorplan check must reject a floorplan that breaks its rules
+check_floorplan_bad_case:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
+	    --placed tests/cases/floorplan_bad.def --settings flow/settings.tcl; then \
+	  echo "check_floorplan passed tests/cases/floorplan_bad.def"; exit 1; \
+	else \
+	  echo "check_floorplan rejected tests/cases/floorplan_bad.def as expected"; \
+	fi
+
+.PHONY: check_floorplan_bad_case
