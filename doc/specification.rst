@@ -427,6 +427,92 @@ The parameter ``LANES`` (1 to 3) stays in the RTL for trial synthesis. With
 three lanes, slot 0 carries lane 0's first LLR, then lane 2's first, and so on
 in strict turn, and the rest of lane 0's LLRs once lane 2 has sent its last.
 
+Size
+----
+
+Synthesis of the two-lane design gives 65,576 cells with 12,709 flops, and
+71,290 cells after scan, repair and tap insertion (run ``layout_01``). Each
+lane holds about 28,000 cells, of which the branch metrics take 16,000 and the
+survivor registers 7,800, against the plan's estimate of 19,000 to 28,000 a
+lane. The planned size of the block is therefore corrected from 51,000 to
+about 71,000 placed cells. runs/synthesis_lanes.rst gives the counts for one,
+two and three lanes.
+
+Floorplan
+---------
+
+The core is sized from the scan-swapped netlist. With 10,479 um2 of standard
+cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
+6.08 x 16.8 um register file), 52% utilization needs 59,430 um2. A width of
+1.3 times the height then gives a core of 278.6 x 213.3 um (790 rows) and,
+with a margin of 2.16 um, a die of 282.9 x 217.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Reason
+   * - pass-through stage 1
+     - 10 um strip at the west edge
+     - next to ``bm_in``
+   * - SRAM wall
+     - six columns from x = 12 um, mirrored so that the pins face east, with a
+       10 um channel east of each column and a 1 um halo
+     - the SRAMs' pins all lie on one edge, and the channels take the pin
+       wiring and the hold buffers
+   * - decision SRAM
+     - the easternmost column of the wall
+     - nearest the retrainer
+   * - logic
+     - the 84 um band east of the wall, and the bands above and below it
+     - lanes, retrainer, store and control
+   * - register file
+     - in the logic band, a fifth of its width east of the wall, at mid height
+     - beside the retrainer
+   * - pass-through stage 2
+     - 6 um strip at the east edge
+     - next to ``bm_out``
+
+The wall is 166.6 um tall in a core of 213.3 um, which leaves 23 um above and
+below it for cells and for the north and south pins. The SRAMs' obstructions
+cover M1 to M4, so wires cross the wall on M5 to M7. The 288 bus wires run
+east to west on M4 and M6 and cross the wall on M6, which has about 2,600
+tracks over the wall's height.
+
+Pins sit on the edge of their interface: ``clk``, ``rst_n``, ``eq_`` and
+``seq_`` on the north edge, ``dec_``, ``llr_`` and ``scan_`` on the south,
+``bm_in``, ``fab_clk`` and ``fab_rst_n`` on the west, ``bm_out`` on the east,
+on M4 (east and west) and M5 (north and south).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+   * - M5
+     - straps, also over the SRAMs to reach their M4 supply pins
+     - 0.12, 5.4
+   * - M6
+     - straps
+     - 0.288, 5.4
+   * - M8
+     - straps
+     - 1.6, 21.6
+   * - M9
+     - straps, which are the block's supply pins
+     - 1.6, 21.6
+
+Vias above M6 use a cut pitch of 0.114 um, because the default via arrays
+break the kit's via spacing rules there.
+
 Clocking
 --------
 
