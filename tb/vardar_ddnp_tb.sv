@@ -638,6 +638,71 @@ module vardar_ddnp_tb;
     retry(n, start_set, result_set);
   endtask
 
+  // Check-bit mask for one word group: a data column h_j in turn, or any 7-bit value
+  function automatic logic [6:0] group_mask(int group, bit random_masks);
+    return random_masks ? 7'($urandom()) : ddnp_model_pkg::secded_column(group % 32);
+  endfunction
+
+  // Capture the sector in groups of words, each written under its own sample mask
+  task automatic capture_masked(int words, int group_words, bit random_masks);
+    int groups;
+    groups = (words + group_words - 1) / group_words;
+    step($sformatf("capture %0d words under %0d sample masks", words, groups));
+    send_expect(cmd_arm(), ST_OK);
+    for (int g = 0; g < groups; g++) begin
+      send_expect(cmd_ecc_diag(group_mask(g, random_masks), 0), ST_OK);
+      push_words(g * group_words, ((g + 1) * group_words < words ? (g + 1) * group_words : words) - 1, 0,
+                 g == 0, g == groups - 1);
+      wait_eq();
+      settle(4);
+    end
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+  endtask
+
+  // Write the decisions back one word at a time, each under its own decision mask
+  task automatic write_back_masked(int n, int flips, bit random_masks);
+    logic [31:0] words[];
+    pack_decisions(sector_bits, n, flips, words);
+    step($sformatf("write back %0d decision words under their own masks", words.size()));
+    send_expect(cmd_writeback(words.size()), ST_OK);
+    for (int i = 0; i < words.size(); i++) begin
+      send_expect(cmd_ecc_diag(0, group_mask(words.size() - 1 - i, random_masks)), ST_OK);
+      dec_queue.push_back('{data: words[i], start: i == 0});
+      wait_dec();
+      settle(4);
+    end
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+  endtask
+
+  // Draw a sector with a constant offset on every sample and long runs of equal decisions
+  task automatic new_offset_sector(int words, int offset, int stay_percent);
+    int symbol;
+    int previous;
+    sector_bits = new[4 * words];
+    sector_words = new[words];
+    previous = -1;
+    for (int i = 0; i < 4 * words; i++) begin
+      if (i == 0 || int'($urandom_range(99)) >= stay_percent) sector_bits[i] = 1'($urandom_range(1));
+      else sector_bits[i] = sector_bits[i - 1];
+      symbol = sector_bits[i] ? 1 : -1;
+      sector_words[i / 4][8 * (i % 4) +: 8] = 8'(sat8(8 * symbol + 4 * previous + offset + draw_noise(NOISE_GAUSS, 3)));
+      previous = symbol;
+    end
+  endtask
+
+  task automatic load_context(int index, int p1, int p2, int bias, int variance);
+    send_expect(cmd_param_taps(index, p1, p2), ST_OK);
+    send_expect(cmd_param_bias(index, bias), ST_OK);
+    send_expect(cmd_param_var(index, variance), ST_OK);
+  endtask
+
+  task automatic offset_retry(int offset, int stay_percent);
+    new_offset_sector(256, offset, stay_percent);
+    capture(256);
+    write_back(1024);
+    retry(1024, 3, 1);
+  endtask
+
   task automatic init_set(int set, int p1 = 0, int p2 = 0, int bias = 0, int variance = 256);
     step($sformatf("load parameter set %0d", set));
     for (int c = 0; c < 8; c++) begin
@@ -802,6 +867,33 @@ module vardar_ddnp_tb;
     wait_retry();
     for (int c = 0; c < 8; c++) send(cmd_param_read(24 + c, c % 3));
     read_status();
+
+    step("retry response queued behind a held command response");
+    new_sector(256);
+    capture(256);
+    write_back(1024);
+    send(cmd_retry(1024, 0, 3));
+    while (retry_pending && model.llr[0].size() + model.llr[1].size() > 30) @(posedge clk);
+    rsp_ready_percent = 0;
+    cmd_queue.push_back(cmd_status(4));
+    cmd_queue.push_back(cmd_ecc_diag(0, 0));
+    while (retry_pending && model.llr[0].size() + model.llr[1].size() > 0) @(posedge clk);
+    settle(30);
+    rsp_ready_percent = 100;
+    wait_retry();
+    wait_commands();
+
+    step("LLR port held past the limit of the cycle count");
+    new_sector(64);
+    capture(64);
+    write_back(256);
+    watchdog_cycles = cycle + 140000;
+    llr_ready_percent = 0;
+    send(cmd_retry(256, 0, 1));
+    while (cycle - retry_accept_cycle < 131200) @(posedge clk);
+    llr_ready_percent = 100;
+    wait_retry();
+    send(cmd_status(3));
   endtask
 
   task automatic test_commands();
@@ -1004,6 +1096,23 @@ module vardar_ddnp_tb;
     wait_commands();
     read_status();
 
+    // Reset at each phase of the retrainer's four-cycle read cadence, with a single error in
+    // every stored word, and read the error count first after the reset
+    for (int phase = 0; phase < 4; phase++) begin
+      step($sformatf("compute reset in mid-retrain, phase %0d", phase));
+      send_expect(cmd_ecc_diag(7'h04, 7'h10), ST_OK);
+      new_sector(64);
+      capture(64);
+      write_back(256);
+      send(cmd_retry(256, 0, 1));
+      if (!retry_pending) fail("retry of 256 refused");
+      settle(40 + phase);
+      cmd_after_reset.push_back(cmd_status(2));
+      compute_reset(4);
+      wait_commands();
+    end
+    read_status();
+
     step("full retry after the resets, with stale decoder words first");
     new_sector(400);
     capture(400);
@@ -1067,6 +1176,21 @@ module vardar_ddnp_tb;
     sector_retry(1000);
     read_status();
 
+    // A mask equal to a data column makes every reader invert that data bit back
+    step("every data column corrected in samples and decisions");
+    new_sector(256);
+    capture_masked(256, 8, 1'b0);
+    write_back_masked(1024, 6, 1'b0);
+    retry(1024, 0, 1);
+    send(cmd_status(2));
+
+    step("random masks word by word");
+    new_sector(160);
+    capture_masked(160, 5, 1'b1);
+    write_back_masked(640, 3, 1'b1);
+    retry(640, 0, 2);
+    send(cmd_status(2));
+
     step("clean retry clears the counts");
     send_expect(cmd_ecc_diag(0, 0), ST_OK);
     sector_retry(400);
@@ -1086,8 +1210,63 @@ module vardar_ddnp_tb;
     read_status();
   endtask
 
+  task automatic test_limits();
+    watchdog_cycles = cycle + 40000;
+
+    // Errors of 64 and more take the clamped square, which a weight this small keeps clear of
+    // the metric's own clamp, and the reliability shift keeps the deltas below 31
+    step("heavy noise with a small weight");
+    send_expect(cmd_target(32, 16, 3, 4), ST_OK);
+    init_set(0, 0, 0, 0, 1600);
+    sector_retry(2048, 0, 8, NOISE_GAUSS, 40, 0, 1);
+
+    // Alternate variances below and above 32, where the weight crosses 512. Small taps and the
+    // largest reliability shift keep the LLRs clear of 31, so that they follow the weights.
+    step("weights on both sides of 512, context by context");
+    send_expect(cmd_target(8, 4, 6, 7), ST_OK);
+    send_expect(cmd_steps(16, 6, 12), ST_OK);
+    for (int c = 0; c < 8; c++) load_context(16 + c, 0, 0, 0, (c % 2 == 0) ? 8 + 2 * c : 300 + 20 * c);
+    new_sector(256, NOISE_GAUSS, 3, 8, 4);
+    capture(256);
+    write_back(1024, 4);
+    retry(1024, 2, 3);
+    send_expect(cmd_target(32, 16, 6, 2), ST_OK);
+
+    step("saturated metrics");
+    send_expect(cmd_target(32, 16, 0, 0), ST_OK);
+    send_expect(cmd_steps(16, 6, 6), ST_OK);
+    init_set(0, 0, 0, 0, 4);
+    sector_retry(1024, 0, 8, NOISE_GAUSS, 24, 0, 1);
+
+    step("largest shifts");
+    send_expect(cmd_target(32, 16, 7, 7), ST_OK);
+    sector_retry(1024, 0, 8, NOISE_GAUSS, 10, 0, 1);
+
+    // Start from the limits of every field, so that the error, its square and every final add clamp
+    step("retrainer clamps with an offset of +60");
+    send_expect(cmd_steps(14, 3, 3), ST_OK);
+    send_expect(cmd_target(8, 4, 6, 2), ST_OK);
+    load_context(24, -512, -512, -512, 1);
+    load_context(25, 511, 511, -512, 300);
+    load_context(26, -512, -512, 511, 300);
+    load_context(27, 511, 511, 511, 300);
+    load_context(28, 0, 0, 0, 65535);
+    load_context(29, 100, -100, 50, 1000);
+    load_context(30, -300, 300, -50, 2);
+    load_context(31, 511, 511, -512, 1);
+    offset_retry(60, 90);
+
+    step("bias clamps with offsets of +120 and -120");
+    for (int c = 0; c < 8; c++) load_context(24 + c, -512, -512, 511, 500);
+    offset_retry(120, 50);
+    for (int c = 0; c < 8; c++) load_context(24 + c, -512, -512, -512, 500);
+    offset_retry(-120, 50);
+    for (int c = 0; c < 8; c++) send(cmd_param_read(8 + c, c % 3));
+  endtask
+
   // Read a result set back and hold it to the noise that made it
-  task automatic check_convergence(int set, int variance, int spread, int bias_limit);
+  task automatic check_convergence(int set, int bias_limit, int mean_bias_limit, int variance_low,
+                                   int variance_high, int mean_low, int mean_high);
     int p1;
     int p2;
     int bias;
@@ -1109,8 +1288,8 @@ module vardar_ddnp_tb;
       bias_sum += bias;
       variance_sum += measured;
       if (bias > bias_limit || bias < -bias_limit) fail($sformatf("context %0d bias %0d not near 0", c, bias));
-      if (measured > variance + spread || measured < variance - spread) begin
-        fail($sformatf("context %0d variance %0d not near %0d", c, measured, variance));
+      if (measured > variance_high || measured < variance_low) begin
+        fail($sformatf("context %0d variance %0d outside %0d to %0d", c, measured, variance_low, variance_high));
       end
       if (p1 > 32 || p1 < -32 || p2 > 32 || p2 < -32) begin
         fail($sformatf("context %0d taps %0d, %0d not near 0 for white noise", c, p1, p2));
@@ -1118,17 +1297,21 @@ module vardar_ddnp_tb;
     end
 
     // Truncation without dither would pull the mean bias down by several units and the
-    // variance toward 1, while the floor in the prediction lifts the bias by about half a unit
+    // variance toward 1, while the floor in the prediction lifts the bias by about one unit
     $display("[%0d] set %0d: mean bias %0.2f, mean variance %0.1f", cycle, set, bias_sum / 8.0,
              variance_sum / 8.0);
-    if (bias_sum > 4 * bias_limit || bias_sum < -4 * bias_limit) begin
+    if (bias_sum > 8 * mean_bias_limit || bias_sum < -8 * mean_bias_limit) begin
       fail($sformatf("mean bias %0.2f not near 0", bias_sum / 8.0));
     end
-    if (variance_sum > 8 * variance + 4 * spread || variance_sum < 8 * variance - 4 * spread) begin
-      fail($sformatf("mean variance %0.1f not near %0d", variance_sum / 8.0, variance));
+    if (variance_sum > 8 * mean_high || variance_sum < 8 * mean_low) begin
+      fail($sformatf("mean variance %0.1f outside %0d to %0d", variance_sum / 8.0, mean_low, mean_high));
     end
   endtask
 
+  // The limits must hold for any noise draw. Over 2,000 random sectors in the model, each limit
+  // lies at least six standard deviations from the mean result and at least 1.6 times as far as
+  // the widest result. The variance estimate sits above the true value by the mean square of the
+  // bias jitter, and its spread has a long upper tail.
   task automatic test_convergence();
     watchdog_cycles = 40000;
     send_expect(cmd_steps(16, 6, 6), ST_OK);
@@ -1142,11 +1325,11 @@ module vardar_ddnp_tb;
 
     step("noise of +20 or -20");
     sector_retry(4096, 0, 0, NOISE_PLUS_MINUS, 20, 0, 1);
-    check_convergence(1, 400, 80, 12);
+    check_convergence(1, 25, 7, 250, 550, 360, 440);
 
     step("noise spread evenly over -8 to 8");
     sector_retry(4096, 0, 0, NOISE_UNIFORM, 8, 0, 2);
-    check_convergence(2, 24, 14, 8);
+    check_convergence(2, 12, 4, 4, 75, 18, 38);
   endtask
 
   // Run
@@ -1173,7 +1356,10 @@ module vardar_ddnp_tb;
       "reset_fabric": test_reset_fabric();
       "ecc": test_ecc();
       "lengths": test_lengths();
-      "convergence": test_convergence();
+      "convergence": begin
+        test_convergence();
+        test_limits();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

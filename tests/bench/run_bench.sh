@@ -1,10 +1,14 @@
 #!/bin/bash
-# Build the top-level testbench and run every test
+# Build the top-level testbench and run its tests
+#
+# Usage: tests/bench/run_bench.sh [TEST [SEEDS]]
+# With no argument every run below is made. TEST alone makes that test's own run, and
+# SEEDS runs it that many times with seeds 101, 102 and so on.
 
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 simulator=verilator
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period_ns=1.111
@@ -22,6 +26,25 @@ runs=(
   "+test=lengths +seed=9"
   "+test=convergence +seed=10"
 )
+
+# Pick one test, or one test over many seeds
+if [ $# -ge 1 ]; then
+  selected=()
+  for entry in "${runs[@]}"; do
+    case "$entry" in "+test=$1 "*) selected+=("$entry") ;; esac
+  done
+  if [ ${#selected[@]} -eq 0 ]; then
+    echo "FAIL no test named $1"
+    exit 1
+  fi
+  if [ $# -ge 2 ]; then
+    selected=()
+    for ((i = 1; i <= $2; i++)); do
+      selected+=("+test=$1 +seed=$((100 + i))")
+    done
+  fi
+  runs=("${selected[@]}")
+fi
 
 # Sources in compile order
 files=(model/ddnp_model_pkg.sv rtl/*.sv models/*.sv "$kit_cells" tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv tb/vardar_ddnp_tb.sv)
@@ -44,7 +67,7 @@ failures=0
 total=0
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$build/$(echo "$entry" | sed 's/^+test=//; s/ .*//').log"
+  log="$build/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s.%N)
   timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
