@@ -1,0 +1,79 @@
+# Vardar-DDNP synthesis
+
+# Read the arguments
+lassign $argv lanes threads vt_list out_dir
+set sources [lrange $argv 4 end]
+set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out_dir
+set_thread_count $threads
+
+# Read the slow libraries, one set for each threshold voltage
+set cell_libs {}
+foreach vt $vt_list {
+    lappend cell_libs $kit_lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend cell_libs $kit_lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend cell_libs $kit_lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend cell_libs $kit_lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend cell_libs $kit_lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Bar cells that the scan swap or the layout cannot take
+# Flops must map to DFFHQN, which has the scan twin SDFH. The xp cells are
+# barred as in the platform.
+set barred {DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+puts "synth: reading [llength $cell_libs] libraries for $vt_list"
+read_liberty -dont_use $barred {*}$cell_libs
+
+# Read the macros last, since the first library sets the units
+read_liberty $kit_lib/fakeram7_2048x39.lib $kit_lib/fakeregfile_32x46.lib
+
+# Read the RTL
+puts "synth: reading [llength $sources] RTL files with LANES=$lanes"
+read_rtl -top vardar_ddnp -parameter LANES=$lanes {*}$sources
+
+# Keep every register as written
+# The sign-off RTL check pairs registers by name and cannot follow registers
+# that are joined or stored inverted, even where they are constant from reset.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the function-mode constraints
+set ::SIGNOFF_MODE func
+read_sdc -read_dir /opt/signoff constraints/vardar_ddnp.sdc
+
+# Keep the instantiated clock gates
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Build the netlist
+puts "synth: synthesizing on $threads threads"
+synthesize -stages $out_dir/stages
+
+# Write the netlist and reports
+puts "synth: writing $out_dir/vardar_ddnp.v"
+write_netlist $out_dir/vardar_ddnp.v
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
+report_estimate -path_count 10 > $out_dir/estimate.rpt
+report_wns > $out_dir/wns.rpt
+report_tns > $out_dir/tns.rpt
+
+# Count cells by threshold voltage
+set counts [dict create R 0 L 0 SL 0]
+set total 0
+set netlist [open $out_dir/vardar_ddnp.v]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*\S+_ASAP7_75t_(R|L|SL)\s} $line -> vt]} {
+        dict incr counts $vt
+        incr total
+    }
+}
+close $netlist
+set report [open $out_dir/vt.rpt w]
+dict for {vt count} $counts {
+    puts $report [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+}
+puts $report [format "all %7d" $total]
+close $report
+puts "synth: SLVT [dict get $counts SL] of $total cells"

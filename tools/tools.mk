@@ -1,0 +1,22 @@
+# Tool commands and options
+
+# Synthesis
+SYNTH_THREADS := 4
+SYNTH_VT := RVT LVT SLVT
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Router, which runs each layout stage script
+PNR_THREADS := 4
+PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_NETLIST_RUN = $(PNR) tools/write_netlist.tcl
+
+# Simulator
+SIM_RUN = poppy sim
+
+# Equivalence
+EQCHECK_THREADS := 4
+EQCHECK_BUDGET_S := 1800
+EQCHECK_RUN = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck.sh
+
+# Versions, for the record of each run
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
