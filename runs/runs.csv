@@ -3,3 +3,10 @@ layout_01_first_placement,6_detail_place,0.034,0.000,-0.005,0,,31670
 layout_02_scan_enable_across_clocks,6_detail_place,-1.028,-9813.363,-0.004,0,,31633
 layout_03_upper_grid,6_detail_place,-1.029,-9812.554,-0.004,0,,31633
 layout_04_repair_margin,6_detail_place,-1.021,-9761.560,-0.005,0,,31631
+synthesis_lanes1,synthesis,-0.129,-30.280,,,,25914.7
+synthesis_lanes2,synthesis,-0.151,-34.466,,,,29862.9
+synthesis_lanes3,synthesis,-0.212,-54.618,,,,33743.3
+backend_01_clock_tree,7_clock_tree,-0.032,-1.118,0.004,,,32436
+backend_02_global_route,8_global_route,0.018,0.000,0.015,0,,32637
+backend_03_detail_route,9_detail_route,0.017,0.000,0.009,0,0,32637
+constraints_flow_false_paths,6_detail_place,0.039,0.000,-0.005,,,31841
