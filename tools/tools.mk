@@ -10,6 +10,9 @@ PNR_THREADS := 4
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_NETLIST_RUN = $(PNR) tools/write_netlist.tcl
 
+# Bound the tree builder's skew, which it otherwise spends on timing
+export CTS_ARGS := -max_skew 30
+
 # Simulator
 SIM_RUN = poppy sim
 
