@@ -115,3 +115,48 @@ set scan_enable_fanout 24
 
 # Timing reports
 set report_path_count 10
+
+# Hold corner: fast, 0.77 V, 0 C. The memories have a typical view only, which serves both corners.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz
+                 OA_${vt}_FF_nldm_211120.lib.gz SIMPLE_${vt}_FF_nldm_211120.lib.gz
+                 SEQ_${vt}_FF_nldm_220123.lib} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend fast_libs \
+  $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
+  $platform_dir/lib/NLDM/fakeregfile_32x46.lib
+
+# Clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+# The platform's clock wire estimate (51 ohm/um) is far above M5's 19, where the trunks run
+set clock_wire_layer M5
+# Options of the tree builder beyond OpenROAD's own, such as a bound on skew, come from the tool settings
+set clock_tree_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set clock_tree_args $::env(CTS_ARGS)
+}
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set clock_setup_margin 20
+set hold_repair_margin 15
+
+# Global routing
+# The platform takes a quarter of every layer's capacity off for detailed routing
+set global_route_adjustment 0.25
+set route_setup_margin 10
+
+# Detailed routing
+# Routing starts only within this much of setup (ps) on the global routes
+set route_setup_limit -20
+set route_end_iteration 64
+# Every row takes fill of the threshold voltage beside it, so each flavour needs its own fill cells
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

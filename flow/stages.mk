@@ -62,3 +62,49 @@ check_floorplan_bad_case:
 	fi
 
 .PHONY: check_floorplan_bad_case
+
+# Clock tree, routing and the final views
+ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route
+route_helpers := $(layout_helpers) flow/route_common.tcl scripts/clock_report.tcl tools/tools.mk
+layout_inputs_7_clock_tree := flow/clock_tree.tcl $(route_helpers) $(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_8_global_route := flow/global_route.tcl $(route_helpers) $(LAYOUT_DIR)/7_clock_tree.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_9_detail_route := flow/detail_route.tcl $(route_helpers) $(LAYOUT_DIR)/8_global_route.odb $(LAYOUT_SDC_INPUTS)
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
+
+# The detailed routing stage also writes the final database, DEF, netlist and SPEF
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/9_detail_route.odb ; @:
+
+# Merge the cell layouts into the routed DEF. The memories have no layout and stay empty cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(LAYOUT_DIR)/vardar_ddnp.gds.inputs: $(LAYOUT_DIR)/final.def scripts/merge_gds.py layout_force
+	@sha256sum $(LAYOUT_DIR)/final.def scripts/merge_gds.py > $@.new
+	@echo "$(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_ALLOW_EMPTY)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/vardar_ddnp.gds: $(LAYOUT_DIR)/vardar_ddnp.gds.inputs
+	@echo "== GDS merge, log in $(LAYOUT_DIR)/logs/gds.log"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { cat $(LAYOUT_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@cat $(LAYOUT_DIR)/logs/gds.log
+
+gds: $(LAYOUT_DIR)/vardar_ddnp.gds
+
+layout_final: $(LAYOUT_DIR)/vardar_ddnp.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
+
+# Picture of the routed design, cut to 64 colours to keep it small
+doc/layout_routed.png: $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/layout_routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
+	magick $(LAYOUT_DIR)/layout_routed_full.png -colors 64 PNG8:$@
+
+.PHONY: clock_tree global_route detail_route gds layout_final

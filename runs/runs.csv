@@ -10,3 +10,4 @@ backend_01_clock_tree,7_clock_tree,-0.032,-1.118,0.004,,,32436
 backend_02_global_route,8_global_route,0.018,0.000,0.015,0,,32637
 backend_03_detail_route,9_detail_route,0.017,0.000,0.009,0,0,32637
 constraints_flow_false_paths,6_detail_place,0.039,0.000,-0.005,,,31841
+backend_04_port_buffers,9_detail_route,0.018,0.000,0.012,0,0,32499

@@ -1,0 +1,157 @@
+# Clock tree
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/route_common.tcl
+
+read_corners 6_detail_place
+read_constraints $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# Buffer every port that switches, so that no port meets logic directly
+log_step "buffer ports"
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# Take the memory clock pins off their nets
+# The tree builder would give the memories a macro tree of their own, clocked well before the flops that talk to them.
+# They are hung on the register tree after it is built instead.
+log_step "detach memory clock pins"
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins $iterm
+  }
+  if {$pins eq ""} {
+    continue
+  }
+  set flops {}
+  foreach sink [$net getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+      lappend flops $sink
+    }
+  }
+  if {$flops eq ""} {
+    fail_stage "[$inst getName] shares its clock net [$net getName] with no flop"
+  }
+  lappend detached [list $inst $pins $flops]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+}
+puts "[llength $detached] memories detached from their clock"
+
+# Build the trees
+log_step "clock tree synthesis"
+estimate_parasitics -placement
+clock_tree_synthesis {*}$clock_tree_args
+report_cts
+
+# Hang each memory on the tree one level above the nearest flop that shared its clock, through a buffer of its own
+# A memory pin put straight on a leaf or on the net above it slowed the flops there by up to 170 ps.
+log_step "attach memory clock pins"
+set index 0
+foreach entry $detached {
+  foreach {inst pins flops} $entry {}
+  foreach {found pin_x pin_y} [[lindex $pins 0] getAvgXY] {}
+  set best ""
+  set best_distance 1e12
+  foreach flop $flops {
+    set box [[$flop getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set net [$best getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf [$driver getInst]
+      set input [$leaf findITerm A]
+      if {[regexp {^BUF} [[$leaf getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+  }
+  set load_pins {}
+  foreach iterm $pins {
+    $iterm connect $net
+    lappend load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  set box [[$best getInst] getBBox]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
+    -location [list [um [$box xMin]] [um [$box yMin]]] \
+    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index]
+  puts [format "%s on %s through %s, nearest flop %s %.1f um away" [$inst getName] [$net getName] \
+    [get_full_name $buffer] [[$best getInst] getName] [um $best_distance]]
+  incr index
+}
+detailed_placement
+
+# Time the tree with its port budgets
+log_step "propagated clocks"
+set ::clock_tree_built 1
+# Read the constraints again without the warning check. They were checked at the first read, and a second read warns
+# as it replaces the first input delay of scan_en before adding the second.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup at the slow corner, then hold at both
+log_step "repair setup"
+repair_timing -setup -setup_margin $clock_setup_margin
+log_step "repair hold"
+repair_timing -hold -hold_margin $hold_repair_margin
+
+log_step "detailed placement"
+detailed_placement
+estimate_parasitics -placement
+if {[catch {check_placement -verbose -report_file_name $report_dir/clock_tree_placement.rpt} result]} {
+  fail_stage "illegal placement: $result"
+}
+puts "placement is legal"
+
+# Write the reports
+log_step "reports"
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner {slow fast} {
+  puts "worst setup and hold ends at the $corner corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+foreach clock [list $compute_clock $fabric_clock] {
+  report_checks -path_delay max -path_group $clock -group_path_count $report_path_count \
+    -scenes slow -fields {fanout capacitance slew} -digits 1 > $report_dir/clock_tree_${clock}_setup.rpt
+  report_checks -path_delay min -path_group $clock -group_path_count $report_path_count \
+    -scenes fast -fields {fanout capacitance slew} -digits 1 > $report_dir/clock_tree_${clock}_hold.rpt
+}
+source scripts/clock_report.tcl
+write_clock_report $report_dir/clock_tree_clocks.rpt
+
+check_macros
+check_supplies
+check_routed_constraints
+save_stage 7_clock_tree
+exit
