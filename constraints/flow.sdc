@@ -8,8 +8,8 @@ source [file join [file dirname [file normalize [info script]]] vardar_ddnp.sdc]
 
 # A free scan_en carries an input delay on both clocks, so the timer also
 # launches it on one clock into scan enables of the other, where the edges
-# come within 1 ps. No other path crosses, and sign-off times the modes with
-# scan_en held, so cut clk to fab_clk here alone.
-set_false_path -from [get_clocks clk] -to [get_clocks fab_clk]
+# come within 1 ps. Sign-off times each mode with scan_en held, so cut only
+# the paths through scan_en that cross from clk to fab_clk.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
 # The same cut from fab_clk to clk
-set_false_path -from [get_clocks fab_clk] -to [get_clocks clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -151,13 +151,15 @@ set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # rst_n is asynchronous and feeds only the first flop of its synchronizer. It
-# is clocked at the pin so that hold is checked there and the timer sees a
-# constrained endpoint, and its setup is replaced by a bound of one period.
-set_input_delay 0 -clock clk [get_ports rst_n]
+# is clocked from the mean register arrival like the other ports, so that hold
+# is checked there without the tree's latency, and its setup is replaced by a
+# bound of one period.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # fab_rst_n is asynchronous and feeds only the first flop of its synchronizer.
-# It is clocked at the pin so that hold is checked there and the timer sees a
-# constrained endpoint, and its setup is replaced by a bound of one period.
-set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
+# It is clocked from the mean register arrival like the other ports, so that
+# hold is checked there without the tree's latency, and its setup is replaced
+# by a bound of one period.
+set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
