@@ -1,0 +1,52 @@
+# Project checks of the targets that sign-off does not measure
+
+# Inputs: the newest layout, and the netlist whose activity gives power, with its parasitics once routed
+CHECK_LAYOUT ?= $(firstword $(wildcard build/layout/final.def) build/layout/6_detail_place.def)
+POWER_NETLIST ?= $(firstword $(wildcard build/layout/final.v) build/synth/vardar_ddnp.v)
+POWER_SPEF ?= $(if $(filter build/layout/final.v,$(POWER_NETLIST)),$(wildcard build/layout/final.spef))
+CHECK_DIR := build/checks
+
+.PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power
+
+check-own: check-clock-gating check-vt check-scan-shift check-power
+
+check-clock-gating:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/clock_gating_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/clock_gating.log
+
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/vt_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/vt_share.log
+
+check-scan-shift:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; scripts/scan_shift_sim.sh $(CHECK_LAYOUT) | tee $(CHECK_DIR)/scan_shift.log
+
+check-power:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/power_run.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  | tee $(CHECK_DIR)/power.log
+
+# Each check must reject its bad case in tests/cases, and for the expected reason
+define expect_failure
+	@echo "== $(1)"
+	@if $(3) > $(CHECK_DIR)/bad_$(1).log 2>&1; then \
+	  tail -5 $(CHECK_DIR)/bad_$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	elif ! grep -E "$(2)" $(CHECK_DIR)/bad_$(1).log; then \
+	  tail -5 $(CHECK_DIR)/bad_$(1).log; echo "$(1) failed, but not with '$(2)'"; exit 1; \
+	else \
+	  echo "$(1) rejected its bad input as expected"; \
+	fi
+endef
+
+check-own-bad:
+	@mkdir -p $(CHECK_DIR)
+	$(call expect_failure,clock_gating,CHECK FAIL clock_gating_share,\
+	  python3 scripts/clock_gating_share.py tests/cases/clock_gating_ungated.v)
+	$(call expect_failure,vt_share,CHECK FAIL vt_share,\
+	  python3 scripts/vt_share.py tests/cases/vt_slvt_heavy.v)
+	$(call expect_failure,scan_shift,SCAN FAIL [0-9]+ of 16 chains,\
+	  scripts/scan_shift_sim.sh --break tests/cases/scan_chain_broken.sed --work $(CHECK_DIR)/scan_bad $(CHECK_LAYOUT))
+	$(call expect_failure,power,POWER FAIL idle: activity on only,\
+	  python3 scripts/power_run.py --netlist $(POWER_NETLIST) --loads idle --work $(CHECK_DIR)/power_bad \
+	  --saif tests/cases/power_sparse.saif)

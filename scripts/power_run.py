@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+# Power of the three loads from testbench activity
+
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_graph as ng
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCOPE = "ddnp_power_window/tb/dut"
+BENCH = ["model/ddnp_model_pkg.sv", "tb/ddnp_tb_pkg.sv", "tb/ddnp_tb_bus.sv", "tb/vardar_ddnp_tb.sv",
+         "tests/power/ddnp_power_window.sv"]
+MODELS = ["models/fakeram7_2048x39.sv", "models/fakeregfile_32x46.sv"]
+LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+LIB_GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz", "OA_{vt}_TT_nldm_211120.lib.gz",
+              "SIMPLE_{vt}_TT_nldm_211120.lib.gz", "SEQ_{vt}_TT_nldm_220123.lib"]
+
+# Each load: the bench's plusargs and the activity window
+LOADS = {
+    "redetect": ["+test=workload", "+seed=1", "+window=llr", "+from_cycle=100"],
+    "idle": ["+test=idle", "+seed=2", "+from_cycle=200", "+to_cycle=4100"],
+    "capture": ["+test=capture", "+seed=3", "+from_cycle=20"],
+}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", default="build/synth/vardar_ddnp.v")
+    parser.add_argument("--spef", default="", help="parasitics of the netlist, if it is routed")
+    parser.add_argument("--work", default="build/checks/power")
+    parser.add_argument("--loads", default="redetect,idle,capture")
+    parser.add_argument("--idle-max", type=float, default=14.0, help="idle power, percent of re-detect")
+    parser.add_argument("--capture-max", type=float, default=30.0, help="capture power, percent of re-detect")
+    parser.add_argument("--saif", help="use this activity file for every load instead of simulating")
+    parser.add_argument("--reuse", action="store_true", help="keep the activity of an earlier run of the same netlist")
+    parser.add_argument("--jobs", type=int, default=3, help="compiler and timer processes")
+    parser.add_argument("--min-annotated", type=float, default=95.0, help="least share of annotated pins, percent")
+    return parser.parse_args()
+
+
+def fail(message):
+    print(f"POWER FAIL {message}")
+    sys.exit(1)
+
+
+def run(command, log, env=None):
+    print(f"running {' '.join(command[:3])} ... (log in {log})")
+    with open(log, "w") as handle:
+        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=env)
+    if status != 0:
+        with open(log) as handle:
+            print("".join(handle.readlines()[-20:]))
+        fail(f"{command[0]} exited with {status}")
+    with open(log) as handle:
+        return handle.read()
+
+
+def digest(paths):
+    hasher = hashlib.sha256()
+    for path in paths:
+        with open(os.path.join(ROOT, path), "rb") as handle:
+            hasher.update(handle.read())
+    return hasher.hexdigest()
+
+
+def build_simulation(work, netlist, jobs):
+    cells = "build/checks/cells/liberty_cells.v"
+    libs = [f"{LIB_DIR}/asap7sc7p5t_{group.format(vt=vt)}" for vt in ("RVT", "LVT", "SLVT") for group in LIB_GROUPS]
+    run(["python3", "scripts/liberty_models.py", *libs, "--output", cells], f"{work}/cell_models.log")
+    sources = BENCH + [netlist, cells] + MODELS
+    stamp = f"{work}/obj/sources.sha256"
+    wanted = digest(sources)
+    if os.path.exists(stamp) and open(stamp).read() == wanted and os.path.exists(f"{work}/obj/sim"):
+        print("simulation is up to date")
+        return
+    print("building the gate-level simulation, which takes about ten minutes")
+    # Compile without optimization and without grouping the files: at this size the compiler otherwise takes hours
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", "ddnp_power_window", "-Mdir", f"{work}/obj", "-o", "sim",
+               "--build-jobs", str(jobs), "--output-groups", "0",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+    run(command + sources, f"{work}/build.log")
+    with open(stamp, "w") as handle:
+        handle.write(wanted)
+
+
+def simulate(work, load, design):
+    saif = f"{work}/{load}.saif"
+    raw = f"{work}/{load}.raw.saif"
+    command = [f"{work}/obj/sim", *LOADS[load], "+period_ns=1.111", f"+dump={raw}", "+verilator+rand+reset+2"]
+    print(f"simulating {load}: {' '.join(LOADS[load])}")
+    text = run(command, f"{work}/{load}.sim.log")
+    errors = [line for line in text.splitlines() if line.startswith("ERROR") or "BENCH FAIL" in line]
+    if errors:
+        fail(f"{load}: the testbench reported errors on the netlist, e.g. {errors[0]}")
+    opened = re.search(r"POWER window opens at cycle (\d+), (\d+) ps", text)
+    closed = re.search(r"POWER window closes at cycle (\d+), (\d+) ps", text)
+    ended = re.search(r"POWER run ended at (\d+) ps", text)
+    if opened is None:
+        fail(f"{load}: the window never opened")
+    start_ps = int(opened.group(2))
+    end_ps = int(closed.group(2)) if closed else int(ended.group(1))
+    end_cycle = closed.group(1) if closed else "end of run"
+    print(f"  window cycles {opened.group(1)} to {end_cycle}, {(end_ps - start_ps) / 1000.0:.1f} ns")
+    expand_saif(raw, saif, design, start_ps, end_ps)
+    os.remove(raw)
+    return saif
+
+
+def saif_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def expand_saif(raw, saif, design, start_ps, end_ps):
+    """The simulator dumps the block's nets, with toggles from the window's start but time from zero.
+    Move the counts onto the window and hand each net's counts to the cell pins on it, which the timer reads."""
+    scope = SCOPE.split("/")
+    stack = []
+    nets = {}
+    header = {}
+    entry = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)")
+    depth = 0
+    with open(raw) as handle:
+        for line in handle:
+            match = re.match(r"^\s*\((TIMESCALE|DURATION)\s+([^)]*)\)", line)
+            if match:
+                header[match.group(1)] = match.group(2).strip()
+            match = re.match(r"^\s*\(INSTANCE (\S+)", line)
+            if match:
+                stack.append((match.group(1), depth))
+            elif [name for name, _ in stack] == scope:
+                match = entry.match(line)
+                if match:
+                    name = ng.unescape(match.group(1).replace("\\", ""))
+                    nets[name] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))
+            depth += line.count("(") - line.count(")")
+            while stack and depth <= stack[-1][1]:
+                stack.pop()
+    if not nets:
+        fail(f"{raw}: no nets under {SCOPE}")
+    match = re.match(r"(\d+)\s*(fs|ps|ns)", header.get("TIMESCALE", ""))
+    if match is None or "DURATION" not in header:
+        fail(f"{raw}: no TIMESCALE or DURATION")
+    unit_ps = int(match.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[match.group(2)]
+    offset = round(start_ps / unit_ps)
+    length = int(header["DURATION"]) - offset
+    if length <= 0 or abs(int(header["DURATION"]) * unit_ps - end_ps) > 1000:
+        fail(f"{raw}: duration {header['DURATION']} does not match the window {start_ps} to {end_ps} ps")
+
+    def counts(net):
+        if net == "1'b0":
+            return (length, 0, 0)
+        if net == "1'b1":
+            return (0, length, 0)
+        if net not in nets:
+            return None
+        low, high, toggles = nets[net]
+        return (max(low - offset, 0), high, toggles)
+
+    # Write each pin of each cell under its instance
+    missing = 0
+    pins = 0
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
+             f"(TIMESCALE {header['TIMESCALE']})", f"(DURATION {length})"]
+    lines += [f"(INSTANCE {name}" for name in scope]
+    lines.append("(NET")
+    for port, net in design.port_nets.items():
+        value = counts(net) or counts(port)
+        if value:
+            lines.append(f"({saif_name(port)} (T0 {value[0]}) (T1 {value[1]}) (TC {value[2]}))")
+    lines.append(")")
+    for instance, (cell, connections) in design.instances.items():
+        lines.append(f"(INSTANCE {saif_name(instance)}")
+        lines.append("(NET")
+        for pin, net in connections.items():
+            pins += 1
+            value = counts(net)
+            if value is None:
+                missing += 1
+                continue
+            lines.append(f"({saif_name(pin)} (T0 {value[0]}) (T1 {value[1]}) (TC {value[2]}))")
+        lines.append("))")
+    lines += [")"] * (len(scope) + 1)
+    with open(saif, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"  {len(nets)} nets dumped, {pins - missing} of {pins} cell pins found, window {length} x {unit_ps:g} ps")
+    if missing > 0.05 * pins:
+        example = [net for _, (_, c) in list(design.instances.items())[:2000] for net in c.values() if counts(net) is None][:3]
+        fail(f"{raw}: {missing} cell pins are on nets that the dump lacks, e.g. {example}")
+
+
+def power(work, netlist, spef, saif, load):
+    env = dict(os.environ, POWER_NETLIST=netlist, POWER_SAIF=saif, POWER_SCOPE=SCOPE,
+               POWER_EXCLUDE=f"{work}/fabric_cells.txt", POWER_RESULT=f"{work}/{load}.power",
+               POWER_SPEF=spef)
+    text = run(["sta", "-no_splash", "-exit", "scripts/power_loads.tcl"], f"{work}/{load}.sta.log", env)
+    counts = {}
+    for line in text.splitlines():
+        match = re.match(r"^(\w+)\s+(\d+)$", line.strip())
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    result = {}
+    with open(os.path.join(ROOT, work, f"{load}.power")) as handle:
+        for line in handle:
+            key, value = line.split()
+            result[key] = float(value)
+    print("  activity origins: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
+    annotated = counts.get("saif", 0)
+    share = 100.0 * annotated / max(1, sum(counts.values()))
+    result["annotated_pct"] = share
+    print(f"  {load}: {result['standard_cell_mw']:.3f} mW standard cells, activity on {share:.1f} % of pins")
+    return result
+
+
+def main():
+    sys.stdout.reconfigure(line_buffering=True)
+    arguments = parse_arguments()
+    work = arguments.work
+    os.makedirs(os.path.join(ROOT, work), exist_ok=True)
+    if not os.path.exists(os.path.join(ROOT, arguments.netlist)):
+        fail(f"no netlist {arguments.netlist}")
+    if arguments.spef and not os.path.exists(os.path.join(ROOT, arguments.spef)):
+        fail(f"no parasitics {arguments.spef}")
+
+    print(f"netlist {arguments.netlist}, parasitics {arguments.spef or 'none (ideal clocks, pin loads)'}")
+
+    # Copy the netlist, so that a new synthesis during the run changes nothing, and leave out the fill,
+    # decap and tap cells, which have no logic and no Liberty view
+    netlist = f"{work}/netlist.v"
+    physical = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\);\s*$")
+    removed = 0
+    with open(os.path.join(ROOT, arguments.netlist)) as source, open(os.path.join(ROOT, netlist), "w") as copy:
+        for line in source:
+            if physical.match(line):
+                removed += 1
+            else:
+                copy.write(line)
+    if removed:
+        print(f"left out {removed} fill, decap and tap cells")
+
+    # List the fabric-domain cells, which the ratios leave out
+    run(["python3", "scripts/domain_cells.py", netlist, "--clock", "fab_clk",
+         "--output", f"{work}/fabric_cells.txt"], f"{work}/fabric_cells.log")
+
+    loads = arguments.loads.split(",")
+    if not arguments.saif:
+        build_simulation(work, netlist, arguments.jobs)
+        try:
+            design = ng.read_design(os.path.join(ROOT, netlist), ng.Library())
+        except ng.ReadError as error:
+            fail(str(error))
+    for load in loads:
+        if load not in LOADS:
+            fail(f"unknown load {load}")
+    saifs = {}
+    for load in loads:
+        saifs[load] = arguments.saif or f"{work}/{load}.saif"
+        if arguments.reuse and os.path.exists(os.path.join(ROOT, saifs[load])):
+            print(f"reusing the activity in {saifs[load]}")
+        elif not arguments.saif:
+            saifs[load] = simulate(work, load, design)
+
+    # Run the timer on every load at once, one process each
+    print(f"timing and power of {len(loads)} loads in parallel")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load) for load in loads}
+        results = {load: future.result() for load, future in futures.items()}
+    for load, result in results.items():
+        if result["annotated_pct"] < arguments.min_annotated:
+            fail(f"{load}: activity on only {result['annotated_pct']:.1f} % of pins "
+                 f"(at least {arguments.min_annotated:g} % needed)")
+
+    # Report the loads and the ratios
+    print(f"{'load':10s} {'cells mW':>9s} {'clock mW':>9s} {'seq mW':>9s} {'comb mW':>9s} "
+          f"{'leak mW':>9s} {'fabric mW':>9s} {'memory mW':>9s}")
+    print("(clock, sequential, combinational and leakage include the fabric cells; memories are apart)")
+    for load, result in results.items():
+        print(f"{load:10s} {result['standard_cell_mw']:9.3f} {result['clock_mw']:9.3f} "
+              f"{result['sequential_mw']:9.3f} {result['combinational_mw']:9.3f} {result['leakage_mw']:9.3f} "
+              f"{result['excluded_mw']:9.3f} {result['macro_mw']:9.3f}")
+        print(f"FIGURE power_{load}_mw {result['standard_cell_mw']:.4f}")
+    if "redetect" not in results:
+        print("no re-detect load, so no ratios")
+        return 0
+    failed = False
+    reference = results["redetect"]["standard_cell_mw"]
+    for load, limit in (("idle", arguments.idle_max), ("capture", arguments.capture_max)):
+        if load not in results:
+            continue
+        ratio = 100.0 * results[load]["standard_cell_mw"] / reference
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= ratio > limit
+        print(f"FIGURE power_{load}_share_pct {ratio:.2f}")
+        print(f"CHECK {verdict} power_{load}_share: {ratio:.2f} % of re-detect power (target at most {limit:g} %)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
