@@ -13,8 +13,8 @@ PNR_NETLIST_RUN = $(PNR) tools/write_netlist.tcl
 # Bound the tree builder's skew, which it otherwise spends on timing
 export CTS_ARGS := -max_skew 30
 
-# Simulator
-SIM_RUN = poppy sim
+# Simulator, four-state check of the reset
+XCHECK_RUN = tools/xcheck.sh
 
 # Equivalence
 EQCHECK_THREADS := 4
