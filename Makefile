@@ -9,6 +9,8 @@ SHELL := /bin/bash
 LANES ?= 2
 STAMPS := build/stamps
 CONFIG := signoff/vardar_ddnp.toml
+# Cores for the sign-off command
+SIGNOFF_JOBS ?= $(shell nproc)
 
 # Sources, as design.json lists them
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,7 +33,7 @@ LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
 PLACED_DEF = $(LAYOUT_DIR)/$(LAST_STAGE).def
 
-.PHONY: all bench synth lanes place eqcheck early check-floorplan signoff ci ci-signoff design-bench FORCE
+.PHONY: all bench synth lanes place eqcheck early check-floorplan signoff ci ci-signoff design-bench xcheck FORCE
 
 all: signoff
 
@@ -97,7 +99,7 @@ $(STAMPS)/early.hash: $(PLACED_DB) FORCE
 	$(call hash_inputs,$(PLACED_DEF) constraints/vardar_ddnp.sdc $(CONFIG) signoff/vardar_ddnp.limits.toml design.json,)
 
 $(STAMPS)/early.done: $(STAMPS)/early.hash
-	signoff run $(CONFIG) --early $(PLACED_DEF) | tee build/early.log | tail -30
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) | tee build/early.log | tail -30
 	@touch $@
 
 early: $(STAMPS)/early.done
@@ -105,17 +107,22 @@ early: $(STAMPS)/early.done
 # Floorplan and scan targets
 check-floorplan: check_floorplan
 
+# Four-state reset check of the control outputs
+xcheck:
+	$(XCHECK_RUN)
+
 # Sign-off checks that need only the sources
 design-bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff/design_bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/design_bench
 
-CI_CHECKS := lock,design,bench,mutants
+# Coverage joins from RTL freeze on
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-signoff:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
 
 # Continuous integration, each step timed
-CI_STEPS := ci-signoff synth place eqcheck early check-floorplan
+CI_STEPS := ci-signoff synth place eqcheck early check-floorplan check_floorplan_bad_case
 ci: export LAST_STAGE = 5_scan_stitch
 
 ci:
@@ -130,7 +137,7 @@ ci:
 	@echo "== ci: passed"; cat build/ci/times.txt
 
 # Every level to GDS, then sign-off and the project's own checks
-SIGNOFF_STEPS := bench synth layout_final eqcheck check-floorplan check-own
+SIGNOFF_STEPS := bench xcheck synth layout_final eqcheck check-floorplan check-own
 signoff: export LAST_STAGE = 9_detail_route
 
 signoff:
@@ -138,6 +145,6 @@ signoff:
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== signoff: $$step FAILED"; exit 1; }; \
 	done
-	signoff run $(CONFIG) | tee build/signoff.log | tail -40
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vardar_ddnp | tee build/signoff.log | tail -40
 
 FORCE:
