@@ -19,7 +19,8 @@ XCHECK_RUN = tools/xcheck.sh
 # Equivalence
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 1800
-EQCHECK_RUN = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck.sh
+EQUIV_RUN = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck.sh
+EQUIV_SCRIPTS := tools/eqcheck.sh tools/write_netlist.tcl
 
 # Versions, for the record of each run
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
