@@ -33,7 +33,7 @@ LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
 PLACED_DEF = $(LAYOUT_DIR)/$(LAST_STAGE).def
 
-.PHONY: all bench synth lanes place eqcheck early check-floorplan signoff ci ci-signoff design-bench xcheck FORCE
+.PHONY: all bench synth lanes place equiv early check-floorplan signoff ci ci-signoff design-bench xcheck FORCE
 
 all: signoff
 
@@ -81,18 +81,18 @@ lanes:
 place: $(PLACED_DB)
 
 # Equivalence of the last placed netlist with the RTL
-EQ_DIR ?= build/eqcheck
+EQ_DIR ?= build/equiv
 
-$(STAMPS)/eqcheck.hash: $(PLACED_DB) $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(PLACED_DB) $(SYNTH_STAGES)/ladder.txt $(RTL) tools/eqcheck.sh tools/write_netlist.tcl,LANES=$(LANES))
+$(STAMPS)/equiv.hash: $(PLACED_DB) $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(PLACED_DB) $(SYNTH_STAGES)/ladder.txt $(RTL) $(EQUIV_SCRIPTS),LANES=$(LANES))
 
-$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.hash
+$(STAMPS)/equiv.done: $(STAMPS)/equiv.hash
 	@mkdir -p $(EQ_DIR)
 	NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(EQ_DIR)/placed.v $(PNR_NETLIST_RUN) > $(EQ_DIR)/write_netlist.log 2>&1
-	$(EQCHECK_RUN) $(EQ_DIR)/placed.v $(SYNTH_STAGES) $(EQ_DIR)/work $(LANES) $(RTL)
+	$(EQUIV_RUN) $(EQ_DIR)/placed.v $(SYNTH_STAGES) $(EQ_DIR)/work $(LANES) $(RTL)
 	@touch $@
 
-eqcheck: $(STAMPS)/eqcheck.done
+equiv: $(STAMPS)/equiv.done
 
 # Constraints and taps on the placed design
 $(STAMPS)/early.hash: $(PLACED_DB) FORCE
@@ -122,7 +122,7 @@ ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
 
 # Continuous integration, each step timed
-CI_STEPS := ci-signoff synth place eqcheck early check-floorplan check_floorplan_bad_case
+CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case
 ci: export LAST_STAGE = 5_scan_stitch
 
 ci:
@@ -137,7 +137,7 @@ ci:
 	@echo "== ci: passed"; cat build/ci/times.txt
 
 # Every level to GDS, then sign-off and the project's own checks
-SIGNOFF_STEPS := bench xcheck synth layout_final eqcheck check-floorplan check-own
+SIGNOFF_STEPS := bench xcheck synth layout_final equiv check-floorplan check-own
 signoff: export LAST_STAGE = 9_detail_route
 
 signoff:
