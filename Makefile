@@ -24,6 +24,7 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 # Layout results, from flow/stages.mk
 export LAYOUT_DIR ?= build/layout
 include flow/stages.mk
+include flow/handoff.mk
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk

@@ -8,7 +8,8 @@ time it and test it. Ports and commands are in :doc:`interface`.
 Views
 -----
 
-``make handoff`` builds every view from the repository into ``build/handoff``.
+``make handoff`` builds every view from the routed layout into
+``build/handoff`` and then checks them against the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ Views
      - the SRAMs are black boxes, to be replaced by the memory compiler's views
    * - abstract
      - ``vardar_ddnp.lef``
-     - pins on M4 and M5, supply pins on M9, obstruction on M1 to M7
+     - pins on M4 and M5, supply pins on M9, obstruction on M1 to M8
    * - netlist
      - ``vardar_ddnp.v``
      - with the scan chains
@@ -34,6 +35,42 @@ Views
    * - constraints
      - ``vardar_ddnp.sdc``
      - both modes, selected by ``SIGNOFF_MODE``
+
+Timing views
+~~~~~~~~~~~~
+
+The two Liberty views describe function mode, with ``scan_en`` held low. Each
+is written with only its own corner's libraries loaded, because a session with
+both corners gives the fast view the slow clock-to-output delays. The
+constraints are read without their driving cell, so you must apply your own
+drivers at the ports. Both views use the same extracted parasitics. The clock
+tree latency, the 5% on-chip variation and the 10% derate on the SRAMs are
+contained in the arcs. Delays through the SRAMs rest on typical-only models
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Largest clock-to-output
+   * - ``vardar_ddnp_ss.lib``
+     - SS, 0.63 V, 100 C
+     - 977 ps
+   * - ``vardar_ddnp_ff.lib``
+     - FF, 0.77 V, 0 C
+     - 507 ps
+
+The obstruction covers M1 to M8 over the whole outline, because M8 holds the
+block's own straps. M9 is left open so that your M9 straps can meet the
+block's supply pins, every 21.6 um. The constraints file takes its port
+budgets from ``at_mean_arrival`` of the sign-off command's SDC helpers
+(``/opt/signoff/sdc.tcl``), so you need that file to read it as it stands.
+
+``make check_handoff`` fails if a port of the netlist is missing from the
+abstract or from either timing view, or has the wrong direction there. It also
+fails if a clock-to-output delay of the slow view is not larger than that of
+the fast view.
 
 Placement
 ---------
