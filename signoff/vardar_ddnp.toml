@@ -52,13 +52,12 @@ from = ["fab_rst_n"]
 modes = ["func"]
 reason = "fabric reset, asynchronous at the pin, synchronized by two fab_clk flops"
 
-# In shift the synchronizer flops take scan data and the tester holds both resets high
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while shifting, and the synchronizer flops shift like any other"
+# Command bits that no command uses
+[[allow]]
+what = "unread_input"
+names = ["seq_cmd_data[25]", "seq_cmd_data[26]", "seq_cmd_data[27]"]
+reason = "no command has a field in bits 27:25, which the interface page says are ignored"
 
 # Re-detect activity for power
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
