@@ -16,7 +16,7 @@ log_step "define grid"
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-foreach layer {M5 M6 M8 M9} {
+foreach layer {M5 M6 M7 M8 M9} {
   set strap [set [string tolower $layer]_strap]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
@@ -25,7 +25,8 @@ foreach layer {M5 M6 M8 M9} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Join the macros' M4 supply rails to the M5 straps that cross them

@@ -85,10 +85,13 @@ set pin_groups {
 set power_pin_layer M9
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# M8 straps sit in the gaps between M6 pairs, so that the M6 to M9 via stacks never land under an M8 strap of the other net
+# M7 straps stay at 0.544 um, below the kit's largest M7 width of 0.64 um, and carry
+# the current from M6 up to M8: a direct M6 to M9 stack left 1.6 um wide M7 pads
+set m7_strap {width 0.544 spacing 4.856 pitch 10.8 offset 4.5}
 set m8_strap {width 1.6 spacing 9.2 pitch 21.6 offset 2.749}
 set m9_strap {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
-# Cut pitches above M6 avoid the V6 to V8 spacing faults of the default via arrays
+# Cut pitches above M6 keep the kit's 45 nm cut spacing, which the default via arrays break
+set m6_cut_pitch 0.078
 set upper_cut_pitch 0.114
 
 # Routing layers
