@@ -75,7 +75,7 @@ the fast view.
 Placement
 ---------
 
-The macro is a rectangle of 282.9 x 217.6 um. Its pins face the blocks they
+The macro is a rectangle of 283.28 x 217.89 um. Its pins face the blocks they
 serve: the equalizer and the channel sequencer to the north, the LDPC decoder
 to the south, and the disk formatter's bus enters on the west edge and leaves
 on the east edge. Place the macro so that the formatter's bus passes straight

@@ -430,22 +430,24 @@ in strict turn, and the rest of lane 0's LLRs once lane 2 has sent its last.
 Size
 ----
 
-Synthesis of the two-lane design gives 65,576 cells with 12,709 flops, and
-71,290 cells after scan, repair and tap insertion (run ``layout_01``). Each
-lane holds about 28,000 cells, of which the branch metrics take 16,000 and the
+Synthesis of the two-lane design gives 66,157 cells with 12,709 flops. Each
+lane holds about 27,000 cells, of which the branch metrics take 16,000 and the
 survivor registers 7,800, against the plan's estimate of 19,000 to 28,000 a
-lane. The planned size of the block is therefore corrected from 51,000 to
-about 71,000 placed cells. runs/synthesis_lanes.rst gives the counts for one,
-two and three lanes.
+lane. Layout adds about 780 port buffers, 5,800 hold buffers (most of them on
+the scan inputs), the clock trees and taps, and the routed block holds 79,022
+placed cells. The planned size of 51,000 placed cells is therefore corrected
+to about 79,000, within the locked ceiling of 102,000.
+runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
 
 Floorplan
 ---------
 
-The core is sized from the scan-swapped netlist. With 10,479 um2 of standard
+The core is sized from the scan-swapped netlist. With 10,584 um2 of standard
 cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
-6.08 x 16.8 um register file), 52% utilization needs 59,430 um2. A width of
-1.3 times the height then gives a core of 278.6 x 213.3 um (790 rows) and,
-with a margin of 2.16 um, a die of 282.9 x 217.6 um.
+6.08 x 16.8 um register file), 52% utilization needs 59,630 um2. A width of
+1.3 times the height then gives a core of 278.96 x 213.57 um (791 rows) and,
+with a margin of 2.16 um, a die of 283.28 x 217.89 um. The floorplan starts at
+52.05% and the routed block ends at 54.5%.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +476,13 @@ with a margin of 2.16 um, a die of 282.9 x 217.6 um.
      - 6 um strip at the east edge
      - next to ``bm_out``
 
-The wall is 166.6 um tall in a core of 213.3 um, which leaves 23 um above and
+The wall is 166.6 um tall in a core of 213.6 um, which leaves 23 um above and
 below it for cells and for the north and south pins. The SRAMs' obstructions
-cover M1 to M4, so wires cross the wall on M5 to M7. The 288 bus wires run
-east to west on M4 and M6 and cross the wall on M6, which has about 2,600
-tracks over the wall's height.
+cover M1 to M4, so wires cross the wall on M5 to M7. The 288 bus wires enter
+on the west edge and leave on the east edge, spread over the whole height, and
+the router takes them across the wall on the horizontal layer M6, which has
+about 2,600 tracks over the wall's height. The layers are left to the router;
+no wire is assigned a layer by hand.
 
 Pins sit on the edge of their interface: ``clk``, ``rst_n``, ``eq_`` and
 ``seq_`` on the north edge, ``dec_``, ``llr_`` and ``scan_`` on the south,
@@ -503,6 +507,9 @@ Power grid
    * - M6
      - straps
      - 0.288, 5.4
+   * - M7
+     - straps that join M6 to M8, below the kit's largest M7 width of 0.64 um
+     - 0.544, 10.8
    * - M8
      - straps
      - 1.6, 21.6
@@ -510,8 +517,8 @@ Power grid
      - straps, which are the block's supply pins
      - 1.6, 21.6
 
-Vias above M6 use a cut pitch of 0.114 um, because the default via arrays
-break the kit's via spacing rules there.
+Vias from M6 to M7 use a cut pitch of 0.078 um and those above M7 0.114 um,
+because the default via arrays break the kit's 45 nm cut spacing there.
 
 Clocking
 --------
