@@ -480,9 +480,9 @@ The wall is 166.6 um tall in a core of 213.6 um, which leaves 23 um above and
 below it for cells and for the north and south pins. The SRAMs' obstructions
 cover M1 to M4, so wires cross the wall on M5 to M7. The 288 bus wires enter
 on the west edge and leave on the east edge, spread over the whole height, and
-the router takes them across the wall on the horizontal layer M6, which has
-about 2,600 tracks over the wall's height. The layers are left to the router;
-no wire is assigned a layer by hand.
+cross the wall above its obstruction. The horizontal layer M6 alone has about
+2,600 tracks over the wall's height. Layers are left to the router, and no
+wire is assigned one by hand.
 
 Pins sit on the edge of their interface: ``clk``, ``rst_n``, ``eq_`` and
 ``seq_`` on the north edge, ``dec_``, ``llr_`` and ``scan_`` on the south,
