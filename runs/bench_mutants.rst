@@ -1,0 +1,51 @@
+Mutants and coverage of the testbench
+=====================================
+
+The first mutant run of the sign-off command (``--only mutants``) caught 25 of
+30 mutants drawn over all modules, one short of the bar of 26, and passed the
+control draw. The testbench was then extended without touching the RTL, and
+the whole sign-off runs ``signoff_01`` and ``signoff_02`` caught 27 of 30 and
+19 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Now
+   * - 14
+     - ``ddnp_secded_decode``: a bit of a column constant inverted
+     - caught by ``ecc``: check-bit masks equal to a data column make the
+       decoder correct that data bit, for samples and for decisions
+   * - 32
+     - ``ddnp_lane_branch_metric``: the clamp value 1023 of the square
+     - caught by ``ecc``: large noise with a small weight and wide shifts
+   * - 105
+     - ``ddnp_parameter_store``: the divisor load condition inverted
+     - caught by ``convergence``: variances that alternate below and above 32
+   * - 17
+     - ``ddnp_decision_memory``: read grant ignores a pending write
+     - survives: a write needs an open write-back, which a retry refuses
+   * - 18
+     - ``ddnp_sample_memory``: one bank's write select stuck at the write
+       enable
+     - survives: every word read later is rewritten by its own word in the same
+       capture, and capture and retry refuse each other
+   * - 29
+     - ``ddnp_lane_sova``: lane 0's flush tracking
+     - survives: lane 0 flushes only for N of 62 or less, and N is at least 256
+   * - 102
+     - ``ddnp_sample_memory``: a read-route register not cleared by reset
+     - survives: it leaves one stale read-valid to the retrainer after a reset,
+       which only the next retry's start clears; no retry can start before
+       then, because the reset invalidates the sector
+
+Coverage over the ten runs is 98.3% of lines and 96.8% of branches, with no
+exclusion. The convergence limits are six standard deviations from the mean
+over 2,000 sectors of the reference model, so they hold for any seed, and 20
+seeds passed.
+
+Not covered by any run: scan shift mode (covered by ``make check-own`` on the
+netlist instead), lane counts other than two, a command accepted at the first
+two edges of a reset, and a reset while a response waits in the response
+register.
