@@ -30,9 +30,16 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Join the macros' M4 supply rails to the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells [list $sample_ram_master $working_ram_master] \
+define_pdn_grid -name macros -macro -cells [list $sample_ram_master] \
   -halo [list $ram_halo $ram_halo $ram_halo $ram_halo] -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Feed the register file through M5 straps of its own at a fifth of the core pitch
+define_pdn_grid -name working_memory -macro -cells [list $working_ram_master] \
+  -halo [list $ram_halo $ram_halo $ram_halo $ram_halo] -voltage_domains CORE
+add_pdn_stripe -grid working_memory -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid working_memory -layers {M4 M5}
+add_pdn_connect -grid working_memory -layers {M5 M6}
 
 # Silence the vias dropped at the macro halos, where they would crowd the macro obstruction; check_power_grid still proves every rail fed
 log_step "build grid"
