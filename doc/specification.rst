@@ -504,6 +504,9 @@ Power grid
    * - M5
      - straps, also over the SRAMs to reach their M4 supply pins
      - 0.12, 5.4
+   * - M5 over the register file
+     - straps of a macro grid that feeds the 32x46 register file
+     - 0.12, 1.08
    * - M6
      - straps
      - 0.288, 5.4
