@@ -434,9 +434,9 @@ Synthesis of the two-lane design gives 66,157 cells with 12,709 flops. Each
 lane holds about 27,000 cells, of which the branch metrics take 16,000 and the
 survivor registers 7,800, against the plan's estimate of 19,000 to 28,000 a
 lane. Layout adds about 780 port buffers, 5,800 hold buffers (most of them on
-the scan inputs), the clock trees and taps, and the routed block holds 82,091
-placed cells (run ``signoff_02``). The planned size of 51,000 placed cells is
-therefore corrected to about 82,000, within the locked ceiling of 102,000.
+the scan inputs), the clock trees and taps, and the routed block holds 79,409
+placed cells (run ``signoff_03``). The planned size of 51,000 placed cells is
+therefore corrected to about 79,000, within the locked ceiling of 102,000.
 runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
 
 Floorplan
@@ -447,7 +447,7 @@ cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
 6.08 x 16.8 um register file), 52% utilization needs 59,630 um2. A width of
 1.3 times the height then gives a core of 278.96 x 213.57 um (791 rows) and,
 with a margin of 2.16 um, a die of 283.28 x 217.89 um. The floorplan starts at
-52.05% and the routed block ends at 54.8%.
+52.05% and the routed block ends at 54.6%.
 
 .. list-table::
    :header-rows: 1

@@ -13,3 +13,4 @@ constraints_flow_false_paths,6_detail_place,0.039,0.000,-0.005,,,31841
 backend_04_port_buffers,9_detail_route,0.018,0.000,0.012,0,0,32499
 signoff_01_first_whole_run,9_detail_route,0.030,0.000,0.013,0,1956,32474
 signoff_02_grid_with_m7,9_detail_route,0.034,0.000,0.009,0,0,32647
+signoff_03_register_file_grid,9_detail_route,0.042,0.000,0.005,0,0,32525

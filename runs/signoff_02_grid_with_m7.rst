@@ -60,7 +60,7 @@ too little metal, and the drop has nothing to do with the grid's general
 strength. The register file's supply rails are reached from the M5 straps by 11
 vias for each net. The next step is a finer macro grid over the register file,
 with M5 straps at a shorter pitch, and a check of how the IR analysis joins a
-macro's current to the grid. The miss stands in ``signoff/pending``.
+macro's current to the grid. The finer grid mended it in ``signoff_03``.
 
 The project's own checks ran on this layout too (``make check-own``): 96.08%
 of compute flops behind clock gates, 8.56% SLVT cells, and all 16 scan chains
