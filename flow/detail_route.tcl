@@ -77,23 +77,7 @@ read_spef $layout_dir/final.spef
 
 # Write the reports on extracted wires
 log_step "reports"
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-foreach corner {slow fast} {
-  puts "worst setup and hold ends at the $corner corner"
-  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
-}
-foreach clock [list $compute_clock $fabric_clock] {
-  report_checks -path_delay max -path_group $clock -group_path_count $report_path_count \
-    -scenes slow -fields {fanout capacitance slew} -digits 1 > $report_dir/detail_route_${clock}_setup.rpt
-  report_checks -path_delay min -path_group $clock -group_path_count $report_path_count \
-    -scenes fast -fields {fanout capacitance slew} -digits 1 > $report_dir/detail_route_${clock}_hold.rpt
-}
-source scripts/clock_report.tcl
-write_clock_report $report_dir/detail_route_clocks.rpt
+report_stage detail_route
 
 if {$drc_count > 0} {
   fail_stage "$drc_count router violations are left"

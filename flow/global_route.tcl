@@ -52,23 +52,7 @@ if {$antenna_violations > 0} {
 # Write the reports
 log_step "reports"
 estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-foreach corner {slow fast} {
-  puts "worst setup and hold ends at the $corner corner"
-  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
-}
-foreach clock [list $compute_clock $fabric_clock] {
-  report_checks -path_delay max -path_group $clock -group_path_count $report_path_count \
-    -scenes slow -fields {fanout capacitance slew} -digits 1 > $report_dir/global_route_${clock}_setup.rpt
-  report_checks -path_delay min -path_group $clock -group_path_count $report_path_count \
-    -scenes fast -fields {fanout capacitance slew} -digits 1 > $report_dir/global_route_${clock}_hold.rpt
-}
-source scripts/clock_report.tcl
-write_clock_report $report_dir/global_route_clocks.rpt
+report_stage global_route
 
 check_macros
 check_supplies
