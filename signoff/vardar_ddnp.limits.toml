@@ -102,3 +102,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_retry_cycles"
 max = 56500
+
+# outline at RTL freeze: 52% starting utilization, width 1.3 times height
+# (283.28 x 217.89 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 61800
