@@ -6,7 +6,13 @@ POWER_NETLIST ?= $(firstword $(wildcard build/layout/final.v) build/synth/vardar
 POWER_SPEF ?= $(if $(filter build/layout/final.v,$(POWER_NETLIST)),$(wildcard build/layout/final.spef))
 CHECK_DIR := build/checks
 
-.PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power
+# Scan description of the routed netlist, which the scan shift simulation reads
+HANDOFF_DIR ?= build/handoff
+SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
+SCAN_LAYOUT ?= $(LAYOUT_DIR)/final.def
+scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
+
+.PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power scan-description
 
 check-own: check-clock-gating check-vt check-scan-shift check-power
 
@@ -18,9 +24,19 @@ check-vt:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/vt_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/vt_share.log
 
-check-scan-shift:
+$(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc scripts/scan_description.py \
+    scripts/scan_chains.py scripts/scan_timing.tcl scripts/netlist_graph.py
+	@mkdir -p $(@D) $(CHECK_DIR)
+	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v \
+	  --sdc constraints/vardar_ddnp.sdc --work $(CHECK_DIR)/scan_description -o $@ \
+	  | tee $(CHECK_DIR)/scan_description.log
+
+scan-description: $(SCAN_DESCRIPTION)
+
+check-scan-shift: $(SCAN_DESCRIPTION)
 	@mkdir -p $(CHECK_DIR)
-	set -o pipefail; scripts/scan_shift_sim.sh $(CHECK_LAYOUT) | tee $(CHECK_DIR)/scan_shift.log
+	set -o pipefail; $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
+	  --work $(CHECK_DIR)/scan $(SCAN_LAYOUT) | tee $(CHECK_DIR)/scan_shift.log
 
 check-power:
 	@mkdir -p $(CHECK_DIR)
@@ -39,14 +55,18 @@ define expect_failure
 	fi
 endef
 
-check-own-bad:
+check-own-bad: $(SCAN_DESCRIPTION)
 	@mkdir -p $(CHECK_DIR)
 	$(call expect_failure,clock_gating,CHECK FAIL clock_gating_share,\
 	  python3 scripts/clock_gating_share.py tests/cases/clock_gating_ungated.v)
 	$(call expect_failure,vt_share,CHECK FAIL vt_share,\
 	  python3 scripts/vt_share.py tests/cases/vt_slvt_heavy.v)
 	$(call expect_failure,scan_shift,SCAN FAIL [0-9]+ of 16 chains,\
-	  scripts/scan_shift_sim.sh --break tests/cases/scan_chain_broken.sed --work $(CHECK_DIR)/scan_bad $(CHECK_LAYOUT))
+	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
+	  --break tests/cases/scan_chain_broken.sed --work $(CHECK_DIR)/scan_bad $(SCAN_LAYOUT))
+	$(call expect_failure,scan_description,SCAN FAIL 2 of 16 chains,\
+	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
+	  --misdescribe tests/cases/scan_description_stale.sed --work $(CHECK_DIR)/scan_stale $(SCAN_LAYOUT))
 	$(call expect_failure,power,POWER FAIL idle: activity on only,\
 	  python3 scripts/power_run.py --netlist $(POWER_NETLIST) --loads idle --work $(CHECK_DIR)/power_bad \
 	  --saif tests/cases/power_sparse.saif)

@@ -6,7 +6,6 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam int PATTERN_BITS = 24;
-  localparam real PERIOD_NS = 10.0;
 
   logic         clk;
   logic         rst_n;
@@ -75,6 +74,10 @@ module scan_shift_tb;
   int errors [CHAINS];
   int longest;
   int cycles;
+  int period_ps;
+  int input_delay_ps;
+  int output_delay_ps;
+  int shift_enable;
 
   // The pattern opens with 0110 1001, then a marker of three ones, and differs from chain to chain
   function automatic bit stream_bit(int chain, int position);
@@ -84,34 +87,66 @@ module scan_shift_tb;
     return pattern[PATTERN_BITS - 1 - position];
   endfunction
 
+  function automatic int plusarg(string name);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      $display("SCAN FAIL no +%s from the scan description", name);
+      $fatal(1);
+    end
+    return value;
+  endfunction
+
+  // Drive the bit that the next edge takes in
+  task automatic drive(int position);
+    for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stream_bit(chain, position);
+  endtask
+
+  // Compare each chain's output after an edge with the bit shifted in as many edges before as it has flops
+  task automatic strobe(int edge_count);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position;
+      logic expected;
+      position = edge_count - length[chain];
+      if (position < 0) continue;
+      expected = stream_bit(chain, position) ^ invert[chain];
+      if (scan_out[chain] !== expected) begin
+        errors[chain]++;
+        if (errors[chain] <= 3)
+          $display("chain %0d: after edge %0d, scan_out %b, expected %b (bit %0d)", chain, edge_count,
+                   scan_out[chain], expected, position);
+      end
+    end
+  endtask
+
   initial begin
-    // Read the chain table
+    // Read the shift timing and the chain table
+    period_ps = plusarg("period_ps");
+    input_delay_ps = plusarg("input_delay_ps");
+    output_delay_ps = plusarg("output_delay_ps");
+    shift_enable = plusarg("scan_en");
+    if (period_ps <= 0 || input_delay_ps < 0 || input_delay_ps >= period_ps || output_delay_ps <= 0
+        || output_delay_ps >= period_ps) begin
+      $display("SCAN FAIL shift timing out of range: period %0d ps, input delay %0d ps, output delay %0d ps",
+               period_ps, input_delay_ps, output_delay_ps);
+      $fatal(1);
+    end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int value;
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
-        $display("SCAN FAIL no length for chain %0d", chain);
-        $fatal(1);
-      end
-      length[chain] = value;
-      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value)) begin
-        $display("SCAN FAIL no polarity for chain %0d", chain);
-        $fatal(1);
-      end
-      invert[chain] = value[0];
+      length[chain] = plusarg($sformatf("length%0d", chain));
+      invert[chain] = plusarg($sformatf("invert%0d", chain)) != 0;
       errors[chain] = 0;
       if (length[chain] > longest) longest = length[chain];
     end
     cycles = longest + PATTERN_BITS + 16;
-    $display("shifting %0d cycles at %0.1f ns, longest chain %0d", cycles, PERIOD_NS, longest);
+    $display("shifting %0d cycles of %0d ps with scan_en %0d, scan_in changing %0d ps and scan_out strobed %0d ps after each edge",
+             cycles, period_ps, shift_enable, input_delay_ps, period_ps - output_delay_ps);
 
     // Hold the block in shift mode with both resets inactive
     clk = 1'b0;
     fab_clk = 1'b0;
     rst_n = 1'b1;
     fab_rst_n = 1'b1;
-    scan_en = 1'b1;
-    scan_in = '0;
+    scan_en = shift_enable[0];
     eq_sample = '0;
     eq_valid = 1'b0;
     eq_sector_start = 1'b0;
@@ -124,35 +159,33 @@ module scan_shift_tb;
     dec_valid = 1'b0;
     llr_ready = 1'b0;
     bm_in = '0;
+    drive(0);
+    #(period_ps / 2000.0);
 
-    // Drive, sample just before the rising edge, then clock both domains
+    // Clock both domains together, and drive and strobe at the described delays after each rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      #(PERIOD_NS * 0.1);
-      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stream_bit(chain, cycle);
-      #(PERIOD_NS * 0.3);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        int position;
-        logic expected;
-        position = cycle - length[chain];
-        if (position < 0) continue;
-        expected = stream_bit(chain, position) ^ invert[chain];
-        if (scan_out[chain] !== expected) begin
-          errors[chain]++;
-          if (errors[chain] <= 3)
-            $display("chain %0d: cycle %0d, scan_out %b, expected %b (bit %0d)", chain, cycle,
-                     scan_out[chain], expected, position);
+      clk = 1'b1;
+      fab_clk = 1'b1;
+      fork
+        begin
+          #(period_ps / 2000.0);
+          clk = 1'b0;
+          fab_clk = 1'b0;
         end
-      end
+        begin
+          #((period_ps - output_delay_ps) / 1000.0);
+          strobe(cycle + 1);
+        end
+        begin
+          #(input_delay_ps / 1000.0);
+          drive(cycle + 1);
+        end
+        #(period_ps / 1000.0);
+      join
       if (cycle % 200 == 0) begin
         $display("cycle %0d of %0d", cycle, cycles);
         $fflush();
       end
-      #(PERIOD_NS * 0.1);
-      clk = 1'b1;
-      fab_clk = 1'b1;
-      #(PERIOD_NS * 0.5);
-      clk = 1'b0;
-      fab_clk = 1'b0;
     end
 
     // Report each chain
