@@ -138,8 +138,8 @@ ci:
 	@echo "== ci: passed"; cat build/ci/times.txt
 
 # Every level to GDS, then sign-off and the project's own checks
-SIGNOFF_STEPS := bench xcheck synth layout_final equiv check-floorplan check-own
-signoff: export LAST_STAGE = 9_detail_route
+SIGNOFF_STEPS := bench xcheck synth layout_final eco_test_cases equiv check-floorplan check-own
+signoff: export LAST_STAGE = 10_eco
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

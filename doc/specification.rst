@@ -579,3 +579,99 @@ and the shift paths behind the gates would otherwise get no hold repair.
 
 The design is flat, so there is one level and no flat-timing script across
 levels.
+
+Layout flow
+-----------
+
+The layout runs as one script a stage, each reading the database that the
+stage before it saved. A stage runs again only when the content of one of its
+inputs changes: its script, the flow's settings, the constraints or the
+database before it. ``make layout_final`` runs every stage that is out of date
+and merges the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - 1_floorplan
+     - flow/floorplan.tcl
+     - outline from the netlist's area, macros, pins, rows and taps
+   * - 2_scan_swap
+     - flow/scan_swap.tcl
+     - every flop swapped for its scan twin
+   * - 3_pdn
+     - flow/pdn.tcl
+     - power grid from M1 to M9
+   * - 4_global_place
+     - flow/global_place.tcl
+     - global placement, port buffers and repair
+   * - 5_scan_stitch
+     - flow/scan_stitch.tcl
+     - 16 chains stitched by location
+   * - 6_detail_place
+     - flow/detail_place.tcl
+     - legal placement and repair
+   * - 7_clock_tree
+     - flow/clock_tree.tcl
+     - clock trees, SRAM clocks on the register tree, setup and hold repair
+   * - 8_global_route
+     - flow/global_route.tcl
+     - global routing, repair on the routes, antennas
+   * - 9_detail_route
+     - flow/detail_route.tcl
+     - detailed routing, fill, router check and extraction
+   * - 10_eco
+     - flow/eco.tcl
+     - post-route repair, final views
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage reads the routed database with the parasitics that detailed
+routing extracted. It times the ``func`` and ``shift`` modes at SS and FF, and
+the flow's own constraints, in which ``scan_en`` is free, at both corners. When
+a setup, hold, slew, capacitance or fanout violation is found, it removes the
+fill, repairs setup with a margin of 10 ps for the wires that routing changes
+again and hold with none, and legalizes with every unchanged
+cell locked, so that only new and resized cells move. The nets of every changed
+cell are then routed again by incremental global and detailed routing, and the
+fill is put back. When nothing needs repair the routes are left as they are.
+The stage then checks the router's violations, the macros, the supplies and the
+constraints, writes ``final.odb``, ``final.def`` and ``final.v``, extracts
+``final.spef`` and times the design again. It prints the changes by class
+(buffers, delay cells, inverters and logic, each added, removed, resized or
+moved) and a table of the figures before and after, and fails when a
+violation or a router violation is left. ``reports/eco_after_worst_setup_ss.rpt``
+and ``reports/eco_after_worst_hold_ff.rpt`` list the 20 worst ends of ``clk``.
+
+``make eco_test_cases`` shows both outcomes on copies of the routed database.
+``tests/cases/eco_weak_path.tcl`` swaps the data cells of the 20 worst setup
+paths to RVT, and the stage must repair them. ``tests/cases/eco_weak_path_held.tcl``
+does the same and marks the cells and nets ``dont_touch``, and the stage must
+fail.
+
+A later ECO starts from the same routed database. You write its edits as a Tcl
+file of OpenROAD commands and name it in ``ECO_EDITS``:
+
+.. code-block:: sh
+
+   make layout_final LAYOUT_DIR=build/eco/NAME ECO_EDITS=eco/NAME/edits.tcl
+
+The frozen stages are rebuilt in that folder from the frozen scripts and give
+the frozen database, and the ECO stage sources the edits before it times the
+design. Incremental global routing is already open then, so the edits need no
+routing commands of their own.
+
+- A timing ECO needs no edits, or only cell swaps and buffers, which the stage
+  then legalizes and routes.
+- A metal-only ECO rewires existing cells. The edits add the name of every net
+  they rewire to the list ``eco_nets``, and the stage routes those nets again.
+  The block holds no spare cells, so a metal-only ECO can use only cells
+  already in the design.
+- A functional ECO applies an RTL patch from ``eco/`` to a copy of the RTL,
+  synthesizes the copy, and copies the changed registers' fan-in cones into the
+  database in its edits. The synthesized copy then stands as the netlist of
+  that ECO's own sign-off configuration, with a ``[frozen]`` table and the same
+  limits.

@@ -64,16 +64,12 @@ check_supplies
 check_routed_constraints
 save_stage 9_detail_route
 
-# Write the final views before extraction, which drops the router's patches
-log_step "final views"
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-
+# Extract the routed wires for the ECO stage. The database is saved first,
+# because extraction drops the router's patches.
 log_step "extract parasitics"
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+write_spef $layout_dir/9_detail_route.spef
+read_spef $layout_dir/9_detail_route.spef
 
 # Write the reports on extracted wires
 log_step "reports"

@@ -64,16 +64,20 @@ check_floorplan_bad_case:
 .PHONY: check_floorplan_bad_case
 
 # Clock tree, routing and the final views
-ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route
+ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route 10_eco
 route_helpers := $(layout_helpers) flow/route_common.tcl scripts/clock_report.tcl tools/tools.mk
 layout_inputs_7_clock_tree := flow/clock_tree.tcl $(route_helpers) $(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_8_global_route := flow/global_route.tcl $(route_helpers) $(LAYOUT_DIR)/7_clock_tree.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_9_detail_route := flow/detail_route.tcl $(route_helpers) $(LAYOUT_DIR)/8_global_route.odb $(LAYOUT_SDC_INPUTS)
+# A later ECO names its edits in ECO_EDITS, a Tcl file that the ECO stage sources on the routed database
+export ECO_EDITS ?=
+layout_inputs_10_eco := flow/eco.tcl $(route_helpers) $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_SDC_INPUTS) $(ECO_EDITS)
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
 
-# The detailed routing stage also writes the final database, DEF, netlist and SPEF
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/9_detail_route.odb ; @:
+# Detailed routing also writes its extracted parasitics, and the ECO stage the final database, DEF, netlist and SPEF
+$(LAYOUT_DIR)/9_detail_route.spef: $(LAYOUT_DIR)/9_detail_route.odb ; @:
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/10_eco.odb ; @:
 
 # Merge the cell layouts into the routed DEF. The memories have no layout and stay empty cells.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -107,4 +111,26 @@ doc/layout_routed.png: $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
 	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
 	magick $(LAYOUT_DIR)/layout_routed_full.png -colors 64 PNG8:$@
 
-.PHONY: clock_tree global_route detail_route gds layout_final
+.PHONY: clock_tree global_route detail_route eco gds layout_final
+
+# The ECO stage must repair weakened paths, and fail where the repair may not touch them
+ECO_TEST_DIR ?= build/eco_test
+eco_test_case = mkdir -p $(ECO_TEST_DIR)/$(1)/logs && \
+  cp $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/9_detail_route.spef $(ECO_TEST_DIR)/$(1)/ && \
+  LAYOUT_DIR=$(ECO_TEST_DIR)/$(1) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=tests/cases/$(2) \
+  $(PNR) flow/eco.tcl > $(ECO_TEST_DIR)/$(1)/logs/10_eco.log 2>&1
+
+eco_test_cases: $(LAYOUT_DIR)/9_detail_route.odb
+	@echo "== ECO stage on weakened paths, log in $(ECO_TEST_DIR)/repair/logs/10_eco.log"
+	@$(call eco_test_case,repair,eco_weak_path.tcl) \
+	  || { tail -20 $(ECO_TEST_DIR)/repair/logs/10_eco.log; echo "the ECO stage did not repair the weakened paths"; exit 1; }
+	@sed -n '/^weakened/p;/^changes by class/,/^fanout/p' $(ECO_TEST_DIR)/repair/logs/10_eco.log
+	@echo "== ECO stage on weakened paths held from repair, log in $(ECO_TEST_DIR)/held/logs/10_eco.log"
+	@if $(call eco_test_case,held,eco_weak_path_held.tcl); then \
+	  echo "the ECO stage passed with held violations"; exit 1; \
+	fi
+	@grep -E "^STAGE FAILED: .*(negative|violations are left)" $(ECO_TEST_DIR)/held/logs/10_eco.log \
+	  || { tail -20 $(ECO_TEST_DIR)/held/logs/10_eco.log; echo "the ECO stage failed for another reason"; exit 1; }
+	@echo "the ECO stage rejected the held violations as expected"
+
+.PHONY: eco_test_cases

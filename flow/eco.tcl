@@ -1,0 +1,271 @@
+# Post-route repair and ECO
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/route_common.tcl
+
+read_corners 9_detail_route
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+
+# Time the routed wires that detailed routing extracted
+log_step "read parasitics"
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/9_detail_route.spef
+}
+
+# Worst slack of one corner in ps
+proc corner_slack {corner kind} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e12}]
+}
+
+# Time each sign-off mode at both corners, then return to the flow's constraints.
+# The flow's constraints leave scan_en free, which times the paths of both modes at the function period.
+proc time_modes {label} {
+  global eco_figures
+  foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    with_output_to_variable messages {
+      read_sdc constraints/vardar_ddnp.sdc
+    }
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+      dict set eco_figures $label "$mode $corner setup" [corner_slack $corner max]
+      dict set eco_figures $label "$mode $corner hold" [corner_slack $corner min]
+    }
+
+    # List the worst register ends of the function mode: setup at SS, hold at FF
+    if {$mode eq "func"} {
+      report_checks -path_delay max -scenes slow -path_group $::compute_clock -group_path_count 20 \
+        -endpoint_path_count 1 -format summary > $::report_dir/eco_${label}_worst_setup_ss.rpt
+      report_checks -path_delay min -scenes fast -path_group $::compute_clock -group_path_count 20 \
+        -endpoint_path_count 1 -format summary > $::report_dir/eco_${label}_worst_hold_ff.rpt
+    }
+  }
+  unset ::SIGNOFF_MODE
+  unset_case_analysis [get_ports $::scan_enable_port]
+  with_output_to_variable messages {
+    read_sdc $::env(FLOW_SDC)
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Violations against the flow's constraints, both corners
+proc count_violations {label} {
+  global eco_figures
+  dict set eco_figures $label "flow setup" [expr {min([corner_slack slow max], [corner_slack fast max])}]
+  dict set eco_figures $label "flow hold" [expr {min([corner_slack slow min], [corner_slack fast min])}]
+  dict set eco_figures $label "slew" [sta::max_slew_violation_count]
+  dict set eco_figures $label "capacitance" [sta::max_capacitance_violation_count]
+  dict set eco_figures $label "fanout" [sta::max_fanout_violation_count]
+  set figures [dict get $eco_figures $label]
+  return [expr {[dict get $figures "flow setup"] < 0 || [dict get $figures "flow hold"] < 0
+                || [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}]
+}
+
+
+# Class of a cell for the change report
+proc cell_class {master} {
+  switch -glob $master {
+    BUF* { return buffer }
+    HB* { return delay }
+    INV* { return inverter }
+    DECAP* - FILLER* - TAPCELL* { return fill }
+    default { return logic }
+  }
+}
+
+# Master and origin of every instance but fill, to tell later what changed
+proc snapshot_instances {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[cell_class $master] ne "fill"} {
+      dict set cells [$inst getName] [list $master {*}[$inst getOrigin]]
+    }
+  }
+  return $cells
+}
+
+log_step "time the routed design"
+set eco_figures [dict create]
+time_modes before
+set violations [count_violations before]
+set cells_before [snapshot_instances]
+global_route -start_incremental
+
+# A later timing, metal-only or functional ECO gives its edits as a Tcl file.
+# Edits that rewire a net without changing a cell add its name to eco_nets.
+set eco_edits ""
+set eco_nets {}
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  set eco_edits $::env(ECO_EDITS)
+  log_step "apply the edits in $eco_edits"
+  source $eco_edits
+  set violations [count_violations edited]
+}
+
+# Repair what is left, moving only new and resized cells
+set fill_removed 0
+if {$violations} {
+  log_step "repair slew, capacitance, fanout and timing"
+  remove_fillers
+  set fill_removed 1
+  repair_design
+  # Aim 10 ps past zero for the wires that routing changes again
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 0
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+} else {
+  log_step "no violation to repair"
+}
+
+# Sort the changes by class
+set changes [dict create]
+set touched_nets [dict create]
+set cells_after [snapshot_instances]
+dict for {name cell} $cells_after {
+  set class [cell_class [lindex $cell 0]]
+  if {![dict exists $cells_before $name]} {
+    dict incr changes "$class added"
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    dict incr changes "$class resized"
+  } elseif {[dict get $cells_before $name] ne $cell} {
+    dict incr changes "$class moved"
+  } else {
+    continue
+  }
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    dict incr changes "[cell_class [lindex $cell 0]] removed"
+  }
+}
+
+foreach name $eco_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    fail_stage "the edits name the net $name, which the design lacks"
+  }
+  dict set touched_nets $name $net
+}
+
+# Route the changed nets again
+if {[dict size $changes] || $eco_edits ne ""} {
+  log_step "route [dict size $touched_nets] changed nets"
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $route_end_iteration -verbose 1
+} else {
+  log_step "nothing changed, the routes stand"
+}
+if {$fill_removed} {
+  log_step "fill"
+  filler_placement $fill_cells
+  global_connect
+}
+if {[catch {check_placement -verbose -report_file_name $report_dir/eco_placement.rpt} result]} {
+  fail_stage "illegal placement: $result"
+}
+
+# Count the router's violations
+log_step "check routing"
+file delete -force $report_dir/eco_drc_final.rpt
+drt::check_drc -output_file $report_dir/eco_drc_final.rpt
+if {![file exists $report_dir/eco_drc_final.rpt]} {
+  fail_stage "the router's checker wrote no report"
+}
+set report [open $report_dir/eco_drc_final.rpt]
+set drc_text [read $report]
+close $report
+set drc_count [regexp -all -nocase -line {^\s*violation type} $drc_text]
+if {$drc_count == 0 && [string trim $drc_text] ne ""} {
+  fail_stage "the router's violation report could not be read"
+}
+puts "router violations: $drc_count"
+
+check_macros
+check_supplies
+check_routed_constraints
+save_stage 10_eco
+
+# Write the final views before extraction, which drops the router's patches
+log_step "final views"
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+
+log_step "extract parasitics"
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $layout_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/final.spef
+}
+
+# Time again and report
+log_step "time the final design"
+time_modes after
+set violations [count_violations after]
+report_stage eco
+
+puts "changes by class:"
+if {[dict size $changes] == 0} {
+  puts "  none"
+}
+foreach key [lsort [dict keys $changes]] {
+  puts [format "  %-20s %6d" $key [dict get $changes $key]]
+}
+puts [format "%-22s %10s %10s" figure before after]
+foreach key [dict keys [dict get $eco_figures before]] {
+  set before [dict get $eco_figures before $key]
+  set after [dict get $eco_figures after $key]
+  if {[string is integer $before]} {
+    puts [format "%-22s %10d %10d" $key $before $after]
+  } else {
+    puts [format "%-22s %10.1f %10.1f" $key $before $after]
+  }
+}
+foreach key [dict keys [dict get $eco_figures after]] {
+  if {[string match "* setup" $key] || [string match "* hold" $key]} {
+    if {[dict get $eco_figures after $key] < 0} {
+      fail_stage "$key slack is negative after the ECO"
+    }
+  }
+}
+if {$violations} {
+  fail_stage "violations are left after the ECO"
+}
+if {$drc_count > 0} {
+  fail_stage "$drc_count router violations are left"
+}
+exit
