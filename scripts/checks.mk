@@ -5,6 +5,9 @@ CHECK_LAYOUT ?= $(firstword $(wildcard build/layout/final.def) build/layout/6_de
 POWER_NETLIST ?= $(firstword $(wildcard build/layout/final.v) build/synth/vardar_ddnp.v)
 POWER_SPEF ?= $(if $(filter build/layout/final.v,$(POWER_NETLIST)),$(wildcard build/layout/final.spef))
 CHECK_DIR := build/checks
+POWER_WORK := $(CHECK_DIR)/power
+POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_loads.tcl scripts/liberty_models.py \
+  scripts/domain_cells.py scripts/netlist_graph.py tests/power/ddnp_power_window.sv
 
 # Scan description of the routed netlist, which the scan shift simulation reads
 HANDOFF_DIR ?= build/handoff
@@ -41,7 +44,15 @@ check-scan-shift: $(SCAN_DESCRIPTION)
 check-power:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/power_run.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  | tee $(CHECK_DIR)/power.log
+	  --work $(POWER_WORK) | tee $(CHECK_DIR)/power.log
+
+# Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
+# ratios fail is left in $@.new, so that make does not take it for done.
+$(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POWER_SCRIPTS)
+	@mkdir -p $(@D) $(CHECK_DIR)
+	set -o pipefail; python3 scripts/power_run.py --netlist $(LAYOUT_DIR)/final.v --spef $(LAYOUT_DIR)/final.spef \
+	  --work $(POWER_WORK) --report $@.new | tee $(CHECK_DIR)/power_report.log
+	mv $@.new $@
 
 # Each check must reject its bad case in tests/cases, and for the expected reason
 define expect_failure
@@ -70,3 +81,5 @@ check-own-bad: $(SCAN_DESCRIPTION)
 	$(call expect_failure,power,POWER FAIL idle: activity on only,\
 	  python3 scripts/power_run.py --netlist $(POWER_NETLIST) --loads idle --work $(CHECK_DIR)/power_bad \
 	  --saif tests/cases/power_sparse.saif)
+	$(call expect_failure,power_unreadable,POWER FAIL .* cannot read the number,\
+	  python3 scripts/power_report.py tests/cases/power_unreadable.power)

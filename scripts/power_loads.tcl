@@ -1,4 +1,4 @@
-# Standard-cell power of one load at TT
+# Power of one load at TT
 
 set netlist $::env(POWER_NETLIST)
 set activity $::env(POWER_SAIF)
@@ -40,7 +40,8 @@ if {$spef ne ""} {
 
 # Annotate the activity of the window
 read_saif -scope $scope $activity
-report_activity_annotation
+with_output_to_variable annotation { report_activity_annotation }
+puts $annotation
 
 report_power
 
@@ -49,7 +50,7 @@ set handle [open $excluded_list]
 set excluded_names [split [string trim [read $handle]] \n]
 close $handle
 set corner [sta::cmd_scene]
-set excluded_mw 0.0
+set excluded [list 0.0 0.0 0.0 0.0]
 set found 0
 foreach name $excluded_names {
   set instance [sta::find_instance $name]
@@ -58,26 +59,47 @@ foreach name $excluded_names {
     exit 1
   }
   set values [sta::instance_power $instance $corner]
-  set excluded_mw [expr {$excluded_mw + 1e3 * [lindex $values 3]}]
+  set sums {}
+  foreach sum $excluded value $values {
+    lappend sums [expr {$sum + 1e3 * $value}]
+  }
+  set excluded $sums
   incr found
 }
 
-# Take the memories, pads and excluded cells off the total
+# Write the groups of the whole design in mW
 set groups [sta::design_power $corner]
-set total_mw [expr {1e3 * [lindex $groups 3]}]
-set sequential_mw [expr {1e3 * [lindex $groups 7]}]
-set combinational_mw [expr {1e3 * [lindex $groups 11]}]
-set clock_mw [expr {1e3 * [lindex $groups 15]}]
-set macro_mw [expr {1e3 * [lindex $groups 19]}]
-set pad_mw [expr {1e3 * [lindex $groups 23]}]
-set leakage_mw [expr {1e3 * ([lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22])}]
-set cells_mw [expr {$total_mw - $macro_mw - $pad_mw - $excluded_mw}]
-
 set out [open $result w]
-foreach {key value} [list total_mw $total_mw sequential_mw $sequential_mw combinational_mw $combinational_mw \
-                       clock_mw $clock_mw macro_mw $macro_mw pad_mw $pad_mw leakage_mw $leakage_mw \
-                       excluded_mw $excluded_mw excluded_cells $found standard_cell_mw $cells_mw] {
-  puts $out "$key $value"
-  puts [format "POWER %-18s %s" $key $value]
+set index 0
+foreach group {total sequential combinational clock macro pad} {
+  foreach part {internal switching leakage} {
+    if {$group in {total macro pad}} {
+      puts $out "${group}_${part}_mw [expr {1e3 * [lindex $groups $index]}]"
+    }
+    incr index
+  }
+  set key [expr {$group eq "total" ? "total_mw" : "${group}_mw"}]
+  puts $out "$key [expr {1e3 * [lindex $groups $index]}]"
+  incr index
+}
+foreach part {internal switching leakage} value [lrange $excluded 0 2] {
+  puts $out "excluded_${part}_mw $value"
+}
+puts $out "excluded_mw [lindex $excluded 3]"
+puts $out "excluded_cells $found"
+
+# Write the annotation counts
+foreach line [split $annotation \n] {
+  if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> origin count]} {
+    puts $out "activity $origin $count"
+  }
+}
+
+# Write each memory instance
+foreach instance [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  set values [sta::instance_power $instance $corner]
+  puts $out [format "macro %s %s %s %s %s" [get_full_name $instance] [get_property $instance ref_name] \
+               [expr {1e3 * [lindex $values 0]}] [expr {1e3 * [lindex $values 1]}] [expr {1e3 * [lindex $values 2]}]]
 }
 close $out
+puts "wrote $result"

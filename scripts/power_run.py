@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_graph as ng
+import power_report as pr
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCOPE = "ddnp_power_window/tb/dut"
@@ -27,6 +28,12 @@ LOADS = {
     "idle": ["+test=idle", "+seed=2", "+from_cycle=200", "+to_cycle=4100"],
     "capture": ["+test=capture", "+seed=3", "+from_cycle=20"],
 }
+CLOCKS = "clk 1.111 ns (900 MHz) and fab_clk 1.667 ns (600 MHz) in the testbench"
+TITLES = {
+    "redetect": "re-detect, first LLR transfer to the retry response",
+    "idle": "no sector activity, configured and waiting",
+    "capture": "capture alone, several sectors and an overflow",
+}
 
 
 def parse_arguments():
@@ -38,15 +45,13 @@ def parse_arguments():
     parser.add_argument("--idle-max", type=float, default=14.0, help="idle power, percent of re-detect")
     parser.add_argument("--capture-max", type=float, default=30.0, help="capture power, percent of re-detect")
     parser.add_argument("--saif", help="use this activity file for every load instead of simulating")
-    parser.add_argument("--reuse", action="store_true", help="keep the activity of an earlier run of the same netlist")
+    parser.add_argument("--report", help="write the hand-off power report to this file")
     parser.add_argument("--jobs", type=int, default=3, help="compiler and timer processes")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="least share of annotated pins, percent")
     return parser.parse_args()
 
 
-def fail(message):
-    print(f"POWER FAIL {message}")
-    sys.exit(1)
+fail = pr.fail
 
 
 def run(command, log, env=None):
@@ -70,7 +75,8 @@ def digest(paths):
 
 
 def build_simulation(work, netlist, jobs):
-    cells = "build/checks/cells/liberty_cells.v"
+    os.makedirs(os.path.join(ROOT, work, "cells"), exist_ok=True)
+    cells = f"{work}/cells/liberty_cells.v"
     libs = [f"{LIB_DIR}/asap7sc7p5t_{group.format(vt=vt)}" for vt in ("RVT", "LVT", "SLVT") for group in LIB_GROUPS]
     run(["python3", "scripts/liberty_models.py", *libs, "--output", cells], f"{work}/cell_models.log")
     sources = BENCH + [netlist, cells] + MODELS
@@ -78,7 +84,7 @@ def build_simulation(work, netlist, jobs):
     wanted = digest(sources)
     if os.path.exists(stamp) and open(stamp).read() == wanted and os.path.exists(f"{work}/obj/sim"):
         print("simulation is up to date")
-        return
+        return wanted
     print("building the gate-level simulation, which takes about ten minutes")
     # Compile without optimization and without grouping the files: at this size the compiler otherwise takes hours
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
@@ -87,18 +93,33 @@ def build_simulation(work, netlist, jobs):
                "--top-module", "ddnp_power_window", "-Mdir", f"{work}/obj", "-o", "sim",
                "--build-jobs", str(jobs), "--output-groups", "0",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+    if os.path.exists(stamp):
+        os.remove(stamp)
     run(command + sources, f"{work}/build.log")
     with open(stamp, "w") as handle:
         handle.write(wanted)
+    return wanted
 
 
-def simulate(work, load, design):
+def simulate(work, load, design, stamp):
+    """Run one load on the netlist and keep its activity and window. A load whose simulation and bench
+    arguments are unchanged since its last run keeps its activity."""
     saif = f"{work}/{load}.saif"
     raw = f"{work}/{load}.raw.saif"
     command = [f"{work}/obj/sim", *LOADS[load], "+period_ns=1.111", f"+dump={raw}", "+verilator+rand+reset+2"]
+    record = f"{work}/{load}.window"
+    key = f"{stamp} {' '.join(LOADS[load])}"
+    done = f"{work}/{load}.saif.sha256"
+    if os.path.exists(done) and os.path.exists(record) and os.path.exists(saif) and open(done).read() == key:
+        print(f"activity of {load} is up to date: {open(record).read().strip()}")
+        return saif
+    if os.path.exists(done):
+        os.remove(done)
+
     print(f"simulating {load}: {' '.join(LOADS[load])}")
     text = run(command, f"{work}/{load}.sim.log")
-    errors = [line for line in text.splitlines() if line.startswith("ERROR") or "BENCH FAIL" in line]
+    errors = [line for line in text.splitlines()
+              if line.startswith(("ERROR", "%Error")) or "BENCH FAIL" in line]
     if errors:
         fail(f"{load}: the testbench reported errors on the netlist, e.g. {errors[0]}")
     opened = re.search(r"POWER window opens at cycle (\d+), (\d+) ps", text)
@@ -106,12 +127,23 @@ def simulate(work, load, design):
     ended = re.search(r"POWER run ended at (\d+) ps", text)
     if opened is None:
         fail(f"{load}: the window never opened")
+    if ended is None:
+        fail(f"{load}: the simulation stopped without its closing message")
+
+    # A run that the bench ends itself must end with its pass message
+    if closed is None and "BENCH PASS" not in text:
+        fail(f"{load}: the testbench ran to its end without BENCH PASS")
     start_ps = int(opened.group(2))
     end_ps = int(closed.group(2)) if closed else int(ended.group(1))
-    end_cycle = closed.group(1) if closed else "end of run"
-    print(f"  window cycles {opened.group(1)} to {end_cycle}, {(end_ps - start_ps) / 1000.0:.1f} ns")
+    end_cycle = closed.group(1) if closed else "the end of the run"
+    window = f"cycles {opened.group(1)} to {end_cycle}, {(end_ps - start_ps) / 1000.0:.1f} ns"
+    print(f"  {load} window {window}")
     expand_saif(raw, saif, design, start_ps, end_ps)
     os.remove(raw)
+    with open(record, "w") as handle:
+        handle.write(window + "\n")
+    with open(done, "w") as handle:
+        handle.write(key)
     return saif
 
 
@@ -201,23 +233,27 @@ def power(work, netlist, spef, saif, load):
     env = dict(os.environ, POWER_NETLIST=netlist, POWER_SAIF=saif, POWER_SCOPE=SCOPE,
                POWER_EXCLUDE=f"{work}/fabric_cells.txt", POWER_RESULT=f"{work}/{load}.power",
                POWER_SPEF=spef)
-    text = run(["sta", "-no_splash", "-exit", "scripts/power_loads.tcl"], f"{work}/{load}.sta.log", env)
-    counts = {}
-    for line in text.splitlines():
-        match = re.match(r"^(\w+)\s+(\d+)$", line.strip())
-        if match:
-            counts[match.group(1)] = int(match.group(2))
-    result = {}
-    with open(os.path.join(ROOT, work, f"{load}.power")) as handle:
-        for line in handle:
-            key, value = line.split()
-            result[key] = float(value)
-    print("  activity origins: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
-    annotated = counts.get("saif", 0)
-    share = 100.0 * annotated / max(1, sum(counts.values()))
-    result["annotated_pct"] = share
-    print(f"  {load}: {result['standard_cell_mw']:.3f} mW standard cells, activity on {share:.1f} % of pins")
+    result_path = os.path.join(ROOT, work, f"{load}.power")
+    if os.path.exists(result_path):
+        os.remove(result_path)
+    run(["sta", "-no_splash", "-exit", "scripts/power_loads.tcl"], f"{work}/{load}.sta.log", env)
+    try:
+        result = pr.read_result(result_path)
+    except pr.PowerError as error:
+        fail(str(error))
+    print(f"  {load} activity origins: " + ", ".join(f"{key} {value}" for key, value in sorted(result["activity"].items())))
+    print(f"  {load}: {result['standard_cell_mw']:.3f} mW standard cells, activity on {result['annotated_pct']:.1f} % of pins")
     return result
+
+
+def supply_volts():
+    """The TT libraries' nominal voltage, which the supply current is given at."""
+    path = f"{LIB_DIR}/asap7sc7p5t_{LIB_GROUPS[-1].format(vt='RVT')}"
+    with open(path) as handle:
+        match = re.search(r"nom_voltage\s*:\s*([0-9.]+)", handle.read())
+    if match is None:
+        fail(f"{path}: no nom_voltage")
+    return float(match.group(1))
 
 
 def main():
@@ -251,22 +287,31 @@ def main():
          "--output", f"{work}/fabric_cells.txt"], f"{work}/fabric_cells.log")
 
     loads = arguments.loads.split(",")
-    if not arguments.saif:
-        build_simulation(work, netlist, arguments.jobs)
+    for load in loads:
+        if load not in LOADS:
+            fail(f"unknown load {load}")
+    if arguments.report and sorted(loads) != sorted(LOADS):
+        fail("the report needs all three loads")
+
+    # Simulate the loads side by side, one process each
+    saifs = {}
+    windows = {}
+    if arguments.saif:
+        for load in loads:
+            saifs[load] = arguments.saif
+            windows[load] = f"activity file {arguments.saif}, no simulation"
+    else:
+        stamp = build_simulation(work, netlist, arguments.jobs)
         try:
             design = ng.read_design(os.path.join(ROOT, netlist), ng.Library())
         except ng.ReadError as error:
             fail(str(error))
-    for load in loads:
-        if load not in LOADS:
-            fail(f"unknown load {load}")
-    saifs = {}
-    for load in loads:
-        saifs[load] = arguments.saif or f"{work}/{load}.saif"
-        if arguments.reuse and os.path.exists(os.path.join(ROOT, saifs[load])):
-            print(f"reusing the activity in {saifs[load]}")
-        elif not arguments.saif:
-            saifs[load] = simulate(work, load, design)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {load: pool.submit(simulate, work, load, design, stamp) for load in loads}
+            saifs = {load: future.result() for load, future in futures.items()}
+        for load in loads:
+            with open(os.path.join(ROOT, work, f"{load}.window")) as handle:
+                windows[load] = handle.read().strip()
 
     # Run the timer on every load at once, one process each
     print(f"timing and power of {len(loads)} loads in parallel")
@@ -274,33 +319,42 @@ def main():
         futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load) for load in loads}
         results = {load: future.result() for load, future in futures.items()}
     for load, result in results.items():
-        if result["annotated_pct"] < arguments.min_annotated:
-            fail(f"{load}: activity on only {result['annotated_pct']:.1f} % of pins "
-                 f"(at least {arguments.min_annotated:g} % needed)")
+        try:
+            pr.check_activity(load, result, arguments.min_annotated)
+        except pr.PowerError as error:
+            fail(str(error))
 
-    # Report the loads and the ratios
-    print(f"{'load':10s} {'cells mW':>9s} {'clock mW':>9s} {'seq mW':>9s} {'comb mW':>9s} "
-          f"{'leak mW':>9s} {'fabric mW':>9s} {'memory mW':>9s}")
-    print("(clock, sequential, combinational and leakage include the fabric cells; memories are apart)")
+    # Summarize the loads
+    print(f"{'load':10s} {'cells mW':>9s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} "
+          f"{'clock mW':>9s} {'fabric mW':>9s} {'memory mW':>9s}")
+    print("(cells and their parts leave out the fabric cells and memories; the clock group includes the fabric clock)")
     for load, result in results.items():
-        print(f"{load:10s} {result['standard_cell_mw']:9.3f} {result['clock_mw']:9.3f} "
-              f"{result['sequential_mw']:9.3f} {result['combinational_mw']:9.3f} {result['leakage_mw']:9.3f} "
+        print(f"{load:10s} {result['standard_cell_mw']:9.3f} {result['cells_internal_mw']:9.3f} "
+              f"{result['cells_switching_mw']:9.3f} {result['cells_leakage_mw']:9.3f} {result['clock_mw']:9.3f} "
               f"{result['excluded_mw']:9.3f} {result['macro_mw']:9.3f}")
         print(f"FIGURE power_{load}_mw {result['standard_cell_mw']:.4f}")
     if "redetect" not in results:
         print("no re-detect load, so no ratios")
         return 0
-    failed = False
-    reference = results["redetect"]["standard_cell_mw"]
-    for load, limit in (("idle", arguments.idle_max), ("capture", arguments.capture_max)):
-        if load not in results:
-            continue
-        ratio = 100.0 * results[load]["standard_cell_mw"] / reference
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        failed |= ratio > limit
-        print(f"FIGURE power_{load}_share_pct {ratio:.2f}")
-        print(f"CHECK {verdict} power_{load}_share: {ratio:.2f} % of re-detect power (target at most {limit:g} %)")
-    return 1 if failed else 0
+    limits = [("idle", arguments.idle_max), ("capture", arguments.capture_max)]
+    rows = pr.ratios(results, limits)
+    for load, share, limit, verdict in rows:
+        print(f"FIGURE power_{load}_share_pct {share:.2f}")
+        print(f"CHECK {verdict} power_{load}_share: {share:.2f} % of re-detect power (target at most {limit:g} %)")
+
+    # Write the hand-off report
+    if arguments.report:
+        inputs = [("Netlist", arguments.netlist)]
+        if arguments.spef:
+            inputs.append(("SPEF", arguments.spef))
+        loads_text = {load: (TITLES[load], " ".join(LOADS[load]), windows[load]) for load in loads}
+        try:
+            pr.write_report(arguments.report, inputs, [("Clocks", CLOCKS)], loads_text, results, limits,
+                            supply_volts())
+        except pr.PowerError as error:
+            fail(str(error))
+        print(f"wrote {arguments.report}")
+    return 1 if any(verdict == "FAIL" for *_, verdict in rows) else 0
 
 
 if __name__ == "__main__":
