@@ -72,17 +72,21 @@ module vardar_ddnp_tb;
 
   // Fabric side
   logic fab_reset_request;
+  int   bus_mark_edge;
   int   bus_errors;
   int   bus_checked;
+  int   bus_marks_checked;
 
   ddnp_tb_bus bus (
     .fab_clk       (fab_clk),
     .reset_request (fab_reset_request),
+    .mark_edge     (bus_mark_edge),
     .fab_rst_n     (fab_rst_n),
     .bm_in         (bm_in),
     .bm_out        (bm_out),
     .errors        (bus_errors),
-    .checked       (bus_checked)
+    .checked       (bus_checked),
+    .marks_checked (bus_marks_checked)
   );
 
   // Run state
@@ -102,6 +106,20 @@ module vardar_ddnp_tb;
   bit        checks_on;
   int        normal_edges;
   int        reset_count;
+
+  // Edges of a compute reset, counted from the first that samples rst_n low
+  int          reset_low_edges;
+  bit          lost_edge;
+  int          lost_commands;
+  int          lost_dec_words;
+  int          lost_llrs;
+  int          edge_offer;
+  bit          edge_cmd_armed;
+  logic [31:0] edge_cmd;
+  bit          edge_dec_armed;
+  logic [31:0] edge_dec;
+  bit          edge_llr_armed;
+  bit          first_access_pending;
 
   // Port drivers
   typedef struct {
@@ -182,6 +200,19 @@ module vardar_ddnp_tb;
     checks_on = 1'b0;
     normal_edges = 0;
     reset_count = 0;
+    reset_low_edges = 0;
+    lost_edge = 1'b0;
+    lost_commands = 0;
+    lost_dec_words = 0;
+    lost_llrs = 0;
+    edge_offer = 0;
+    edge_cmd_armed = 1'b0;
+    edge_cmd = '0;
+    edge_dec_armed = 1'b0;
+    edge_dec = '0;
+    edge_llr_armed = 1'b0;
+    first_access_pending = 1'b0;
+    bus_mark_edge = 0;
     cmd_gap_percent = 0;
     dec_gap_percent = 0;
     rsp_ready_percent = 100;
@@ -231,7 +262,7 @@ module vardar_ddnp_tb;
   // Reporting
   function automatic void fail(string text);
     errors++;
-    if (errors <= 25) $display("ERROR [%0d] %s", cycle, text);
+    if (errors <= 25) $error("[%0d] %s", cycle, text);
     if (errors == 25) $display("ERROR further messages suppressed");
   endfunction
 
@@ -416,12 +447,18 @@ module vardar_ddnp_tb;
       rst_n = 1'b1;
     end
 
+    // Number the next edge within the reset. Edges 1 and 2 still take transfers, which the
+    // reset then loses.
+    reset_low_edges = rst_n ? 0 : reset_low_edges + 1;
+    lost_edge = checks_on && (reset_low_edges == 1 || reset_low_edges == 2);
+
     // Send the queued access in the cycle after edge 3 of the release
     if (normal_edges == 1 && cmd_after_reset.size() != 0 && !seq_cmd_valid) begin
       $display("[%0d] access in the first cycle after reset", cycle);
       while (cmd_after_reset.size() != 0) cmd_queue.push_front(cmd_after_reset.pop_back());
       seq_cmd_data = cmd_queue.pop_front();
       seq_cmd_valid = 1'b1;
+      first_access_pending = 1'b1;
     end
 
     // Drive the equalizer
@@ -459,17 +496,58 @@ module vardar_ddnp_tb;
     seq_rsp_ready = int'($urandom_range(99)) < rsp_ready_percent;
     llr_ready = int'($urandom_range(99)) < llr_ready_percent;
 
+    // Offer the armed transfers at the chosen edge of the reset, and hold the LLRs until then
+    if (edge_offer != 0 && reset_low_edges == edge_offer) begin
+      if (edge_cmd_armed) begin
+        seq_cmd_data = edge_cmd;
+        seq_cmd_valid = 1'b1;
+        edge_cmd_armed = 1'b0;
+      end
+      if (edge_dec_armed) begin
+        dec_data = edge_dec;
+        dec_start = 1'b0;
+        dec_valid = 1'b1;
+        edge_dec_armed = 1'b0;
+      end
+    end
+    if (edge_llr_armed) llr_ready = (edge_offer != 0 && reset_low_edges == edge_offer);
+
     // Transfers at the next edge
     if (!reset_edge && checks_on) begin
-      if (eq_valid) model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
-      if (dec_valid && dec_ready) begin
-        model.dec_word(dec_data, dec_start);
-        dec_moved = 1'b1;
-        dec_words_moved++;
+      if (first_access_pending) begin
+        if (!(seq_cmd_valid && seq_cmd_ready)) fail("first command after the reset not taken at the first edge allowed");
+        first_access_pending = 1'b0;
       end
-      if (seq_cmd_valid && seq_cmd_ready) begin
-        issue_command(seq_cmd_data);
-        cmd_moved = 1'b1;
+      if (lost_edge) begin
+        if (dec_valid && dec_ready) begin
+          $display("[%0d] decision word %s taken at edge %0d of the reset, to be lost", cycle, hex(dec_data),
+                   reset_low_edges);
+          lost_dec_words++;
+          dec_moved = 1'b1;
+          dec_words_moved++;
+        end
+        if (seq_cmd_valid && seq_cmd_ready) begin
+          $display("[%0d] command %s taken at edge %0d of the reset, to be lost", cycle, hex(seq_cmd_data),
+                   reset_low_edges);
+          lost_commands++;
+          cmd_moved = 1'b1;
+        end
+        if (llr_valid != 2'b00 && llr_ready) begin
+          $display("[%0d] %0d LLRs moved at edge %0d of the reset", cycle, int'(llr_valid[0]) + int'(llr_valid[1]),
+                   reset_low_edges);
+          lost_llrs += int'(llr_valid[0]) + int'(llr_valid[1]);
+        end
+      end else begin
+        if (eq_valid) model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
+        if (dec_valid && dec_ready) begin
+          model.dec_word(dec_data, dec_start);
+          dec_moved = 1'b1;
+          dec_words_moved++;
+        end
+        if (seq_cmd_valid && seq_cmd_ready) begin
+          issue_command(seq_cmd_data);
+          cmd_moved = 1'b1;
+        end
       end
       if (llr_valid[0] && llr_ready) check_llr(0);
       if (llr_valid[1] && llr_ready) check_llr(1);
@@ -1052,6 +1130,126 @@ module vardar_ddnp_tb;
     send(cmd_param_read(12, 2));
   endtask
 
+  // Offer a parameter write and a decision word at one edge of a compute reset. Both may be
+  // taken, and neither may change the working memory or the write-back count.
+  task automatic reset_edge_writes(int edge_number);
+    int          commands_before;
+    int          words_before;
+    logic [31:0] taps_before;
+    step($sformatf("compute reset with a parameter write and a decision word at edge %0d", edge_number));
+    send_expect(cmd_param_taps(30, 100 + edge_number, -100 - edge_number), ST_OK);
+    send_expect(cmd_param_read(30, 0), ST_OK);
+    taps_before = last_response;
+
+    // Open a write-back and leave it waiting after five words
+    new_sector(64);
+    send_expect(cmd_writeback(20), ST_OK);
+    push_decisions(640, 0, 0, 0, 5);
+    wait_dec();
+    settle(8);
+    if (!dec_ready) fail("write-back not open before the reset");
+
+    // Arm both transfers for the chosen edge and read the word back first after the reset
+    edge_cmd = cmd_param_taps(30, -200, 200);
+    edge_cmd_armed = 1'b1;
+    edge_dec = 32'hC0DE_0000 | 32'(edge_number);
+    edge_dec_armed = 1'b1;
+    edge_offer = edge_number;
+    commands_before = lost_commands;
+    words_before = lost_dec_words;
+    cmd_after_reset.push_back(cmd_param_read(30, 0));
+    compute_reset(5);
+    wait_commands();
+    edge_offer = 0;
+
+    // Judge what the reset kept
+    if (lost_commands != commands_before + 1) fail($sformatf("parameter write not taken at edge %0d", edge_number));
+    if (lost_dec_words != words_before + 1) fail($sformatf("decision word not taken at edge %0d", edge_number));
+    if (last_response !== taps_before) begin
+      fail($sformatf("PARAM_TAPS taken at edge %0d of the reset wrote working-memory word 30: read %s, before the reset %s",
+                     edge_number, hex(last_response), hex(taps_before)));
+    end
+    send(cmd_status(1));
+    if (last_response[11:0] !== 12'd0) begin
+      fail($sformatf("write-back not cleared after a decision word at edge %0d: status 1 reads %s", edge_number,
+                     hex(last_response)));
+    end
+  endtask
+
+  // Offer a command and both LLR slots at one edge of a compute reset in mid-retry. Neither the
+  // command nor the aborted retry may answer, and no LLR may follow the reset.
+  task automatic reset_edge_llrs(int edge_number);
+    int waited;
+    int commands_before;
+    int llrs_before;
+    int llrs_after_reset;
+    step($sformatf("compute reset with a status command and two LLRs at edge %0d", edge_number));
+    new_sector(64);
+    capture(64);
+    write_back(256);
+
+    // Hold the LLRs in both slots until the chosen edge
+    edge_llr_armed = 1'b1;
+    send(cmd_retry(256, 0, 1));
+    if (!retry_pending) fail("retry of 256 refused");
+    waited = 0;
+    while (retry_pending && llr_valid != 2'b11 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    settle(4);
+    if (llr_valid != 2'b11) fail($sformatf("LLRs not waiting in both slots before the reset at edge %0d", edge_number));
+
+    // Reset with the command at the same edge
+    edge_cmd = cmd_status(0);
+    edge_cmd_armed = 1'b1;
+    edge_offer = edge_number;
+    commands_before = lost_commands;
+    llrs_before = lost_llrs;
+    cmd_after_reset.push_back(cmd_status(0));
+    compute_reset(4);
+    edge_llr_armed = 1'b0;
+    edge_offer = 0;
+    llrs_after_reset = llrs_total;
+    wait_commands();
+
+    // Wait long enough for a response or LLR of the aborted retry to show
+    settle(300);
+    if (lost_commands != commands_before + 1) fail($sformatf("status command not taken at edge %0d", edge_number));
+    if (lost_llrs != llrs_before + 2) fail($sformatf("%0d LLRs moved at edge %0d, expected 2", lost_llrs - llrs_before, edge_number));
+    if (llrs_total != llrs_after_reset) begin
+      fail($sformatf("%0d LLRs of the aborted retry moved after the reset", llrs_total - llrs_after_reset));
+    end
+    if (last_response[31:24] !== {OP_STATUS, ST_OK} || last_response[19] !== 1'b0) begin
+      fail($sformatf("first response after the reset at edge %0d is %s, expected a status 0 with no retry running",
+                     edge_number, hex(last_response)));
+    end
+  endtask
+
+  // Reset while a response waits behind seq_rsp_ready, then read the masks that the reset cleared
+  task automatic reset_held_response();
+    int waited;
+    step("compute reset with a response held in the response register");
+    send_expect(cmd_ecc_diag(7'h15, 7'h2A), ST_OK);
+    rsp_ready_percent = 0;
+    cmd_queue.push_back(cmd_status(4));
+    waited = 0;
+    while (!seq_rsp_valid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    settle(6);
+    if (!seq_rsp_valid) fail("status response not waiting before the reset");
+    cmd_after_reset.push_back(cmd_status(4));
+    compute_reset(4);
+    rsp_ready_percent = 100;
+    wait_commands();
+    if (last_response !== {OP_STATUS, ST_OK, 24'd0}) begin
+      fail($sformatf("first response after the reset is %s, expected %s with the masks cleared", hex(last_response),
+                     hex({OP_STATUS, ST_OK, 24'd0})));
+    end
+  endtask
+
   task automatic test_reset_compute();
     int moved_before;
     watchdog_cycles = 40000;
@@ -1113,6 +1311,12 @@ module vardar_ddnp_tb;
     end
     read_status();
 
+    // Transfers at the two edges before the reset acts
+    for (int edge_number = 1; edge_number <= 2; edge_number++) reset_edge_writes(edge_number);
+    for (int edge_number = 1; edge_number <= 2; edge_number++) reset_edge_llrs(edge_number);
+    reset_held_response();
+    read_status();
+
     step("full retry after the resets, with stale decoder words first");
     new_sector(400);
     capture(400);
@@ -1126,6 +1330,7 @@ module vardar_ddnp_tb;
   endtask
 
   task automatic test_reset_fabric();
+    int marks_before;
     watchdog_cycles = 40000;
     init_set(0);
     fork
@@ -1142,6 +1347,28 @@ module vardar_ddnp_tb;
         sector_retry(1300, 0, 2, NOISE_GAUSS, 9, 0, 2);
       end
     join
+    read_status();
+
+    // One reset while the retrainer runs, one while the lanes send LLRs
+    step("fabric resets with a marked bus word at edge 1, then at edge 2, in mid-retry");
+    new_sector(1024);
+    capture(1024);
+    write_back(4096, 8);
+    send(cmd_retry(4096, 0, 1));
+    if (!retry_pending) fail("retry of 4096 refused");
+    settle(1500);
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      if (edge_number == 2) while (retry_pending && llrs_moved[0] + llrs_moved[1] < 400) @(posedge clk);
+      if (!retry_pending) fail($sformatf("retry over before the fabric reset with a word at edge %0d", edge_number));
+      $display("[%0d] retry at %0d + %0d LLRs", cycle, llrs_moved[0], llrs_moved[1]);
+      marks_before = bus_marks_checked;
+      bus_mark_edge = edge_number;
+      fabric_reset(5);
+      repeat (12) @(posedge fab_clk);
+      bus_mark_edge = 0;
+      if (bus_marks_checked != marks_before + 1) fail($sformatf("marked bus word at edge %0d not checked", edge_number));
+    end
+    wait_retry();
     read_status();
   endtask
 

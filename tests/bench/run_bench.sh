@@ -69,7 +69,8 @@ for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s.%N)
-  timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+  # Let a run go on past its first $error, so that every miss is listed
+  timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns +verilator+error+limit+50 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   # The simulator reports after $finish, so take the last line of the bench's own
