@@ -558,7 +558,9 @@ at least four cycles of its clock wide.
 
 A compute reset clears every compute register, aborts the running command with
 no response, closes an open write-back, disarms capture, and marks the captured
-sector and the decisions invalid. SRAM contents are kept. A fabric reset
+sector and the decisions invalid. SRAM contents are kept, and the working
+memory takes no write while the reset is asserted, so a parameter write taken
+at edge 1 of a reset is lost like any other transfer. A fabric reset
 clears both pass-through stages to zero and touches nothing else. Every clock
 gate is open while its domain's reset is asserted, so the reset reaches flops
 behind a gate that is closed at the time. Ready and valid outputs are the AND

@@ -283,12 +283,18 @@ module ddnp_retrainer (
     endcase
   end
 
+  // Block writes while the reset is asserted. A parameter write taken at edge 1
+  // of a reset registers its enable before the reset clears the decoder.
+  logic mem_wr_allowed;
+
+  assign mem_wr_allowed = mem_wr_en & ~rst;
+
   ddnp_regfile_32x46 u_memory (
     .clk     (clk),
     .rd_en   (mem_rd_en),
     .rd_addr (mem_rd_addr),
     .rd_data (read_data),
-    .wr_en   (mem_wr_en),
+    .wr_en   (mem_wr_allowed),
     .wr_addr (mem_wr_addr),
     .wr_data (mem_wr_data),
     .wr_mask (mem_wr_mask)
