@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_graph as ng
@@ -52,15 +53,21 @@ def parse_arguments():
 
 
 fail = pr.fail
+printing = threading.Lock()
+
+
+def say(text):
+    with printing:
+        print(text)
 
 
 def run(command, log, env=None):
-    print(f"running {' '.join(command[:3])} ... (log in {log})")
+    say(f"running {' '.join(command[:3])} ... (log in {log})")
     with open(log, "w") as handle:
         status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=env)
     if status != 0:
         with open(log) as handle:
-            print("".join(handle.readlines()[-20:]))
+            say("".join(handle.readlines()[-20:]))
         fail(f"{command[0]} exited with {status}")
     with open(log) as handle:
         return handle.read()
@@ -101,22 +108,28 @@ def build_simulation(work, netlist, jobs):
     return wanted
 
 
+def activity_key(work, load, stamp):
+    return f"{work}/{load}.saif.sha256", f"{stamp} {' '.join(LOADS[load])}"
+
+
+def activity_current(work, load, stamp):
+    """A load whose simulation and bench arguments are unchanged since its last run keeps its activity."""
+    done, key = activity_key(work, load, stamp)
+    files = [done, f"{work}/{load}.window", f"{work}/{load}.saif"]
+    return all(os.path.exists(os.path.join(ROOT, path)) for path in files) and open(done).read() == key
+
+
 def simulate(work, load, design, stamp):
-    """Run one load on the netlist and keep its activity and window. A load whose simulation and bench
-    arguments are unchanged since its last run keeps its activity."""
+    """Run one load on the netlist and keep its activity and window."""
     saif = f"{work}/{load}.saif"
     raw = f"{work}/{load}.raw.saif"
     command = [f"{work}/obj/sim", *LOADS[load], "+period_ns=1.111", f"+dump={raw}", "+verilator+rand+reset+2"]
     record = f"{work}/{load}.window"
-    key = f"{stamp} {' '.join(LOADS[load])}"
-    done = f"{work}/{load}.saif.sha256"
-    if os.path.exists(done) and os.path.exists(record) and os.path.exists(saif) and open(done).read() == key:
-        print(f"activity of {load} is up to date: {open(record).read().strip()}")
-        return saif
+    done, key = activity_key(work, load, stamp)
     if os.path.exists(done):
         os.remove(done)
 
-    print(f"simulating {load}: {' '.join(LOADS[load])}")
+    say(f"simulating {load}: {' '.join(LOADS[load])}")
     text = run(command, f"{work}/{load}.sim.log")
     errors = [line for line in text.splitlines()
               if line.startswith(("ERROR", "%Error")) or "BENCH FAIL" in line]
@@ -137,7 +150,7 @@ def simulate(work, load, design, stamp):
     end_ps = int(closed.group(2)) if closed else int(ended.group(1))
     end_cycle = closed.group(1) if closed else "the end of the run"
     window = f"cycles {opened.group(1)} to {end_cycle}, {(end_ps - start_ps) / 1000.0:.1f} ns"
-    print(f"  {load} window {window}")
+    say(f"  {load} window {window}")
     expand_saif(raw, saif, design, start_ps, end_ps)
     os.remove(raw)
     with open(record, "w") as handle:
@@ -223,7 +236,7 @@ def expand_saif(raw, saif, design, start_ps, end_ps):
     lines += [")"] * (len(scope) + 1)
     with open(saif, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"  {len(nets)} nets dumped, {pins - missing} of {pins} cell pins found, window {length} x {unit_ps:g} ps")
+    say(f"  {len(nets)} nets dumped, {pins - missing} of {pins} cell pins found, window {length} x {unit_ps:g} ps")
     if missing > 0.05 * pins:
         example = [net for _, (_, c) in list(design.instances.items())[:2000] for net in c.values() if counts(net) is None][:3]
         fail(f"{raw}: {missing} cell pins are on nets that the dump lacks, e.g. {example}")
@@ -241,8 +254,8 @@ def power(work, netlist, spef, saif, load):
         result = pr.read_result(result_path)
     except pr.PowerError as error:
         fail(str(error))
-    print(f"  {load} activity origins: " + ", ".join(f"{key} {value}" for key, value in sorted(result["activity"].items())))
-    print(f"  {load}: {result['standard_cell_mw']:.3f} mW standard cells, activity on {result['annotated_pct']:.1f} % of pins")
+    say(f"  {load} activity origins: " + ", ".join(f"{key} {value}" for key, value in sorted(result["activity"].items())))
+    say(f"  {load}: {result['standard_cell_mw']:.3f} mW standard cells, activity on {result['annotated_pct']:.1f} % of pins")
     return result
 
 
@@ -302,16 +315,23 @@ def main():
             windows[load] = f"activity file {arguments.saif}, no simulation"
     else:
         stamp = build_simulation(work, netlist, arguments.jobs)
-        try:
-            design = ng.read_design(os.path.join(ROOT, netlist), ng.Library())
-        except ng.ReadError as error:
-            fail(str(error))
+        stale = [load for load in loads if not activity_current(work, load, stamp)]
+        design = None
+        if stale:
+            try:
+                design = ng.read_design(os.path.join(ROOT, netlist), ng.Library())
+            except ng.ReadError as error:
+                fail(str(error))
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = {load: pool.submit(simulate, work, load, design, stamp) for load in loads}
-            saifs = {load: future.result() for load, future in futures.items()}
+            futures = [pool.submit(simulate, work, load, design, stamp) for load in stale]
+            for future in futures:
+                future.result()
         for load in loads:
+            saifs[load] = f"{work}/{load}.saif"
             with open(os.path.join(ROOT, work, f"{load}.window")) as handle:
                 windows[load] = handle.read().strip()
+            if load not in stale:
+                print(f"activity of {load} is up to date: {windows[load]}")
 
     # Run the timer on every load at once, one process each
     print(f"timing and power of {len(loads)} loads in parallel")
