@@ -9,8 +9,9 @@ SHELL := /bin/bash
 LANES ?= 2
 STAMPS := build/stamps
 CONFIG := signoff/vardar_ddnp.toml
-# Cores for the sign-off command
+# Cores for the sign-off command, and its options for a whole run, such as --record
 SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_FLAGS ?=
 
 # Sources, as design.json lists them
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -146,6 +147,6 @@ signoff:
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== signoff: $$step FAILED"; exit 1; }; \
 	done
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vardar_ddnp | tee build/signoff.log | tail -40
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vardar_ddnp | tee build/signoff.log | tail -40
 
 FORCE:
