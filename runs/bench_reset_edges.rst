@@ -130,6 +130,23 @@ the interface must say that a parameter write taken at edge 1 may still land.
 The case stays in the testbench and fails until one of the two is done. The
 RTL was not changed here.
 
+After the RTL change
+--------------------
+
+The working memory's write enable is now ANDed with the inverted synchronized
+reset in the retrainer, and the specification says that a parameter write
+taken at edge 1 is lost. With that change every run passes on the RTL::
+
+    pass  test=reset_compute,seed=6          0.31 s
+    pass  test=reset_fabric,seed=7           0.45 s
+    total run time 9.72 s, 0 of 10 runs failed
+    pass  test=reset_compute,seed=101 to 105
+    pass  test=reset_fabric,seed=101 to 105
+
+The synthesized and routed netlists under ``build/`` were made before the
+change, so the gate-level check was not run again. It will fail
+``reset_compute`` until the netlists are rebuilt.
+
 Checks shown to fail
 --------------------
 
