@@ -150,3 +150,8 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vardar_ddnp | tee build/signoff.log | tail -40
 
 FORCE:
+
+# Workload and commands at other lane counts, outside CI
+.PHONY: bench-lanes
+bench-lanes:
+	tests/bench/run_lanes.sh

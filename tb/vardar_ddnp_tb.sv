@@ -1,6 +1,8 @@
 // Vardar-DDNP top-level testbench
 
-module vardar_ddnp_tb;
+module vardar_ddnp_tb #(
+  parameter int LANES = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -804,11 +806,14 @@ module vardar_ddnp_tb;
 
   // Tests
   task automatic test_workload();
-    watchdog_cycles = 90000;
+    // One lane detects the whole sector after retraining, about 37,000 cycles more
+    watchdog_cycles = (LANES == 1) ? 130000 : 90000;
     init_set(0);
     sector_retry(37000, 0, 40);
     $display("FIGURE retry_cycles %0d", last_retry_cycles);
-    if (last_retry_cycles > 56500) fail($sformatf("retry took %0d cycles, limit 56,500", last_retry_cycles));
+
+    // The limit holds for the planned two lanes, and other counts only report their figure
+    if (LANES == 2 && last_retry_cycles > 56500) fail($sformatf("retry took %0d cycles, limit 56,500", last_retry_cycles));
   endtask
 
   task automatic test_idle();
@@ -1564,8 +1569,8 @@ module vardar_ddnp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    model = new(2);
-    $display("[0] test %s, seed %0d", test_name, seed);
+    model = new(LANES);
+    $display("[0] test %s, seed %0d, %0d lanes", test_name, seed, LANES);
 
     // Release both resets
     repeat (6) @(posedge fab_clk);

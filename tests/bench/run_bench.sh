@@ -1,14 +1,16 @@
 #!/bin/bash
 # Build the top-level testbench and run its tests
 #
-# Usage: tests/bench/run_bench.sh [TEST [SEEDS]]
+# Usage: tests/bench/run_bench.sh [TEST[,TEST...] [SEEDS]]
 # With no argument every run below is made. TEST alone makes that test's own run, and
-# SEEDS runs it that many times with seeds 101, 102 and so on.
+# SEEDS runs it that many times with seeds 101, 102 and so on. BENCH_LANES builds the
+# bench and the block with that many lanes instead of two.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 build=${BENCH_BUILD:-build/bench}
+lanes=${BENCH_LANES:-2}
 simulator=verilator
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period_ns=1.111
@@ -27,34 +29,51 @@ runs=(
   "+test=convergence +seed=10"
 )
 
-# Pick one test, or one test over many seeds
+# Pick some tests, or each of them over many seeds
 if [ $# -ge 1 ]; then
   selected=()
-  for entry in "${runs[@]}"; do
-    case "$entry" in "+test=$1 "*) selected+=("$entry") ;; esac
+  for test in ${1//,/ }; do
+    found=0
+    for entry in "${runs[@]}"; do
+      case "$entry" in "+test=$test "*) selected+=("$entry"); found=1 ;; esac
+    done
+    if [ $found -eq 0 ]; then
+      echo "FAIL no test named $test"
+      exit 1
+    fi
   done
-  if [ ${#selected[@]} -eq 0 ]; then
-    echo "FAIL no test named $1"
-    exit 1
-  fi
   if [ $# -ge 2 ]; then
     selected=()
-    for ((i = 1; i <= $2; i++)); do
-      selected+=("+test=$1 +seed=$((100 + i))")
+    for test in ${1//,/ }; do
+      for ((i = 1; i <= $2; i++)); do
+        selected+=("+test=$test +seed=$((100 + i))")
+      done
     done
   fi
   runs=("${selected[@]}")
 fi
 
+# The sign-off bench may not override the block's parameters, so another lane count builds
+# a copy of the top whose instance takes the bench's own LANES
+echo "building the bench in $build with $lanes lanes"
+mkdir -p "$build"
+top=tb/vardar_ddnp_tb.sv
+if [ "$lanes" != 2 ]; then
+  top="$build/vardar_ddnp_tb.sv"
+  sed 's/^  vardar_ddnp dut ($/  vardar_ddnp #(.LANES(LANES)) dut (/' tb/vardar_ddnp_tb.sv > "$top"
+  if [ "$(grep -c 'vardar_ddnp #(.LANES(LANES)) dut (' "$top")" != 1 ]; then
+    echo "FAIL no single instance of the block in tb/vardar_ddnp_tb.sv to give $lanes lanes"
+    exit 1
+  fi
+fi
+
 # Sources in compile order
-files=(model/ddnp_model_pkg.sv rtl/*.sv models/*.sv "$kit_cells" tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv tb/vardar_ddnp_tb.sv)
+files=(model/ddnp_model_pkg.sv rtl/*.sv models/*.sv "$kit_cells" tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv "$top")
 
 # Build once
-echo "building the bench in $build"
-mkdir -p "$build"
 build_start=$(date +%s.%N)
 if ! $simulator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module vardar_ddnp_tb -Mdir "$build/obj" --build-jobs 3 -o vardar_ddnp_tb \
+    --top-module vardar_ddnp_tb -GLANES="$lanes" -Mdir "$build/obj" --build-jobs 3 -o vardar_ddnp_tb \
     "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "FAIL build"
