@@ -426,6 +426,10 @@ lane would wait behind the two-slot ``llr_`` port, so the design has two lanes.
 The parameter ``LANES`` (1 to 3) stays in the RTL for trial synthesis. With
 three lanes, slot 0 carries lane 0's first LLR, then lane 2's first, and so on
 in strict turn, and the rest of lane 0's LLRs once lane 2 has sent its last.
+``make bench-lanes`` runs the workload and commands tests at one and three
+lanes. Both pass, and a retry takes 74,173 cycles with one lane and 61,868 with
+three, against 55,705 with two (``runs/bench_lanes.rst``). The 56,500-cycle
+limit applies to two lanes only.
 
 Size
 ----

@@ -45,7 +45,9 @@ exclusion. The convergence limits are six standard deviations from the mean
 over 2,000 sectors of the reference model, so they hold for any seed, and 20
 seeds passed.
 
-Not covered by any run: scan shift mode (covered by ``make check-own`` on the
-netlist instead), lane counts other than two, a command accepted at the first
-two edges of a reset, and a reset while a response waits in the response
-register.
+Not covered by any run when these mutants were judged: scan shift mode
+(covered by ``make check-own`` on the netlist instead), lane counts other than
+two, a command accepted at the first two edges of a reset, and a reset while a
+response waits in the response register. The last three are covered since by
+``make bench-lanes`` (``runs/bench_lanes.rst``) and by the reset runs
+(``runs/bench_reset_edges.rst``).
