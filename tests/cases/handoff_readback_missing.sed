@@ -1,0 +1,2 @@
+# Read-back without its hold figure
+/^hold_slack\t/d
