@@ -63,12 +63,13 @@ handoff_corner_ss := slow
 handoff_corner_ff := fast
 
 $(HANDOFF_DIR)/$(handoff_design)_%.lib: flow/timing_model.tcl flow/settings.tcl flow/common.tcl \
-    $(HANDOFF_DIR)/timing_views.sdc $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+    $(HANDOFF_DIR)/timing_views.sdc $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
 	@test -n "$(handoff_corner_$*)" || { echo "no corner for the view $*"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "== timing view $* at the $(handoff_corner_$*) corner, log in $(HANDOFF_DIR)/logs/timing_$*.log"
 	@$(handoff_env) HANDOFF_CORNER=$(handoff_corner_$*) HANDOFF_VIEW=$(handoff_design)_$* \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/timing_views.sdc VARDAR_DDNP_CORNER=$* \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(handoff_design).spef \
 	  $(handoff_pnr) flow/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; rm -f $@; exit 1; }
 	@grep -h '^worst slack' $(HANDOFF_DIR)/logs/timing_$*.log
@@ -176,7 +177,8 @@ check_handoff_constraints_bad_case: $(handoff_readbacks) $(handoff_readback_inpu
 	fi
 
 # A further check of the views joins with a rule of its own, handoff: TARGET
-handoff: check_handoff check_handoff_constraints
-	@ls -l $(handoff_views)
+# Power at the three loads and the scan description come from scripts/checks.mk
+handoff: check_handoff check_handoff_constraints $(HANDOFF_DIR)/vardar_ddnp_power.rpt $(SCAN_DESCRIPTION)
+	@ls -l $(handoff_views) $(HANDOFF_DIR)/vardar_ddnp_power.rpt $(SCAN_DESCRIPTION)
 
 .PHONY: handoff check_handoff check_handoff_bad_case check_handoff_constraints check_handoff_constraints_bad_case

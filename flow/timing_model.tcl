@@ -30,7 +30,8 @@ read_constraints $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 log_step "read parasitics"
-read_spef $layout_dir/final.spef
+# Read the hand-off parasitics, which sign-off's extraction gives too
+read_spef $::env(HANDOFF_SPEF)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
