@@ -6,8 +6,8 @@ Detailed routing now ends with extraction into ``9_detail_route.spef``, and
 the ECO stage writes the final views. The specification's section on the
 layout flow describes the stage and how a later ECO starts from it.
 
-Run on the current layout
--------------------------
+Run on the layout of signoff_03
+--------------------------------
 
 ``make layout_final`` reran detailed routing (its script changed) and ran the
 ECO stage on the layout that ``signoff_03`` signed off. Detailed routing gave a
@@ -86,39 +86,72 @@ so every cell is held now. That version also showed that fill removed before
 a repair that changed nothing was not put back; the stage now refills whenever
 it removed the fill.
 
+Release layout
+--------------
+
+The RTL change of commit ``d93bd2e`` (working-memory writes blocked in reset)
+gave a new netlist and layout, routed by the same scripts in the release run
+(``runs/release_1_0.rst``). The ECO stage again found nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Before
+     - After
+   * - func, SS setup
+     - +21.9
+     - +21.9
+   * - func, FF hold
+     - +10.8
+     - +10.8
+   * - shift, SS setup
+     - +4426.8
+     - +4426.8
+   * - slew, capacitance, fanout, router violations
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+On that layout ``make eco_test_cases`` weakened 39 cells (-89.4 ps), and the
+stage repaired them to +9.7 ps with 49 logic, 4 inverter and 6 buffer resizes
+and 6 hold buffers. The held case failed as it should.
+
 Worst ends
 ----------
 
-The 20 worst setup ends of ``clk`` at SS in the function mode
-(``reports/eco_after_worst_setup_ss.rpt``) all lie in the detector lanes.
-Twelve are the ``delta`` registers of the add-compare-select loop, fed from
-``out_metric`` of the branch metrics or from ``path_metric`` (+30.9 to
-+51.1 ps). Seven are the branch metrics' ``pred`` registers fed from the
-predictor products ``p1_low`` and ``p1_high`` (+45.2 to +51.0 ps), and one is
-``weighted_low`` fed from the parameter store's ``weight_words`` (+48.8 ps).
-They are the single-cycle loops that the specification names. None starts or
-ends at an SRAM or the register file.
+These are the worst ends of the release layout, read from
+``reports/eco_after_worst_setup_ss.rpt`` and
+``reports/eco_after_worst_hold_ff.rpt`` of its ECO stage, in the function
+mode.
 
-The 20 worst hold ends at FF (``reports/eco_after_worst_hold_ff.rpt``, +3.5
-to +15.0 ps) are all scan inputs (``SI``) of scan flops. Nineteen are shift
-paths from one flop's ``QN`` to the next flop's ``SI``, and the worst comes
-from the port ``scan_in[1]``. Sign-off reads the same end at +5.1 ps. None of
-them times against SRAM data. The hold checks at the SRAM pins come next: the
-worst is the chip enable of sample bank 2 at +18.9 ps, then the decision
-memory's write data at +23.5 ps. These rest on the typical-only SRAM view
-derated by 10% and are estimates, and the README names them. The worst reads
-out of a memory have +348.9 ps of setup at SS (register file into the
-response register) and +162.9 ps of hold at FF (decision SRAM into
-``read_code``).
+The 20 worst setup ends of ``clk`` at SS (+22.0 to +27.4 ps) all lie in the
+detector lanes. Seventeen are the ``delta`` registers of the add-compare-select
+loop, fed from ``out_metric`` of the branch metrics or from ``path_metric``,
+and three are the branch metrics' ``pred`` registers fed from the predictor
+products ``p1_low``. They are the single-cycle loops that the specification
+names. None starts or ends at an SRAM or the register file. The 20 paths were
+read in full (``report_checks`` with 20 ends), and none carries a hold buffer,
+so no setup slack on them was given up for hold.
 
-The hold repair of the clock-tree stage aims at +15 ps and left setup at
-+30.9 ps on the flow's timer. Of the 20 worst setup paths, read in full
-(``report_checks`` with 20 ends), one carries a hold buffer: ``hold23674``
-(BUFx4, 56.5 ps at SS) on the path from ``u_store.weight_words[0][0]`` to
-lane 0's ``weighted_low[0][14]``, which keeps +48.8 ps. The parameter store's
-broadcast drives registers in both lanes and in the retrainer, and the buffer
-sits on that shared wiring. The other 19 carry none, and the worst setup end
-(+30.9 ps) gave nothing to hold.
+The 20 worst hold ends at FF (+10.8 to +15.2 ps) are 18 scan inputs (``SI``)
+and two functional inputs. The two worst come from the ports ``scan_in[3]``
+and ``scan_in[5]``, the other 16 scan ends are shift paths from one flop's
+``QN`` to the next flop's ``SI``, and the two functional ends are
+``u_retry.n_q[13]`` and ``n_q[15]``, fed from the decoder's ``retry_n``
+(+13.9 and +14.6 ps). None of them times against SRAM data. The hold checks at
+the SRAM pins come next: the worst is the chip enable of sample bank 3 at
++20.5 ps, then the write data of bank 2 at +21.0 ps. These rest on the
+typical-only SRAM view derated by 10% and are estimates, and the README names
+them. The worst reads out of a memory have +363.2 ps of setup at SS (register
+file into the response register) and +179.1 ps of hold at FF (decision SRAM
+into ``read_code``).
+
+On the layout of ``signoff_03`` the picture was the same: the worst setup end
+was an ACS ``delta`` register at +30.9 ps, the worst hold end a scan input from
+``scan_in[1]`` at +3.5 ps (sign-off: +5.1 ps), and the SRAM inputs came next
+at +18.9 ps. One of its 20 worst setup paths carried a hold buffer
+(``u_store.weight_words[0][0]`` to lane 0's ``weighted_low[0][14]``, +48.8 ps
+kept).
 
 Not run
 -------
