@@ -434,13 +434,14 @@ limit applies to two lanes only.
 Size
 ----
 
-Synthesis of the two-lane design gives 66,157 cells with 12,709 flops. Each
+Synthesis of the two-lane design gives 66,002 cells with 12,709 flops. Each
 lane holds about 27,000 cells, of which the branch metrics take 16,000 and the
 survivor registers 7,800, against the plan's estimate of 19,000 to 28,000 a
-lane. Layout adds about 780 port buffers, 5,800 hold buffers (most of them on
-the scan inputs), the clock trees and taps, and the routed block holds 79,409
-placed cells (run ``signoff_03``). The planned size of 51,000 placed cells is
-therefore corrected to about 79,000, within the locked ceiling of 102,000.
+lane. Layout adds about 780 port buffers, about 5,800 hold buffers (most of
+them on the scan inputs), the clock trees and taps, and the routed block holds
+80,032 placed cells (run ``signoff_04_release``). The planned size of 51,000
+placed cells is therefore corrected to about 80,000, within the locked ceiling
+of 102,000.
 runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
 
 Floorplan

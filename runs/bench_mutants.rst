@@ -5,7 +5,10 @@ The first mutant run of the sign-off command (``--only mutants``) caught 25 of
 30 mutants drawn over all modules, one short of the bar of 26, and passed the
 control draw. The testbench was then extended without touching the RTL, and
 the whole sign-off runs ``signoff_01`` and ``signoff_02`` caught 27 of 30 and
-19 of 20.
+19 of 20. The mutants are drawn from the RTL, so the RTL change of commit
+``d93bd2e`` gave a new draw, of which the release run ``signoff_04_release``
+caught 26 of 30 and 19 of 20 (bar 26 and 14). Its survivors are 2, 17, 18, 29
+and 102.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +37,12 @@ the whole sign-off runs ``signoff_01`` and ``signoff_02`` caught 27 of 30 and
    * - 29
      - ``ddnp_lane_sova``: lane 0's flush tracking
      - survives: lane 0 flushes only for N of 62 or less, and N is at least 256
+   * - 2
+     - ``ddnp_lane_llr_buffer``: bit 1 of the reset value of lane 1's
+       ``read_pointer`` inverted (drawn since the RTL change of ``d93bd2e``)
+     - survives: every segment start loads the pointer with 0, and the buffer
+       stays empty from reset until then, so the reset value never reaches a
+       port
    * - 102
      - ``ddnp_sample_memory``: a read-route register not cleared by reset
      - survives: it leaves one stale read-valid to the retrainer after a reset,
