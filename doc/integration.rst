@@ -2,14 +2,16 @@ Integration notes
 =================
 
 Vardar-DDNP is delivered as one hard macro, ``vardar_ddnp``, for the read
-channel of the SoC. This page lists what you need to place it, connect it,
-time it and test it. Ports and commands are in :doc:`interface`.
+channel of the SoC. You can place it, connect it, time it and test it from the
+views below and this page, without this project's tools. Ports and commands
+are in :doc:`interface`. The figures on this page come from release 1.0
+(``runs/release_1_0.rst``) unless a row names another run.
 
 Views
 -----
 
 ``make handoff`` builds every view from the routed layout into
-``build/handoff`` and then checks them against the netlist.
+``build/handoff`` and checks them against the netlist and against sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -19,91 +21,233 @@ Views
      - Note
    * - layout
      - ``vardar_ddnp.gds``
-     - the SRAMs are black boxes, to be replaced by the memory compiler's views
+     - the seven memories are empty cells, see below
    * - abstract
      - ``vardar_ddnp.lef``
-     - pins on M4 and M5, supply pins on M9, obstruction on M1 to M8
+     - signal pins on M4 and M5, supply pins on M9, obstruction on M1 to M8
    * - netlist
      - ``vardar_ddnp.v``
-     - with the scan chains
-   * - timing
-     - ``vardar_ddnp_ss.lib``, ``vardar_ddnp_ff.lib``
-     - one view for each corner, each written in a session of its own
+     - the routed netlist, with the scan chains
    * - parasitics
      - ``vardar_ddnp.spef``
-     - from the routed layout
+     - extracted from the routed layout by OpenROAD's extractor with the
+       platform's rules, as sign-off extracts
    * - constraints
-     - ``vardar_ddnp.sdc``
-     - both modes, selected by ``SIGNOFF_MODE``
+     - ``vardar_ddnp_func.sdc``, ``vardar_ddnp_shift.sdc``
+     - one file for each mode, self-contained
+   * - timing
+     - ``vardar_ddnp_ss.lib``, ``vardar_ddnp_ff.lib``
+     - function mode, one view for each corner, each written in a session of
+       its own
+   * - power
+     - ``vardar_ddnp_power.rpt``
+     - the three loads at TT from testbench activity
+   * - scan
+     - ``vardar_ddnp_scan.rst``
+     - the 16 chains, written from the routed netlist
 
-Timing views
-~~~~~~~~~~~~
-
-The two Liberty views describe function mode, with ``scan_en`` held low. Each
-is written with only its own corner's libraries loaded, because a session with
-both corners gives the fast view the slow clock-to-output delays. The
-constraints are read without their driving cell, so you must apply your own
-drivers at the ports. Both views use the same extracted parasitics. The clock
-tree latency, the 5% on-chip variation and the 10% derate on the SRAMs are
-contained in the arcs. Delays through the SRAMs rest on typical-only models
-and are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Corner
-     - Largest clock-to-output
-   * - ``vardar_ddnp_ss.lib``
-     - SS, 0.63 V, 100 C
-     - 977 ps
-   * - ``vardar_ddnp_ff.lib``
-     - FF, 0.77 V, 0 C
-     - 507 ps
-
-The obstruction covers M1 to M8 over the whole outline, because M8 holds the
-block's own straps. M9 is left open so that your M9 straps can meet the
-block's supply pins, every 21.6 um. The constraints file takes its port
-budgets from ``at_mean_arrival`` of the sign-off command's SDC helpers
-(``/opt/signoff/sdc.tcl``), so you need that file to read it as it stands.
-
-``make check_handoff`` fails if a port of the netlist is missing from the
-abstract or from either timing view, or has the wrong direction there. It also
-fails if a clock-to-output delay of the slow view is not larger than that of
-the fast view.
+Each generated file says in its header which script wrote it.
 
 Placement
 ---------
 
-The macro is a rectangle of 283.28 x 217.89 um. Its pins face the blocks they
-serve: the equalizer and the channel sequencer to the north, the LDPC decoder
-to the south, and the disk formatter's bus enters on the west edge and leaves
-on the east edge. Place the macro so that the formatter's bus passes straight
-through it. M8 and M9 belong to the block's power grid, and signals may not
-cross it above M7.
+The macro is a rectangle of 283.284 x 217.890 um, with its origin at the lower
+left corner. Its pins face the blocks they serve, so place it with the
+equalizer and the channel sequencer to the north, the LDPC decoder to the
+south, and the disk formatter's bus entering on the west edge and leaving on
+the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+   * - north
+     - M5
+     - ``eq_sample``, ``eq_valid``, ``eq_sector_start``, ``eq_sector_end``
+       (35 pins)
+     - x = 11.3 to 113.3
+   * - north
+     - M5
+     - ``clk``, ``rst_n``
+     - x = 127.5 to 141.6
+   * - north
+     - M5
+     - ``seq_`` (68 pins)
+     - x = 153.0 to 272.0
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
+     - x = 11.3 to 102.0
+   * - south
+     - M5
+     - ``dec_`` (35 pins)
+     - x = 113.3 to 175.6
+   * - south
+     - M5
+     - ``llr_`` (47 pins)
+     - x = 187.0 to 272.0
+   * - west
+     - M4
+     - ``fab_clk``, ``fab_rst_n``, ``bm_in`` (290 pins)
+     - y = 4.4 to 213.5
+   * - east
+     - M4
+     - ``bm_out`` (288 pins)
+     - y = 4.4 to 213.5
+
+``bm_in[i]`` and ``bm_out[i]`` sit at the same height, so the formatter's bus
+can pass straight through. The abstract's obstruction covers M1 to M8 over the
+whole outline, because M8 holds the block's own straps. Route no chip signal
+across the block.
+
+Memories
+~~~~~~~~
+
+The seven memories are placed in the block and drawn as empty cells in its
+GDS, with the names of their LEF views (``fakeram7_2048x39``,
+``fakeregfile_32x46``). At chip assembly, the memory compiler's layouts
+replace these cells by name. In chip LVS, treat them as black boxes with the
+pins of their LEF views, as the block's own LVS does, or extract them from the
+compiler's layouts once merged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_samples.g_bank[0].u_sram.u_macro`` to ``g_bank[4]``
+     - ``fakeram7_2048x39``
+     - x = 12.096, 42.336, 72.576, 102.816, 133.056; y = 23.760
+     - MY
+   * - ``u_decisions.u_sram.u_macro``
+     - ``fakeram7_2048x39``
+     - 163.296, 23.760
+     - MY
+   * - ``u_retrainer.u_memory.u_macro``
+     - ``fakeregfile_32x46``
+     - 210.816, 99.360
+     - MY
+
+Power
+-----
+
+The block takes VDD and VSS on straps of M9, 1.6 um wide, which run north to
+south from y = 2.151 to 215.739 um. They are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (um)
+   * - VDD
+     - x = 16.96 + k x 21.6, k = 0 to 12
+   * - VSS
+     - x = 6.16 + k x 21.6, k = 0 to 12
+
+Meet every strap with the chip's own M9 straps of the same net, at the same x
+and at least as wide, or with bump vias onto each strap. Sign-off computes the
+block's static drop with every strap fed along its whole length. With the
+workload's power (53.7 mW at TT with the memories' Liberty power, and the requirement's
+18.5 mW allowance for the memories on top), the block drops 1.96% (13.7 mV) on VDD
+and 1.55% (10.9 mV) on VSS, of its 3% for each rail. Drops add across the levels, so
+the chip's grid must deliver the M9 straps within the chip's budget less
+those figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load at TT, 0.7 V
+     - Power (mW)
+     - Current (mA)
+     - With the memory allowance (mA)
+   * - re-detect
+     - 53.6
+     - 76.6
+     - 103.0
+   * - no sector activity
+     - 25.1
+     - 35.8
+     - 62.2
+   * - capture alone
+     - 25.8
+     - 36.9
+     - 63.3
+
+The three loads are those of ``vardar_ddnp_power.rpt``: re-detect (a retry
+with both lanes running), no sector activity, and capture alone. Memory power
+in the first two columns comes from the memories' typical Liberty views and
+is an estimate. The last column adds the requirement's 3 mW for each
+2048x39 SRAM and 0.5 mW for the 32x46 register file, as sign-off does for
+IR drop, and is the figure to size the supply with.
 
 Clocks and resets
 -----------------
 
 ``clk`` (900 MHz) and ``fab_clk`` (600 MHz) are asynchronous, and no signal
-crosses between them inside the block. Each reset is asynchronous at the pin
-and synchronized inside. Hold each reset low for at least four cycles of its
-own clock. A compute reset does not disturb the bus pass-through, and a fabric
-reset does not disturb the compute side.
+crosses between them inside the block. The clock trees are built into the
+block. The latency from the clock pin to the registers, averaged over the
+registers, is given below as the hand-off constraints state it, with the 5%
+derate in the early and late figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Arrival, early / mean / late (ps)
+   * - ``clk``
+     - SS
+     - 12,138
+     - 330.6 / 358.5 / 386.4
+   * - ``clk``
+     - FF
+     - 12,138
+     - 186.1 / 201.1 / 216.1
+   * - ``fab_clk``
+     - SS
+     - 578
+     - 331.8 / 356.9 / 381.9
+   * - ``fab_clk``
+     - FF
+     - 578
+     - 189.0 / 202.8 / 216.7
+
+Balance your clock tree so that the block's clock pin is reached that much
+earlier than your registers that talk to it, or take the latency into your
+port budgets. The hand-off constraints refer every port to the mean register
+arrival.
+
+Each reset is asynchronous at the pin and taken through two flops of its own
+clock. Hold each reset low for at least four cycles of its clock. A compute
+reset does not disturb the pass-through, and a fabric reset does not disturb
+the compute side. :doc:`interface` gives the edges at which the outputs
+change and at which a transfer may be lost. The constraints give each reset
+input a bound of one period from the pin, with hold checked against the mean
+register arrival.
 
 Timing
 ------
 
-Port budgets count from the mean clock arrival at the block's registers. The
-block uses the budgets of the locked limits and leaves the rest of the period
-to the neighbour.
+Read ``vardar_ddnp_func.sdc`` for function mode and ``vardar_ddnp_shift.sdc``
+for scan shift. Set ``vardar_ddnp_corner`` (or the environment variable
+``VARDAR_DDNP_CORNER``) to ``ss`` or ``ff`` before you read a file, to pick the
+register arrivals of that corner. Each file holds the clocks, uncertainties,
+case analysis on ``scan_en``, drivers and loads, the 5% derates, a 10% derate
+on the memories, every port budget, and the two reset bounds with their
+reasons.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
-     - Inside the block (in / out)
+     - Inside the block, function mode (in / out)
    * - ``eq_``
      - ``clk``
      - 444 ps / none
@@ -118,24 +262,57 @@ to the neighbour.
      - 833 ps / 833 ps
    * - ``scan_``
      - both
-     - 556 ps in function mode, 5 ns in shift
+     - 556 ps
 
-Every input expects a driver no weaker than ``BUFx2_ASAP7_75t_R``, and every
-output drives up to 10 fF.
+In shift mode every port has 5 ns. Every input expects a driver no weaker than
+``BUFx2_ASAP7_75t_R``, and every output drives up to 10 fF.
 
-Power
------
+The two Liberty views describe function mode with ``scan_en`` held low. They
+are written from the function-mode constraints without their driving cells,
+so apply your own drivers at the ports. Clock latency, on-chip variation and
+the memory derate are in the arcs.
 
-The block takes VDD and VSS on its M9 straps, every 21.6 um. Its own static
-drop is held to 3% of the supply for each rail, with 3 mW for each
-2048x39 SRAM and 0.5 mW for the 32x46 register file. Drops add across levels,
-so the chip's grid must deliver the M9 straps within the chip's own budget
-less the block's 3%.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Largest clock-to-output
+   * - ``vardar_ddnp_ss.lib``
+     - SS, 0.63 V, 100 C
+     - 1,027 ps (``clk``), 1,011 ps (``fab_clk``)
+   * - ``vardar_ddnp_ff.lib``
+     - FF, 0.77 V, 0 C
+     - 515 ps (``clk``), 503 ps (``fab_clk``)
+
+``make handoff`` reads both constraint files back with the hand-off netlist
+and parasitics, one timer session for each corner, and fails unless every
+worst setup and hold slack agrees with the whole sign-off run within 2 ps.
+In release 1.0 the 27 figures compared (worst setup and hold, output setup
+and hold, and mean arrivals, for each mode and corner) agreed within 0.6 ps.
 
 Test
 ----
 
-Scan uses 16 mux-D chains. Chains 0 to 13 hold the compute flops and chains 14
-and 15 the pass-through flops, so each chain has one clock. Hold ``scan_en``
-at 1 and clock both clocks at 100 MHz to shift. Every clock gate opens while
-``scan_en`` is high. The SRAMs have no built-in self-test.
+Scan uses 16 mux-D chains, each on one clock: chains 0 to 13 hold the compute
+flops and chains 14 and 15 the pass-through flops. Hold ``scan_en`` at 1 and
+clock both clocks at 100 MHz to shift. Every clock gate opens while
+``scan_en`` is high. ``vardar_ddnp_scan.rst`` gives each chain's ports, clock,
+length, first and last flop and whether ``scan_out`` shows the shifted bit
+true or inverted (the kit's scan flops have only an inverted output). The
+project's scan shift simulation reads the same file. The memories have no
+built-in self-test, and no ATPG patterns are delivered.
+
+Estimates
+---------
+
+The memories have typical-only Liberty views, derated by 10% at SS and FF.
+These figures rest on them and are estimates:
+
+- the memory read and write timing, of which the hold checks at the memory
+  inputs come closest (+20.5 ps at FF);
+- memory power in ``vardar_ddnp_power.rpt`` and in the power table above;
+- the Liberty views' arcs through the memories.
+
+The IR-drop figures use the requirement's power allowance for the memories,
+not the views.
