@@ -144,8 +144,11 @@ taken at edge 1 is lost. With that change every run passes on the RTL::
     pass  test=reset_fabric,seed=101 to 105
 
 The synthesized and routed netlists under ``build/`` were made before the
-change, so the gate-level check was not run again. It will fail
-``reset_compute`` until the netlists are rebuilt.
+change, so the gate-level check was not run again at that point. The whole
+sign-off run ``signoff_04_release`` synthesized and routed the changed RTL and
+ran the gate-level check on both new netlists with the current bench::
+
+    PASS  gatesim      20 of 20 items passed, 1295 s
 
 Checks shown to fail
 --------------------
@@ -180,5 +183,6 @@ Not covered
   edge). The held response is only checked to be gone after the reset.
 - A fabric reset and a compute reset at the same time, resets shorter than four
   cycles, and resets in shift mode.
-- The gate-level check ran with the bus checker before one message was
-  reworded (the word count message now names the edge). No check changed.
+- The first gate-level check ran with the bus checker before one message was
+  reworded (the word count message now names the edge). No check changed, and
+  the release run used the reworded bench.
