@@ -313,3 +313,15 @@ Not run and open
   ``runs/signoff.csv``.
 - Input ports have no rows of their own, because sign-off's table keeps one
   path for each endpoint. They count only through the worst setup and hold.
+
+Release layout
+--------------
+
+Since this record, the Liberty views read the hand-off SPEF
+(``flow/timing_model.tcl``), and ``doc/integration.rst`` describes the two
+files. Release 1.0 (``runs/release_1_0.rst``) ran ``make handoff`` after
+``make signoff`` on the layout of the changed RTL, so the comparison took the
+whole sign-off run in ``build/signoff/vardar_ddnp``. All 27 figures agreed
+within 0.6 ps (worst: FF output hold, -0.571 ps; worst setup at SS +0.000 ps,
+worst hold at FF -0.297 ps). ``make check_handoff_constraints_bad_case``
+rejected the wrong budget and the missing figure.

@@ -200,3 +200,22 @@ power cases were run alone on the final scripts, with the outcomes above (the
 sparse case takes 4 min 40 s, most of it in the timer). Glitches are not counted,
 because the simulation has no delays. The RTL has changed since this layout
 was routed (``d93bd2e``), so a new layout needs this run again.
+
+Release layout
+--------------
+
+The RTL change of ``d93bd2e`` gave a new layout, and release 1.0
+(``runs/release_1_0.rst``) ran ``make check-own`` and ``make handoff`` on it
+from a fresh clone, with the bench of that commit. The summary lines::
+
+    load        cells mW  internal switching   leakage  clock mW fabric mW memory mW
+    redetect      30.340    18.377    11.867     0.096     6.370     2.989    20.284
+    idle           1.797     1.081     0.600     0.117     1.490     2.993    20.272
+    capture        2.564     1.527     0.921     0.116     1.588     2.987    20.272
+    CHECK PASS power_idle_share: 5.92 % of re-detect power (target at most 14 %)
+    CHECK PASS power_capture_share: 8.45 % of re-detect power (target at most 30 %)
+
+The report's totals are 53.613 mW (re-detect), 25.063 mW (no sector activity)
+and 25.824 mW (capture alone), or 76.59, 35.80 and 36.89 mA at 0.7 V, and
+103.02, 62.23 and 63.32 mA with the SRAM allowance. ``make check-own-bad``
+rejected both power bad cases.

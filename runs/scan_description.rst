@@ -290,3 +290,16 @@ order of drive and strobe, but not shift timing, which sign-off checks in the
 shift mode. Capture through the functional paths is not checked. The ECO stage
 that is being added to the flow will write a new ``final.v``, and the
 description must then be written again from it.
+
+Release layout
+--------------
+
+Release 1.0 (``runs/release_1_0.rst``) ran ``make handoff``, which now writes
+the description, and ``make check-own`` and ``make check-own-bad`` as a whole,
+on the layout of the changed RTL. Its chains have the same lengths and
+polarities as the table above (chains 0 to 6 of 867 flops inverted, 7 to 13 of
+866 true, 14 and 15 of 289 inverted), with other first and last flops, and the
+simulation printed::
+
+    SCAN PASS all 16 chains
+    SCAN PASS every chain of build/handoff/vardar_ddnp_scan.rst
