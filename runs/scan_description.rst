@@ -194,7 +194,8 @@ from another source or polarity than the rest of its chain, and a flop on no
 chain. The simulation runs even when the trace finds a difference, so the log
 shows what a tester would see, and the script passes only when both agree.
 
-The simulator is now Poppy through ``tools/gate_sim.sh``, in four states
+The simulator is now the project's four-state simulator through
+``tools/gate_sim.sh`` (``tools/README.rst`` names it), in four states
 without the cells' timing. The shift of 907 cycles takes a few seconds there,
 and the whole check about 50 s, most of it spent writing the netlist of the
 DEF.
@@ -216,7 +217,7 @@ DEF.
      - compared with the netlist
    * - Simulator
      - Icarus Verilog
-     - Poppy
+     - the four-state simulator of ``tools/gate_sim.sh``
    * - Routed layout, 16 chains
      - pass
      - pass
