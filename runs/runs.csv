@@ -16,3 +16,4 @@ signoff_02_grid_with_m7,9_detail_route,0.034,0.000,0.009,0,0,32647
 signoff_03_register_file_grid,9_detail_route,0.042,0.000,0.005,0,0,32525
 layout_05_eco_stage,10_eco,0.031,0.000,0.006,0,0,32525
 signoff_04_release,10_eco,0.033,0.000,0.011,0,0,32542
+release_1_0,10_eco,0.033,0.000,0.011,0,0,32542
