@@ -36,6 +36,10 @@ Commands
      - ``c0d23df``
      - 732 s
      - passed
+   * - ``.ci/run`` on a clean clone with an empty HOME
+     - ``2a0f7c0``
+     - 676 s
+     - passed
 
 ``make signoff`` ran the bench, the four-state reset check, synthesis, the
 layout from floorplan to GDS, the ECO stage test cases, equivalence, the
@@ -121,5 +125,5 @@ Not run
   the working tree at commit ``e9ad51d``, whose RTL and bench are those of the
   release, not in the release clone. Both counts passed, with 74,173 and 61,868
   retry cycles.
-- CI ran on commit ``c0d23df``; the commits after it change only documents
-  and run records.
+- CI ran on commits ``c0d23df`` and ``2a0f7c0``; the commits between them
+  change only documents and run records.
