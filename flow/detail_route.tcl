@@ -44,20 +44,7 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/detail_route_
 }
 
 # Count the violations left, fill included
-log_step "check routing"
-file delete -force $report_dir/detail_route_drc_final.rpt
-drt::check_drc -output_file $report_dir/detail_route_drc_final.rpt
-if {![file exists $report_dir/detail_route_drc_final.rpt]} {
-  fail_stage "the router's checker wrote no report"
-}
-set report [open $report_dir/detail_route_drc_final.rpt]
-set drc_text [read $report]
-close $report
-set drc_count [regexp -all -nocase -line {^\s*violation type} $drc_text]
-if {$drc_count == 0 && [string trim $drc_text] ne ""} {
-  fail_stage "the router's violation report could not be read"
-}
-puts "router violations: $drc_count"
+set drc_count [count_router_violations $report_dir/detail_route_drc_final.rpt]
 
 check_macros
 check_supplies

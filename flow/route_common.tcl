@@ -17,6 +17,25 @@ proc read_corners {name} {
   report_checks -path_delay max -group_path_count 1 -format end
 }
 
+# Run the router's checker on the routed design and return the number of violations in its report
+proc count_router_violations {report_file} {
+  log_step "check routing"
+  file delete -force $report_file
+  drt::check_drc -output_file $report_file
+  if {![file exists $report_file]} {
+    fail_stage "the router's checker wrote no report"
+  }
+  set report [open $report_file]
+  set drc_text [read $report]
+  close $report
+  set drc_count [regexp -all -nocase -line {^\s*violation type} $drc_text]
+  if {$drc_count == 0 && [string trim $drc_text] ne ""} {
+    fail_stage "the router's violation report could not be read"
+  }
+  puts "router violations: $drc_count"
+  return $drc_count
+}
+
 # Check the constraints as check_constraints does, but pass input ports that drive nothing.
 # Once the clocks are propagated such ports count as unconstrained ends, although no path starts there.
 proc check_routed_constraints {} {

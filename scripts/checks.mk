@@ -6,7 +6,8 @@ POWER_NETLIST ?= $(firstword $(wildcard build/layout/final.v) build/synth/vardar
 POWER_SPEF ?= $(if $(filter build/layout/final.v,$(POWER_NETLIST)),$(wildcard build/layout/final.spef))
 CHECK_DIR := build/checks
 POWER_WORK := $(CHECK_DIR)/power
-POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_loads.tcl scripts/liberty_models.py \
+POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_loads.tcl scripts/tt_libraries.tcl \
+  scripts/liberty_models.py \
   scripts/domain_cells.py scripts/netlist_graph.py tests/power/ddnp_power_window.sv
 
 # Scan description of the routed netlist, which the scan shift simulation reads
@@ -28,7 +29,7 @@ check-vt:
 	set -o pipefail; python3 scripts/vt_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/vt_share.log
 
 $(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc scripts/scan_description.py \
-    scripts/scan_chains.py scripts/scan_timing.tcl scripts/netlist_graph.py
+    scripts/scan_chains.py scripts/scan_timing.tcl scripts/tt_libraries.tcl scripts/netlist_graph.py
 	@mkdir -p $(@D) $(CHECK_DIR)
 	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v \
 	  --sdc constraints/vardar_ddnp.sdc --work $(CHECK_DIR)/scan_description -o $@ \
