@@ -11,7 +11,6 @@ POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_load
   scripts/domain_cells.py scripts/netlist_graph.py tests/power/ddnp_power_window.sv
 
 # Scan description of the routed netlist, which the scan shift simulation reads
-HANDOFF_DIR ?= build/handoff
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
 SCAN_LAYOUT ?= $(LAYOUT_DIR)/final.def
 scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
