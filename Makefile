@@ -7,8 +7,26 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LANES ?= 2
-STAMPS := build/stamps
-CONFIG := signoff/vardar_ddnp.toml
+
+# Speed grade: 900mhz (release 1.0) or 1ghz. Each grade builds in its own
+# folder and has its own sign-off configuration; constraints/grades.tcl holds
+# the period and port budgets of each.
+export GRADE ?= 900mhz
+CONFIG_900mhz := signoff/vardar_ddnp.toml
+CONFIG_1ghz := signoff/vardar_ddnp_1ghz.toml
+CONFIG := $(CONFIG_$(GRADE))
+ifeq ($(CONFIG),)
+$(error unknown GRADE $(GRADE): use 900mhz or 1ghz)
+endif
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+LIMITS := signoff/$(CONFIG_NAME).limits.toml
+SIGNOFF_COMMON := signoff/vardar_ddnp_common.toml
+BUILD := build/$(GRADE)
+STAMPS := $(BUILD)/stamps
+CLK_PERIOD_PS := $(shell echo 'set GRADE $(GRADE); source constraints/grades.tcl; puts [grade_value clk_period]' | tclsh 2>&1)
+ifeq ($(shell echo '$(CLK_PERIOD_PS)' | grep -xE '[0-9]+'),)
+$(error no period for GRADE $(GRADE) in constraints/grades.tcl: $(CLK_PERIOD_PS))
+endif
 # Cores for the sign-off command, and its options for a whole run, such as --record
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_FLAGS ?=
@@ -18,12 +36,12 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Synthesis results
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/vardar_ddnp.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
 # Layout results, from flow/stages.mk
-export LAYOUT_DIR ?= build/layout
+export LAYOUT_DIR := $(BUILD)/layout
 include flow/stages.mk
 include flow/handoff.mk
 
@@ -35,7 +53,7 @@ LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
 PLACED_DEF = $(LAYOUT_DIR)/$(LAST_STAGE).def
 
-.PHONY: all bench synth lanes place equiv early check-floorplan signoff ci ci-signoff design-bench xcheck FORCE
+.PHONY: all bench synth lanes place equiv early check-floorplan signoff ci ci-signoff design-bench design-json xcheck FORCE
 
 all: signoff
 
@@ -46,6 +64,15 @@ define hash_inputs
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
+
+# Design description of the grade: design.json with the grade's compute period
+DESIGN_JSON_900mhz := design.json
+DESIGN_JSON := $(or $(DESIGN_JSON_$(GRADE)),$(BUILD)/design.json)
+
+$(BUILD)/design.json: design.json constraints/grades.tcl scripts/grade_design.py
+	python3 scripts/grade_design.py --grade $(GRADE) -o $@
+
+design-json: $(DESIGN_JSON)
 
 # Testbench
 $(STAMPS)/bench.hash: FORCE
@@ -59,7 +86,7 @@ bench: $(STAMPS)/bench.done
 
 # Synthesis
 $(STAMPS)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc tools/synth.tcl tools/tools.mk,LANES=$(LANES) VT=$(SYNTH_VT))
+	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@echo "synthesis: LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
@@ -73,7 +100,7 @@ synth: $(SYNTH_NETLIST)
 # Trial synthesis for one, two and three lanes
 lanes:
 	@for lanes in 1 2 3; do \
-	  dir=build/synth/lanes$$lanes; mkdir -p $$dir; \
+	  dir=$(SYNTH_DIR)/lanes$$lanes; mkdir -p $$dir; \
 	  echo "synthesis: LANES=$$lanes in $$dir"; \
 	  $(SYNTH_RUN) $$lanes $(SYNTH_THREADS) "$(SYNTH_VT)" $$dir $(RTL) > $$dir/synth.log 2>&1 || exit 1; \
 	  grep -h -E "^(cells|area|worst slack)" $$dir/results.rpt; \
@@ -83,7 +110,7 @@ lanes:
 place: $(PLACED_DB)
 
 # Equivalence of the last placed netlist with the RTL
-EQ_DIR ?= build/equiv
+EQ_DIR ?= $(BUILD)/equiv
 
 $(STAMPS)/equiv.hash: $(PLACED_DB) $(SYNTH_NETLIST) FORCE
 	$(call hash_inputs,$(PLACED_DB) $(SYNTH_STAGES)/ladder.txt $(RTL) $(EQUIV_SCRIPTS),LANES=$(LANES))
@@ -98,10 +125,10 @@ equiv: $(STAMPS)/equiv.done
 
 # Constraints and taps on the placed design
 $(STAMPS)/early.hash: $(PLACED_DB) FORCE
-	$(call hash_inputs,$(PLACED_DEF) constraints/vardar_ddnp.sdc $(CONFIG) signoff/vardar_ddnp.limits.toml design.json,)
+	$(call hash_inputs,$(PLACED_DEF) constraints/vardar_ddnp.sdc constraints/grades.tcl $(CONFIG) $(SIGNOFF_COMMON) $(LIMITS) $(DESIGN_JSON),)
 
-$(STAMPS)/early.done: $(STAMPS)/early.hash
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) | tee build/early.log | tail -30
+$(STAMPS)/early.done: $(STAMPS)/early.hash $(DESIGN_JSON)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early | tee $(BUILD)/early.log | tail -30
 	@touch $@
 
 early: $(STAMPS)/early.done
@@ -114,32 +141,47 @@ xcheck:
 	$(XCHECK_RUN)
 
 # Sign-off checks that need only the sources
-design-bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/design_bench
+design-bench: $(DESIGN_JSON)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/design_bench
 
 # Coverage joins from RTL freeze on
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-ci-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
+ci-signoff: $(DESIGN_JSON)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-# Continuous integration, each step timed
+# Continuous integration, each step timed: the checks of the 900 MHz grade,
+# then the early checks of the 1 GHz grade on the same sources
 CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case
+CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
 
 ci:
 	@mkdir -p build/ci
 	@: > build/ci/times.txt
-	@for step in $(CI_STEPS); do \
-	  echo "== ci: $$step"; \
+	@for run in $(foreach step,$(CI_STEPS),900mhz:$(step)) $(foreach step,$(CI_GRADE_STEPS),1ghz:$(step)); do \
+	  grade=$${run%%:*}; step=$${run#*:}; \
+	  echo "== ci: $$step ($$grade)"; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "== ci: $$step FAILED"; exit 1; }; \
-	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
+	  $(MAKE) --no-print-directory GRADE=$$grade $$step || { echo "== ci: $$step ($$grade) FAILED"; exit 1; }; \
+	  echo "$$step ($$grade) $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
 	done
 	@echo "== ci: passed"; cat build/ci/times.txt
 
+# The 1 GHz grade keeps the outline and pins of the 900 MHz layout, which
+# sign-off's frozen check compares it with, so that layout is built first
+SIGNOFF_PREREQUISITES_1ghz := frozen-start
+SIGNOFF_PREREQUISITES := $(SIGNOFF_PREREQUISITES_$(GRADE))
+
+frozen-start:
+	$(MAKE) --no-print-directory GRADE=900mhz layout_final
+
+.PHONY: frozen-start
+
 # Every level to GDS, then sign-off and the project's own checks
-SIGNOFF_STEPS := bench xcheck synth layout_final eco_test_cases equiv check-floorplan check-own
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
+SIGNOFF_STEPS := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
+  check-floorplan check-own
 signoff: export LAST_STAGE = 10_eco
 
 signoff:
@@ -147,7 +189,7 @@ signoff:
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== signoff: $$step FAILED"; exit 1; }; \
 	done
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vardar_ddnp | tee build/signoff.log | tail -40
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log | tail -40
 
 FORCE:
 

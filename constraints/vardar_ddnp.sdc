@@ -14,9 +14,13 @@ if {$sdc_mode ni {func shift}} {
 # The layout flow sets sdc_scan_en_free through constraints/flow.sdc
 set scan_en_free [expr {[info exists ::sdc_scan_en_free] && $::sdc_scan_en_free}]
 
+# Speed grade
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+set grade [speed_grade]
+
 # Periods in ps
 if {$sdc_mode eq "func"} {
-    set clk_period 1111
+    set clk_period [grade_value clk_period]
     set fab_period 1667
 } else {
     set clk_period 10000
@@ -88,12 +92,12 @@ set fab_outside [at_mean_arrival fab_clk]
 
 # Port budgets in ps, the same in and out
 if {$sdc_mode eq "func"} {
-    set eq_budget 444
-    set seq_budget 556
-    set dec_budget 500
-    set llr_budget 500
+    set eq_budget [grade_value eq_budget]
+    set seq_budget [grade_value seq_budget]
+    set dec_budget [grade_value dec_budget]
+    set llr_budget [grade_value llr_budget]
     set bm_budget 833
-    set scan_budget 556
+    set scan_budget [grade_value scan_budget]
 } else {
     set eq_budget 5000
     set seq_budget 5000

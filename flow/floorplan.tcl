@@ -36,19 +36,14 @@ foreach inst [$block getInsts] {
 puts [format "standard cells %.1f um2 (%d flops as scan flops), macros %.1f um2" \
   $cell_area $flop_count $macro_area]
 
-# Size the core for the target utilization and the die for the aspect ratio
-# The die height h solves (ratio h - 2 margin)(h - 2 margin) = core area; rows and sites then round it
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# Take the outline of release 1.0, which every speed grade keeps so that the grades are pin-compatible
 set margin2 [expr {2.0 * $core_margin}]
-set quadratic_b [expr {-$margin2 * ($aspect_ratio + 1.0)}]
-set quadratic_c [expr {$margin2 * $margin2 - $core_target}]
-set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $aspect_ratio * $quadratic_c)) / (2.0 * $aspect_ratio)}]
-set rows [expr {round(($die_height - $margin2) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + $margin2}]
-set sites [expr {round(($aspect_ratio * $die_height - $margin2) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + $margin2}]
+set rows $core_rows
+set sites $core_sites
 
 log_step "initialize floorplan"
 initialize_floorplan -site $site \

@@ -1,6 +1,6 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/$(GRADE)/handoff
 HANDOFF_THREADS ?= 2
 handoff_design := vardar_ddnp
 handoff_modes := func shift
@@ -43,7 +43,7 @@ $(HANDOFF_DIR)/$(handoff_design).lef: flow/abstract.tcl flow/settings.tcl flow/c
 
 # Constraints of each mode, with the register arrivals of both corners as numbers
 $(HANDOFF_DIR)/$(handoff_design)_%.sdc $(HANDOFF_DIR)/arrivals_%.tsv: flow/handoff_constraints.tcl \
-    flow/settings.tcl flow/common.tcl flow/route_common.tcl constraints/vardar_ddnp.sdc \
+    flow/settings.tcl flow/common.tcl flow/route_common.tcl constraints/vardar_ddnp.sdc constraints/grades.tcl \
     $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -140,7 +140,7 @@ $(foreach mode,$(handoff_modes),$(eval $(call handoff_readback_rule,$(mode))))
 
 # Compare the read-back slacks with sign-off's. The per-mode figures come
 # from a whole sign-off run of this layout, where one is present.
-HANDOFF_SIGNOFF_RUN ?= build/signoff/$(handoff_design)
+HANDOFF_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 HANDOFF_LIMIT_PS ?= 2
 handoff_compare = python3 scripts/compare_handoff_timing.py --csv runs/signoff.csv \
   $(if $(wildcard $(HANDOFF_SIGNOFF_RUN)/report.json),--signoff-run $(HANDOFF_SIGNOFF_RUN)) \

@@ -1,9 +1,9 @@
 # Layout stages
 
-LAYOUT_DIR ?= build/layout
-SYNTH_NETLIST ?= build/synth/vardar_ddnp.v
+LAYOUT_DIR ?= build/$(GRADE)/layout
+SYNTH_NETLIST ?= build/$(GRADE)/synth/vardar_ddnp.v
 FLOW_SDC ?= constraints/flow.sdc
-LAYOUT_SDC_INPUTS ?= constraints/vardar_ddnp.sdc constraints/flow.sdc
+LAYOUT_SDC_INPUTS ?= constraints/vardar_ddnp.sdc constraints/grades.tcl constraints/flow.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
 layout_helpers := flow/settings.tcl flow/common.tcl
@@ -114,7 +114,7 @@ doc/layout_routed.png: $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
 .PHONY: clock_tree global_route detail_route eco gds layout_final
 
 # The ECO stage must repair weakened paths, and fail where the repair may not touch them
-ECO_TEST_DIR ?= build/eco_test
+ECO_TEST_DIR ?= build/$(GRADE)/eco_test
 eco_test_case = mkdir -p $(ECO_TEST_DIR)/$(1)/logs && \
   cp $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/9_detail_route.spef $(ECO_TEST_DIR)/$(1)/ && \
   LAYOUT_DIR=$(ECO_TEST_DIR)/$(1) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=tests/cases/$(2) \

@@ -1,10 +1,10 @@
 # Project checks of the targets that sign-off does not measure
 
 # Inputs: the newest layout, and the netlist whose activity gives power, with its parasitics once routed
-CHECK_LAYOUT ?= $(firstword $(wildcard build/layout/final.def) build/layout/6_detail_place.def)
-POWER_NETLIST ?= $(firstword $(wildcard build/layout/final.v) build/synth/vardar_ddnp.v)
-POWER_SPEF ?= $(if $(filter build/layout/final.v,$(POWER_NETLIST)),$(wildcard build/layout/final.spef))
-CHECK_DIR := build/checks
+CHECK_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_detail_place.def)
+POWER_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(SYNTH_NETLIST))
+POWER_SPEF ?= $(if $(filter $(LAYOUT_DIR)/final.v,$(POWER_NETLIST)),$(wildcard $(LAYOUT_DIR)/final.spef))
+CHECK_DIR := $(BUILD)/checks
 POWER_WORK := $(CHECK_DIR)/power
 POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_loads.tcl scripts/tt_libraries.tcl \
   scripts/liberty_models.py \
@@ -27,7 +27,7 @@ check-vt:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/vt_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/vt_share.log
 
-$(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc scripts/scan_description.py \
+$(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc constraints/grades.tcl scripts/scan_description.py \
     scripts/scan_chains.py scripts/scan_timing.tcl scripts/tt_libraries.tcl scripts/netlist_graph.py
 	@mkdir -p $(@D) $(CHECK_DIR)
 	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v \

@@ -1,0 +1,28 @@
+# Vardar-DDNP sign-off configuration, 1.0 GHz grade
+
+include = ["signoff/vardar_ddnp_1ghz.limits.toml", "signoff/vardar_ddnp_common.toml"]
+# design.json with the grade's compute period, written by make design-json
+design = "build/1ghz/design.json"
+
+[files]
+synth = "build/1ghz/synth/vardar_ddnp.v"
+def = "build/1ghz/layout/final.def"
+gds = "build/1ghz/layout/vardar_ddnp.gds"
+
+# Function mode: scan_en held at 0
+[[mode]]
+name = "func"
+sdc = ["constraints/vardar_ddnp.sdc"]
+vars = { GRADE = "1ghz" }
+
+# Scan shift at 100 MHz: scan_en held at 1
+[[mode]]
+name = "shift"
+sdc = ["constraints/vardar_ddnp.sdc"]
+vars = { GRADE = "1ghz" }
+
+# The grade replaces the 900 MHz block in place: same outline, pins and pin order
+[frozen]
+start = "build/900mhz/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 1.0 GHz grade is pin-compatible with the 900 MHz grade, so integration can swap one for the other"
