@@ -38,7 +38,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the function-mode constraints
+# Read the function-mode constraints of the speed grade
+# The constraints' reader only warns on a command that fails, so a missing
+# grade would leave the design without clocks: stop here instead.
+if {![info exists ::env(GRADE)]} {
+    error "synth: no speed grade, set GRADE"
+}
+puts "synth: speed grade $::env(GRADE)"
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/vardar_ddnp.sdc
 
