@@ -24,7 +24,7 @@ output changes after it. ``bm_in`` and ``bm_out`` belong to ``fab_clk``.
      - in
      - 1
      - north
-     - compute clock, 900 MHz
+     - compute clock, 900 MHz or 1.0 GHz by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -138,9 +138,10 @@ output changes after it. ``bm_in`` and ``bm_out`` belong to ``fab_clk``.
 
 A handshake moves a word in a cycle where valid and ready are both high. Valid
 never falls, and the data never changes, before the word moves. Port budgets
-are in the locked limits: inputs arrive 444 ps (``eq_``), 556 ps (``seq_``,
-``scan_``), 500 ps (``dec_``, ``llr_``) and 833 ps (``bm_``) after the clock,
-and outputs leave the same budgets to the receiver.
+are in the locked limits of each speed grade: inputs arrive 444 ps (``eq_``),
+556 ps (``seq_``, ``scan_``), 500 ps (``dec_``, ``llr_``) and 833 ps (``bm_``)
+after the clock in the 900 MHz grade, and 400 ps, 500 ps, 450 ps and 833 ps in
+the 1.0 GHz grade. Outputs leave the same budgets to the receiver.
 
 Commands
 --------

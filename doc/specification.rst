@@ -6,8 +6,9 @@ equalized samples of the last captured sector. On a retry command it retrains a
 data-dependent noise predictor on that sector from the LDPC decoder's tentative
 decisions, re-detects the sector with the new parameters, and sends soft
 decisions back to the decoder. It is one flat ASAP7 hard macro, ``vardar_ddnp``,
-with two clocks: ``clk`` at 900 MHz for everything but the pass-through, and
-``fab_clk`` at 600 MHz for the two register stages of the buffer-manager bus.
+with two clocks: ``clk`` at 900 MHz or 1.0 GHz, by speed grade, for
+everything but the pass-through, and ``fab_clk`` at 600 MHz for the two
+register stages of the buffer-manager bus.
 
 The ports, commands, responses and status registers are given in
 :doc:`interface`. This page gives the function, the number formats, the units
@@ -539,7 +540,7 @@ Clocking
      - Shift mode
      - Domain
    * - ``clk``
-     - 1.111 ns
+     - 1.111 ns (900 MHz grade), 1.000 ns (1.0 GHz grade)
      - 10 ns
      - every register but the pass-through, and all seven SRAMs
    * - ``fab_clk``
@@ -552,6 +553,79 @@ are instantiated in the RTL through ``ddnp_clock_gate``, whose enable is the
 unit's enable OR the synchronized reset, and whose test enable is ``scan_en``.
 At least 90% of the compute-domain flops sit behind a clock gate; the
 pass-through stages are not counted.
+
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL, testbench,
+floorplan and pins. The 900 MHz grade (release 1.0) serves a 3.6 Gb/s channel
+and the 1.0 GHz grade a 4.0 Gb/s channel, each at a quarter of the channel
+rate. The grades are pin-compatible, so you can replace one by the other
+without changing the chip's floorplan or wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Share of the period
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - ``clk`` period
+     -
+     - 1.111 ns
+     - 1.000 ns
+   * - equalizer inputs (``eq_``)
+     - 40%
+     - 444 ps
+     - 400 ps
+   * - sequencer inputs and outputs (``seq_``)
+     - 50%
+     - 556 ps
+     - 500 ps
+   * - decision write-back and LLR ports (``dec_``, ``llr_``)
+     - 45%
+     - 500 ps
+     - 450 ps
+   * - scan ports in function mode (``scan_``)
+     - 50%
+     - 556 ps
+     - 500 ps
+   * - buffer-manager bus (``bm_``), on ``fab_clk``
+     -
+     - 833 ps
+     - 833 ps
+
+``constraints/grades.tcl`` holds this table, and the constraints take the
+grade's row by the variable ``GRADE``. Every other target is the same in both
+grades:
+
+- Setup at SS (0.63 V, 100 C) with 5% OCV, and 30 ps of setup uncertainty on
+  ``clk``. Hold at SS and FF with 8 ps. ``fab_clk`` at 600 MHz with 50 ps.
+  Scan shift at 100 MHz in 16 chains.
+- The outline of release 1.0, a die of 283.28 x 217.89 um (at most
+  61,800 um2), with the same pin names, layers, edges, order and places.
+- SLVT cells at most 28% of all cells.
+- Static IR drop within 3% per rail, with the SRAM power of the grade's clock:
+  3 mW per 2048x39 SRAM and 0.5 mW per 32x46 register file at 900 MHz, and
+  3.34 mW and 0.56 mW at 1.0 GHz.
+- At TT and the grade's clock, standard-cell power with no sector activity at
+  most 14%, and with capture alone at most 30%, of re-detect power, the
+  pass-through excluded. At least 90% of the compute flops behind clock gates.
+- A retry of a 37,000-bit sector with two lanes in at most 56,500 cycles
+  (62.8 us at 900 MHz, 56.5 us at 1.0 GHz), at most 102,000 placed cells, and
+  seven SRAMs.
+
+You select the grade for every make target with ``GRADE=900mhz`` (the
+default) or ``GRADE=1ghz``. Each grade builds in ``build/GRADE`` and is signed
+off by its own configuration, ``signoff/vardar_ddnp.toml`` or
+``signoff/vardar_ddnp_1ghz.toml``. The 1.0 GHz configuration holds the pins,
+their order and the outline to the 900 MHz layout with sign-off's frozen
+check, so that layout is built first.
+
+The two grades differ only in the constraints that synthesis and layout work
+to. Synthesized against 1.000 ns, the netlist takes more SLVT and LVT cells on
+the lanes' branch metrics and add-compare-select paths, and the layout flow
+closes it with the same scripts and settings.
 
 Resets
 ------
