@@ -17,3 +17,6 @@ signoff_03_register_file_grid,9_detail_route,0.042,0.000,0.005,0,0,32525
 layout_05_eco_stage,10_eco,0.031,0.000,0.006,0,0,32525
 signoff_04_release,10_eco,0.033,0.000,0.011,0,0,32542
 release_1_0,10_eco,0.033,0.000,0.011,0,0,32542
+grade_1ghz_01_release_timing_placed,6_detail_place,-0.067,-11.712,,,,31963
+grade_1ghz_01_release_timing_routed,10_eco,-0.078,-18.201,,,,32542
+grade_1ghz_01_release_timing_control_900mhz,10_eco,0.033,0.000,,,,32542
