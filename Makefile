@@ -48,6 +48,9 @@ include flow/handoff.mk
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Failing ends of a layout by class, at the grade's period
+include scripts/grade_paths.mk
+
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
