@@ -6,6 +6,8 @@ POWER_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(SYNTH_NETLIST))
 POWER_SPEF ?= $(if $(filter $(LAYOUT_DIR)/final.v,$(POWER_NETLIST)),$(wildcard $(LAYOUT_DIR)/final.spef))
 CHECK_DIR := $(BUILD)/checks
 POWER_WORK := $(CHECK_DIR)/power
+# The testbench runs at the grade's period, which the timer holds the constraints to
+power_grade := --grade $(GRADE) --period-ps $(CLK_PERIOD_PS)
 POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_loads.tcl scripts/tt_libraries.tcl \
   scripts/liberty_models.py \
   scripts/domain_cells.py scripts/netlist_graph.py tests/power/ddnp_power_window.sv
@@ -13,6 +15,7 @@ POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_load
 # Scan description of the routed netlist, which the scan shift simulation reads
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
 SCAN_LAYOUT ?= $(LAYOUT_DIR)/final.def
+SCAN_CELLS := $(CHECK_DIR)/cells
 scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
 
 .PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power scan-description
@@ -30,7 +33,7 @@ check-vt:
 $(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc constraints/grades.tcl scripts/scan_description.py \
     scripts/scan_chains.py scripts/scan_timing.tcl scripts/tt_libraries.tcl scripts/netlist_graph.py
 	@mkdir -p $(@D) $(CHECK_DIR)
-	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v \
+	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v --grade $(GRADE) \
 	  --sdc constraints/vardar_ddnp.sdc --work $(CHECK_DIR)/scan_description -o $@ \
 	  | tee $(CHECK_DIR)/scan_description.log
 
@@ -39,19 +42,20 @@ scan-description: $(SCAN_DESCRIPTION)
 check-scan-shift: $(SCAN_DESCRIPTION)
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
-	  --work $(CHECK_DIR)/scan $(SCAN_LAYOUT) | tee $(CHECK_DIR)/scan_shift.log
+	  --work $(CHECK_DIR)/scan --cells $(SCAN_CELLS) $(SCAN_LAYOUT) | tee $(CHECK_DIR)/scan_shift.log
 
 check-power:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/power_run.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --work $(POWER_WORK) | tee $(CHECK_DIR)/power.log
+	  $(power_grade) --work $(POWER_WORK) | tee $(CHECK_DIR)/power.log
 
 # Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
 # ratios fail is left in $@.new, so that make does not take it for done.
-$(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POWER_SCRIPTS)
+$(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POWER_SCRIPTS) \
+    constraints/vardar_ddnp.sdc constraints/grades.tcl
 	@mkdir -p $(@D) $(CHECK_DIR)
 	set -o pipefail; python3 scripts/power_run.py --netlist $(LAYOUT_DIR)/final.v --spef $(LAYOUT_DIR)/final.spef \
-	  --work $(POWER_WORK) --report $@.new | tee $(CHECK_DIR)/power_report.log
+	  $(power_grade) --work $(POWER_WORK) --report $@.new | tee $(CHECK_DIR)/power_report.log
 	mv $@.new $@
 
 # Each check must reject its bad case in tests/cases, and for the expected reason
@@ -73,13 +77,16 @@ check-own-bad: $(SCAN_DESCRIPTION)
 	$(call expect_failure,vt_share,CHECK FAIL vt_share,\
 	  python3 scripts/vt_share.py tests/cases/vt_slvt_heavy.v)
 	$(call expect_failure,scan_shift,SCAN FAIL [0-9]+ of 16 chains,\
-	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
+	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) --cells $(SCAN_CELLS) \
 	  --break tests/cases/scan_chain_broken.sed --work $(CHECK_DIR)/scan_bad $(SCAN_LAYOUT))
 	$(call expect_failure,scan_description,SCAN FAIL 2 of 16 chains,\
-	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) \
+	  $(scan_sim_env) scripts/scan_shift_sim.sh --description $(SCAN_DESCRIPTION) --cells $(SCAN_CELLS) \
 	  --misdescribe tests/cases/scan_description_stale.sed --work $(CHECK_DIR)/scan_stale $(SCAN_LAYOUT))
 	$(call expect_failure,power,POWER FAIL idle: activity on only,\
 	  python3 scripts/power_run.py --netlist $(POWER_NETLIST) --loads idle --work $(CHECK_DIR)/power_bad \
-	  --saif tests/cases/power_sparse.saif)
+	  $(power_grade) --saif tests/cases/power_sparse.saif)
+	$(call expect_failure,power_period,POWER FAIL grade $(GRADE) gives clk a period of,\
+	  python3 scripts/power_run.py --netlist $(POWER_NETLIST) --loads idle --work $(CHECK_DIR)/power_period \
+	  --grade $(GRADE) --period-ps $$(( 2 * $(CLK_PERIOD_PS) )) --saif tests/cases/power_sparse.saif)
 	$(call expect_failure,power_unreadable,POWER FAIL .* cannot read the number,\
 	  python3 scripts/power_report.py tests/cases/power_unreadable.power)

@@ -6,6 +6,7 @@ set scope $::env(POWER_SCOPE)
 set excluded_list $::env(POWER_EXCLUDE)
 set result $::env(POWER_RESULT)
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+set simulated_period $::env(POWER_PERIOD_PS)
 foreach path [list $netlist $activity $excluded_list] {
   if {![file exists $path]} {
     puts "POWER FAIL no file $path"
@@ -21,6 +22,15 @@ read_verilog $netlist
 link_design vardar_ddnp
 set ::SIGNOFF_MODE func
 source constraints/vardar_ddnp.sdc
+
+# Check that the grade's constraints give clk the period the testbench ran at,
+# because pins without activity are counted at the clock's rate
+set period [get_property [get_clocks clk] period]
+if {abs($period - $simulated_period) > 0.5} {
+  puts "POWER FAIL grade [speed_grade] gives clk a period of [format %g $period] ps, the simulation ran at $simulated_period ps"
+  exit 1
+}
+puts "grade [speed_grade], clk period [format %g $period] ps"
 if {$spef ne ""} {
   read_spef $spef
   set_propagated_clock [all_clocks]

@@ -29,7 +29,7 @@ LOADS = {
     "idle": ["+test=idle", "+seed=2", "+from_cycle=200", "+to_cycle=4100"],
     "capture": ["+test=capture", "+seed=3", "+from_cycle=20"],
 }
-CLOCKS = "clk 1.111 ns (900 MHz) and fab_clk 1.667 ns (600 MHz) in the testbench"
+FABRIC_CLOCK = "fab_clk 1.667 ns (600 MHz)"
 TITLES = {
     "redetect": "re-detect, first LLR transfer to the retry response",
     "idle": "no sector activity, configured and waiting",
@@ -39,9 +39,11 @@ TITLES = {
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/synth/vardar_ddnp.v")
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", default="", help="parasitics of the netlist, if it is routed")
-    parser.add_argument("--work", default="build/checks/power")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--grade", default=os.environ.get("GRADE"), help="speed grade, as GRADE names it")
+    parser.add_argument("--period-ps", type=int, required=True, help="compute clock period of the grade")
     parser.add_argument("--loads", default="redetect,idle,capture")
     parser.add_argument("--idle-max", type=float, default=14.0, help="idle power, percent of re-detect")
     parser.add_argument("--capture-max", type=float, default=30.0, help="capture power, percent of re-detect")
@@ -108,28 +110,32 @@ def build_simulation(work, netlist, jobs):
     return wanted
 
 
-def activity_key(work, load, stamp):
-    return f"{work}/{load}.saif.sha256", f"{stamp} {' '.join(LOADS[load])}"
+def bench_arguments(load, period_ps):
+    return LOADS[load] + [f"+period_ns={period_ps / 1000.0:.3f}"]
 
 
-def activity_current(work, load, stamp):
+def activity_key(work, load, stamp, period_ps):
+    return f"{work}/{load}.saif.sha256", f"{stamp} {' '.join(bench_arguments(load, period_ps))}"
+
+
+def activity_current(work, load, stamp, period_ps):
     """A load whose simulation and bench arguments are unchanged since its last run keeps its activity."""
-    done, key = activity_key(work, load, stamp)
+    done, key = activity_key(work, load, stamp, period_ps)
     files = [done, f"{work}/{load}.window", f"{work}/{load}.saif"]
     return all(os.path.exists(os.path.join(ROOT, path)) for path in files) and open(done).read() == key
 
 
-def simulate(work, load, design, stamp):
+def simulate(work, load, design, stamp, period_ps):
     """Run one load on the netlist and keep its activity and window."""
     saif = f"{work}/{load}.saif"
     raw = f"{work}/{load}.raw.saif"
-    command = [f"{work}/obj/sim", *LOADS[load], "+period_ns=1.111", f"+dump={raw}", "+verilator+rand+reset+2"]
+    command = [f"{work}/obj/sim", *bench_arguments(load, period_ps), f"+dump={raw}", "+verilator+rand+reset+2"]
     record = f"{work}/{load}.window"
-    done, key = activity_key(work, load, stamp)
+    done, key = activity_key(work, load, stamp, period_ps)
     if os.path.exists(done):
         os.remove(done)
 
-    say(f"simulating {load}: {' '.join(LOADS[load])}")
+    say(f"simulating {load}: {' '.join(bench_arguments(load, period_ps))}")
     text = run(command, f"{work}/{load}.sim.log")
     errors = [line for line in text.splitlines()
               if line.startswith(("ERROR", "%Error")) or "BENCH FAIL" in line]
@@ -242,10 +248,10 @@ def expand_saif(raw, saif, design, start_ps, end_ps):
         fail(f"{raw}: {missing} cell pins are on nets that the dump lacks, e.g. {example}")
 
 
-def power(work, netlist, spef, saif, load):
+def power(work, netlist, spef, saif, load, grade, period_ps):
     env = dict(os.environ, POWER_NETLIST=netlist, POWER_SAIF=saif, POWER_SCOPE=SCOPE,
                POWER_EXCLUDE=f"{work}/fabric_cells.txt", POWER_RESULT=f"{work}/{load}.power",
-               POWER_SPEF=spef)
+               POWER_SPEF=spef, POWER_PERIOD_PS=str(period_ps), GRADE=grade)
     result_path = os.path.join(ROOT, work, f"{load}.power")
     if os.path.exists(result_path):
         os.remove(result_path)
@@ -278,8 +284,15 @@ def main():
         fail(f"no netlist {arguments.netlist}")
     if arguments.spef and not os.path.exists(os.path.join(ROOT, arguments.spef)):
         fail(f"no parasitics {arguments.spef}")
+    if not arguments.grade:
+        fail("no speed grade: give --grade or set GRADE")
+    if arguments.period_ps <= 0:
+        fail(f"compute clock period {arguments.period_ps} ps")
+    period_ps = arguments.period_ps
+    clocks = f"clk {period_ps / 1000.0:.3f} ns ({1e6 / period_ps:.0f} MHz) and {FABRIC_CLOCK} in the testbench"
 
     print(f"netlist {arguments.netlist}, parasitics {arguments.spef or 'none (ideal clocks, pin loads)'}")
+    print(f"grade {arguments.grade}: {clocks}")
 
     # Copy the netlist, so that a new synthesis during the run changes nothing, and leave out the fill,
     # decap and tap cells, which have no logic and no Liberty view
@@ -315,7 +328,7 @@ def main():
             windows[load] = f"activity file {arguments.saif}, no simulation"
     else:
         stamp = build_simulation(work, netlist, arguments.jobs)
-        stale = [load for load in loads if not activity_current(work, load, stamp)]
+        stale = [load for load in loads if not activity_current(work, load, stamp, period_ps)]
         design = None
         if stale:
             try:
@@ -323,7 +336,7 @@ def main():
             except ng.ReadError as error:
                 fail(str(error))
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = [pool.submit(simulate, work, load, design, stamp) for load in stale]
+            futures = [pool.submit(simulate, work, load, design, stamp, period_ps) for load in stale]
             for future in futures:
                 future.result()
         for load in loads:
@@ -336,7 +349,8 @@ def main():
     # Run the timer on every load at once, one process each
     print(f"timing and power of {len(loads)} loads in parallel")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load) for load in loads}
+        futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load, arguments.grade, period_ps)
+                   for load in loads}
         results = {load: future.result() for load, future in futures.items()}
     for load, result in results.items():
         try:
@@ -367,10 +381,10 @@ def main():
         inputs = [("Netlist", arguments.netlist)]
         if arguments.spef:
             inputs.append(("SPEF", arguments.spef))
-        loads_text = {load: (TITLES[load], " ".join(LOADS[load]), windows[load]) for load in loads}
+        loads_text = {load: (TITLES[load], " ".join(bench_arguments(load, period_ps)), windows[load]) for load in loads}
+        settings = [("Grade", arguments.grade), ("Clocks", clocks)]
         try:
-            pr.write_report(arguments.report, inputs, [("Clocks", CLOCKS)], loads_text, results, limits,
-                            supply_volts())
+            pr.write_report(arguments.report, inputs, settings, loads_text, results, limits, supply_volts())
         except pr.PowerError as error:
             fail(str(error))
         print(f"wrote {arguments.report}")

@@ -4,8 +4,9 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_shift_sim.sh --description SCAN.rst [--break SED_FILE] [--misdescribe SED_FILE] [--work DIR] LAYOUT.def|NETLIST.v"
-work=build/checks/scan
+usage="usage: scripts/scan_shift_sim.sh --description SCAN.rst --work DIR [--cells DIR] [--break SED_FILE] [--misdescribe SED_FILE] LAYOUT.def|NETLIST.v"
+work=""
+cells=""
 description=""
 break_file=""
 misdescribe_file=""
@@ -15,6 +16,7 @@ while [ $# -gt 1 ]; do
     --break) break_file=$2; shift 2 ;;
     --misdescribe) misdescribe_file=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --cells) cells=$2; shift 2 ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -29,6 +31,11 @@ if [ -z "$description" ] || [ ! -f "$description" ]; then
   echo "$usage"
   exit 2
 fi
+if [ -z "$work" ]; then
+  echo "SCAN FAIL no work folder"
+  echo "$usage"
+  exit 2
+fi
 for edit in "$break_file" "$misdescribe_file"; do
   if [ -n "$edit" ] && [ ! -f "$edit" ]; then
     echo "SCAN FAIL no file $edit"
@@ -36,7 +43,7 @@ for edit in "$break_file" "$misdescribe_file"; do
   fi
 done
 mkdir -p "$work"
-cells=build/checks/cells
+cells=${cells:-$(dirname "$work")/cells}
 simulate=${GATE_SIM_RUN:-tools/gate_sim.sh}
 
 # Write the netlist of a DEF
