@@ -74,12 +74,16 @@ $(HANDOFF_DIR)/$(handoff_design)_%.lib: flow/timing_model.tcl flow/settings.tcl 
 	  || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; rm -f $@; exit 1; }
 	@grep -h '^worst slack' $(HANDOFF_DIR)/logs/timing_$*.log
 
-# Check the abstract and the timing views against the netlist
+# Check the abstract and the timing views against the netlist, and the
+# constraints against the grade's period and budgets
+handoff_check_sdc = python3 scripts/check_handoff.py sdc --grade $(GRADE) --shift $(HANDOFF_DIR)/$(handoff_design)_shift.sdc
+
 check_handoff: $(handoff_views)
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(handoff_design).v \
 	  lef --lef $(HANDOFF_DIR)/$(handoff_design).lef
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(handoff_design).v \
 	  liberty --slow $(HANDOFF_DIR)/$(handoff_design)_ss.lib --fast $(HANDOFF_DIR)/$(handoff_design)_ff.lib
+	$(handoff_check_sdc) --func $(HANDOFF_DIR)/$(handoff_design)_func.sdc
 
 # The checks must reject an abstract with a pin missing and one turned round,
 # and timing views given in the wrong order
@@ -138,43 +142,64 @@ $(handoff_readback_dir)/$(1)_%.tsv: $(HANDOFF_DIR)/$(handoff_design)_$(1).sdc $(
 endef
 $(foreach mode,$(handoff_modes),$(eval $(call handoff_readback_rule,$(mode))))
 
-# Compare the read-back slacks with sign-off's. The per-mode figures come
-# from a whole sign-off run of this layout, where one is present.
+# Compare the read-back slacks with the grade's sign-off figures. The
+# per-mode figures come from a whole sign-off run of this layout, where one
+# is present, and runs/signoff.csv gives the worst slacks of the last recorded run.
 HANDOFF_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 HANDOFF_LIMIT_PS ?= 2
 handoff_compare = python3 scripts/compare_handoff_timing.py --csv runs/signoff.csv \
+  --name $(CONFIG_NAME) --period-ps $(CLK_PERIOD_PS) \
   $(if $(wildcard $(HANDOFF_SIGNOFF_RUN)/report.json),--signoff-run $(HANDOFF_SIGNOFF_RUN)) \
   --layout $(LAYOUT_DIR)/final.def --arrivals $(HANDOFF_DIR) --limit-ps $(HANDOFF_LIMIT_PS)
 
 check_handoff_constraints: $(handoff_readbacks) scripts/compare_handoff_timing.py
 	$(handoff_compare) --readback $(handoff_readback_dir) --table $(HANDOFF_DIR)/timing_comparison.rst
 
-# The comparison must fail on a wrong port budget in the constraints and on a
-# missing read-back figure
+# The comparison must fail on a missing read-back figure and on a wrong port
+# budget in the constraints, each for its own reason. A wrong output budget
+# shows only in the output rows of a whole sign-off run, so that case needs one.
 handoff_bad_dir := $(HANDOFF_DIR)/bad
-check_handoff_constraints_bad_case: $(handoff_readbacks) $(handoff_readback_inputs) scripts/compare_handoff_timing.py \
-    tests/cases/handoff_budget_wrong.sed tests/cases/handoff_readback_missing.sed
-	@mkdir -p $(handoff_bad_dir)/budget $(handoff_bad_dir)/missing
-	sed -f tests/cases/handoff_budget_wrong.sed $(HANDOFF_DIR)/$(handoff_design)_func.sdc \
-	  > $(handoff_bad_dir)/$(handoff_design)_func.sdc
-	@! cmp -s $(HANDOFF_DIR)/$(handoff_design)_func.sdc $(handoff_bad_dir)/$(handoff_design)_func.sdc \
-	  || { echo "tests/cases/handoff_budget_wrong.sed changed nothing"; exit 1; }
-	cp $(handoff_readbacks) $(handoff_bad_dir)/budget/
-	$(call handoff_readback,$(handoff_bad_dir)/$(handoff_design)_func.sdc,ss,$(handoff_bad_dir)/budget/func_ss.tsv,readback_bad_budget)
-	@if $(handoff_compare) --readback $(handoff_bad_dir)/budget; then \
-	  echo "the comparison passed constraints with a wrong budget"; exit 1; \
+handoff_missing_reason := FAIL: (shift FF hold|worst hold .*): no read-back figure
+handoff_budget_reason := FAIL: func SS output setup: read-back
+
+# Compare a damaged read-back folder, expected fault, description
+define handoff_expect_failure
+	@if $(handoff_compare) --readback $(1) > $(1)/compare.log 2>&1; then \
+	  cat $(1)/compare.log; echo "the comparison passed $(3)"; exit 1; \
+	elif ! grep -E '$(2)' $(1)/compare.log; then \
+	  cat $(1)/compare.log; echo "the comparison failed on $(3), but not with '$(2)'"; exit 1; \
 	else \
-	  echo "the comparison rejected the constraints with a wrong budget as expected"; \
+	  echo "the comparison rejected $(3) as expected"; \
 	fi
+endef
+
+check_handoff_constraints_bad_case: $(handoff_readbacks) $(handoff_readback_inputs) scripts/compare_handoff_timing.py \
+    scripts/check_handoff.py tests/cases/handoff_budget_wrong.sed tests/cases/handoff_readback_missing.sed
+	@mkdir -p $(handoff_bad_dir)/budget $(handoff_bad_dir)/missing
+	@echo "== read-back with a figure missing"
 	cp $(handoff_readbacks) $(handoff_bad_dir)/missing/
 	sed -i -f tests/cases/handoff_readback_missing.sed $(handoff_bad_dir)/missing/shift_ff.tsv
 	@! cmp -s $(handoff_readback_dir)/shift_ff.tsv $(handoff_bad_dir)/missing/shift_ff.tsv \
 	  || { echo "tests/cases/handoff_readback_missing.sed changed nothing"; exit 1; }
-	@if $(handoff_compare) --readback $(handoff_bad_dir)/missing; then \
-	  echo "the comparison passed a read-back with a figure missing"; exit 1; \
+	$(call handoff_expect_failure,$(handoff_bad_dir)/missing,$(handoff_missing_reason),a read-back with a figure missing)
+	@echo "== constraints with a wrong budget"
+	sed -f tests/cases/handoff_budget_wrong.sed $(HANDOFF_DIR)/$(handoff_design)_func.sdc \
+	  > $(handoff_bad_dir)/$(handoff_design)_func.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(handoff_design)_func.sdc $(handoff_bad_dir)/$(handoff_design)_func.sdc \
+	  || { echo "tests/cases/handoff_budget_wrong.sed changed nothing"; exit 1; }
+	@if $(handoff_check_sdc) --func $(handoff_bad_dir)/$(handoff_design)_func.sdc > $(handoff_bad_dir)/budget/check.log 2>&1; then \
+	  cat $(handoff_bad_dir)/budget/check.log; echo "check_handoff passed constraints with a wrong budget"; exit 1; \
+	elif ! grep 'gives llr_budget' $(handoff_bad_dir)/budget/check.log; then \
+	  cat $(handoff_bad_dir)/budget/check.log; echo "check_handoff failed, but not on the LLR budget"; exit 1; \
 	else \
-	  echo "the comparison rejected the read-back with a figure missing as expected"; \
+	  echo "check_handoff rejected the constraints with a wrong budget as expected"; \
 	fi
+	@test -f $(HANDOFF_SIGNOFF_RUN)/report.json || { \
+	  echo "no whole sign-off run of $(CONFIG_NAME) in $(HANDOFF_SIGNOFF_RUN), so the read-back comparison"; \
+	  echo "cannot judge the wrong budget: runs/signoff.csv holds the worst slacks alone"; exit 1; }
+	cp $(handoff_readbacks) $(handoff_bad_dir)/budget/
+	$(call handoff_readback,$(handoff_bad_dir)/$(handoff_design)_func.sdc,ss,$(handoff_bad_dir)/budget/func_ss.tsv,readback_bad_budget)
+	$(call handoff_expect_failure,$(handoff_bad_dir)/budget,$(handoff_budget_reason),constraints with a wrong budget)
 
 # A further check of the views joins with a rule of its own, handoff: TARGET
 # Power at the three loads and the scan description come from scripts/checks.mk

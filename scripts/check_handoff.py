@@ -210,10 +210,79 @@ def check_liberty(args):
     return faults
 
 
+# Budget of each compute-side port group in the grade table, by port name
+BUDGET_OF_PORT = [("eq_", "eq_budget"), ("seq_", "seq_budget"), ("dec_", "dec_budget"), ("llr_", "llr_budget"),
+                  ("scan_", "scan_budget")]
+
+
+def grade_values(grades, grade):
+    """{name: value} of one speed grade, read from the grade table by the Tcl shell."""
+    script = (f"set GRADE {{{grade}}}\n"
+              f"if {{[catch {{source {{{grades}}}; puts [dict get $grade_table [speed_grade]]}} message]}} {{\n"
+              f"  puts stderr $message\n  exit 1\n}}\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit(f"FAIL: no grade {grade} in {grades}: {result.stderr.strip()}")
+    words = result.stdout.split()
+    return {name: float(value) for name, value in zip(words[0::2], words[1::2])}
+
+
+def sdc_figures(path):
+    """Clock periods, scan_en case value, the rst_n bound and the -max port budgets of a hand-off SDC."""
+    with open(path) as sdc:
+        text = sdc.read()
+    periods = dict(re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M))
+    case = re.search(r"^set_case_analysis (\S+) \[get_ports scan_en\]", text, re.M)
+    reset = re.search(r"^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports rst_n\]", text, re.M)
+    budgets = []
+    delay = re.compile(r"^set_(input|output)_delay -clock (\S+) -max \[expr \{(\S+) [-+] \$\w+\}\]"
+                       r"(?: -add_delay)? \[get_ports (?:\{([^}]*)\}|([^\s\]]+))\]", re.M)
+    for side, clock, budget, ports, port in delay.findall(text):
+        budgets.append((side, clock, float(budget), (ports or port).split()))
+    return ({name: float(value) for name, value in periods.items()}, case.group(1) if case else None,
+            float(reset.group(1)) if reset else None, budgets)
+
+
+def check_sdc(args):
+    expected = grade_values(args.grades, args.grade)
+    print(f"grade {args.grade}: " + ", ".join(f"{name} {value:g}" for name, value in expected.items()))
+    faults = []
+    for mode, path, scan_value in (("func", args.func, "0"), ("shift", args.shift, "1")):
+        periods, case, reset, budgets = sdc_figures(path)
+        print(f"{path}: clk period {periods.get('clk', 0.0):g} ps, scan_en held at {case}, "
+              f"{len(budgets)} port budgets")
+        if case != scan_value:
+            faults.append(f"{path}: scan_en held at {case}, the {mode} mode holds it at {scan_value}")
+        if "clk" not in periods:
+            faults.append(f"{path}: no clock clk")
+        if mode != "func":
+            continue
+
+        # The function mode carries the grade's period and compute-side budgets
+        if periods.get("clk") != expected["clk_period"]:
+            faults.append(f"{path}: clk period {periods.get('clk', 0.0):g} ps, grade {args.grade} has "
+                          f"{expected['clk_period']:g} ps")
+        if reset != expected["clk_period"]:
+            faults.append(f"{path}: rst_n bound {reset or 0.0:g} ps, not one clk period of {expected['clk_period']:g} ps")
+        seen = set()
+        for side, clock, budget, ports in budgets:
+            for prefix, name in BUDGET_OF_PORT:
+                group = [port for port in ports if port.startswith(prefix)]
+                if not group:
+                    continue
+                seen.add(name)
+                if budget != expected[name]:
+                    faults.append(f"{path}: {side} budget {budget:g} ps on {' '.join(group)} ({clock}), "
+                                  f"grade {args.grade} gives {name} {expected[name]:g} ps")
+        for name in sorted({name for _, name in BUDGET_OF_PORT} - seen):
+            faults.append(f"{path}: no port with the budget {name}")
+    return report(faults)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="vardar_ddnp")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", help="netlist that the abstract and timing views are held to")
     views = parser.add_subparsers(dest="view", required=True)
     lef = views.add_parser("lef")
     lef.add_argument("--lef", required=True)
@@ -224,13 +293,21 @@ def main():
     liberty.add_argument("--slow", required=True)
     liberty.add_argument("--fast", required=True)
     liberty.add_argument("--clock", nargs="*", default=["clk", "fab_clk"])
+    sdc = views.add_parser("sdc")
+    sdc.add_argument("--func", required=True)
+    sdc.add_argument("--shift", required=True)
+    sdc.add_argument("--grade", required=True)
+    sdc.add_argument("--grades", default="constraints/grades.tcl")
     args = parser.parse_args()
 
-    faults = check_lef(args) if args.view == "lef" else check_liberty(args)
+    if args.view in ("lef", "liberty") and not args.netlist:
+        parser.error(f"the {args.view} view needs --netlist")
+    checks = {"lef": check_lef, "liberty": check_liberty, "sdc": check_sdc}
+    faults = checks[args.view](args)
     if faults:
         print(f"FAIL: {faults} faults in the {args.view} view")
         return 1
-    print(f"PASS: the {args.view} view agrees with the netlist")
+    print(f"PASS: the {args.view} view agrees with the " + ("grade" if args.view == "sdc" else "netlist"))
     return 0
 
 

@@ -56,6 +56,8 @@ def file_hash(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--csv", required=True, help="sign-off figures of the last passing run")
+    parser.add_argument("--name", required=True, help="sign-off configuration whose rows and run are compared")
+    parser.add_argument("--period-ps", type=float, required=True, help="compute clock period of the grade")
     parser.add_argument("--signoff-run", help="folder of a whole sign-off run, with report.json and timing/")
     parser.add_argument("--layout", required=True, help="routed DEF that the hand-off was made from")
     parser.add_argument("--readback", required=True, help="folder of MODE_CORNER.tsv from the read-back sessions")
@@ -70,11 +72,18 @@ def main():
     rows = []
     faults = []
 
+    def check_period(where, period_ns):
+        if period_ns is None:
+            faults.append(f"{where} gives no compute clock period")
+        elif abs(period_ns * 1000.0 - args.period_ps) > 0.5:
+            faults.append(f"{where} was timed at {period_ns * 1000.0:g} ps, the grade's period is {args.period_ps:g} ps")
+
     def compare(label, signoff, readback):
         if signoff is None or readback is None:
-            side = "sign-off" if signoff is None else "read-back"
             rows.append((label, signoff, readback, None, "MISSING"))
-            faults.append(f"{label}: no {side} figure")
+            for side, value in (("sign-off", signoff), ("read-back", readback)):
+                if value is None:
+                    faults.append(f"{label}: no {side} figure")
             return
         difference = (readback - signoff) * 1000.0
         verdict = "ok" if abs(difference) <= args.limit_ps else "DIFFERS"
@@ -101,13 +110,20 @@ def main():
         print(f"reading {report_path}")
         with open(report_path) as source:
             report = json.load(source)
-        layout_key = os.path.relpath(args.layout)
-        judged = report.get("inputs", {}).get(layout_key)
-        if judged is None:
-            sys.exit(f"FAIL: {report_path} lists no input {layout_key}")
-        if judged != file_hash(args.layout):
-            sys.exit(f"FAIL: {report_path} judged another {layout_key} than the one handed off")
+        if report.get("name") != args.name:
+            sys.exit(f"FAIL: {report_path} is a run of {report.get('name')}, not of {args.name}")
+
+        # The run may have read the layout from another folder, so its DEF is found by content
+        layout_hash = file_hash(args.layout)
+        inputs = report.get("inputs", {})
+        judged = [path for path, digest in inputs.items() if path.endswith(".def") and digest == layout_hash]
+        if not judged:
+            listed = [path for path in inputs if path.endswith(".def")]
+            sys.exit(f"FAIL: {report_path} judged {', '.join(listed) or 'no DEF'}, "
+                     f"none of them the same as {args.layout}")
+        print(f"the sign-off run judged {judged[0]}, the same file as {args.layout}")
         figures = report.get("figures", {})
+        check_period(report_path, figures.get("period_clk_ns"))
         for mode in args.modes:
             for corner in args.corners:
                 label = f"{mode} {corner.upper()}"
@@ -127,10 +143,14 @@ def main():
     else:
         print("no sign-off run given: only the figures of the committed table are compared")
 
-    # The committed figures, worst over every mode and corner
-    print(f"reading {args.csv}")
+    # The committed figures of this configuration, worst over every mode and corner
+    print(f"reading the rows of {args.name} in {args.csv}")
     with open(args.csv) as source:
-        committed = {row["figure"]: float(row["value"]) for row in csv.DictReader(source)}
+        committed = {row["figure"]: float(row["value"]) for row in csv.DictReader(source) if row["name"] == args.name}
+    if committed:
+        check_period(f"{args.csv} ({args.name})", committed.get("period_ns"))
+    else:
+        faults.append(f"{args.csv} holds no row of {args.name}: record a whole sign-off run of this configuration")
     for kind in ("setup", "hold"):
         values = [got.get(f"{kind}_slack") for got in readback.values()]
         worst = None if None in values or not values else min(values)

@@ -1,2 +1,2 @@
-# LLR output budget raised from 500 to 700 ps
-/^set_output_delay -clock clk -max .*llr_valid/s/{500 - /{700 - /
+# LLR output budget set to 700 ps, above that of every grade
+/^set_output_delay -clock clk -max .*llr_valid/s/{[0-9][0-9]* - /{700 - /
