@@ -128,3 +128,33 @@ were found while writing the specification.
      - The bypass covers every update still in flight, including the one
        written in the same cycle.
      - ``workload``, ``convergence``
+
+Speed grades
+------------
+
+The 1.0 GHz grade changes no unit's pipeline, loop or memory, and keeps the
+floorplan and pins of the 900 MHz grade. Only the constraints that synthesis
+and layout work to differ, so the grade added no review case. The plan's
+budgets that the review recomputed at 1.111 ns were checked again at
+1.000 ns on the routed layouts, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget from the review
+     - 1.0 GHz grade
+     - Covered by
+   * - The add-compare-select loop and the retrainer's final 16-bit add fit
+       the period.
+     - worst paths into the path-metric and final-add registers pass by
+       +159.8 ps and +127.7 ps at SS
+     - ``runs/grade_1ghz_03_failing_ends.rst``
+   * - The SRAM read path with SEC-DED decode fits the period.
+     - worst memory path passes by +171.7 ps (estimate, typical-only SRAM
+       view)
+     - ``runs/grade_1ghz_03_failing_ends.rst``
+   * - The port budgets leave time inside the block.
+     - worst port path passes by +168.6 ps
+     - ``runs/grade_1ghz_03_failing_ends.rst``, sign-off ``sdc`` and
+       ``slack``
