@@ -73,6 +73,7 @@ DESIGN_JSON_900mhz := design.json
 DESIGN_JSON := $(or $(DESIGN_JSON_$(GRADE)),$(BUILD)/design.json)
 
 $(BUILD)/design.json: design.json constraints/grades.tcl scripts/grade_design.py
+	@mkdir -p $(@D)
 	python3 scripts/grade_design.py --grade $(GRADE) -o $@
 
 design-json: $(DESIGN_JSON)
