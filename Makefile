@@ -155,21 +155,31 @@ ci-signoff: $(DESIGN_JSON)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # Continuous integration, each step timed: the checks of the 900 MHz grade,
-# then the early checks of the 1 GHz grade on the same sources
+# and beside them the early checks of the 1 GHz grade on the same sources
 CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
 
+# Run steps of one grade: grade, steps
+define ci_steps
+for step in $(2); do \
+  echo "== ci: $$step ($(1))"; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory GRADE=$(1) $$step || { echo "== ci: $$step ($(1)) FAILED"; exit 1; }; \
+  echo "$$step ($(1)) $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
+done
+endef
+
+# The 1 GHz steps write to their own log, which is shown when both grades are done
 ci:
 	@mkdir -p build/ci
 	@: > build/ci/times.txt
-	@for run in $(foreach step,$(CI_STEPS),900mhz:$(step)) $(foreach step,$(CI_GRADE_STEPS),1ghz:$(step)); do \
-	  grade=$${run%%:*}; step=$${run#*:}; \
-	  echo "== ci: $$step ($$grade)"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory GRADE=$$grade $$step || { echo "== ci: $$step ($$grade) FAILED"; exit 1; }; \
-	  echo "$$step ($$grade) $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
-	done
+	@echo "== ci: 1ghz steps run beside the 900mhz steps, log in build/ci/1ghz.log"
+	@( $(call ci_steps,1ghz,$(CI_GRADE_STEPS)) ) > build/ci/1ghz.log 2>&1 & grade_pid=$$!; \
+	 ( $(call ci_steps,900mhz,$(CI_STEPS)) ); status=$$?; \
+	 wait $$grade_pid; grade_status=$$?; \
+	 echo "== ci: log of the 1ghz steps"; cat build/ci/1ghz.log; \
+	 if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then echo "== ci: FAILED"; exit 1; fi
 	@echo "== ci: passed"; cat build/ci/times.txt
 
 # The 1 GHz grade keeps the outline and pins of the 900 MHz layout, which
