@@ -4,14 +4,20 @@ Integration notes
 Vardar-DDNP is delivered as one hard macro, ``vardar_ddnp``, for the read
 channel of the SoC. You can place it, connect it, time it and test it from the
 views below and this page, without this project's tools. Ports and commands
-are in :doc:`interface`. The figures on this page come from release 1.0
-(``runs/release_1_0.rst``) unless a row names another run.
+are in :doc:`interface`. The block comes in two speed grades, 900 MHz and
+1.0 GHz, which you can swap without changing the chip's floorplan or wiring.
+The figures on this page are those of the 900 MHz grade, from release 1.0
+(``runs/release_1_0.rst``), unless a row names another run. The section
+`Speed grades`_ gives what differs in the 1.0 GHz grade, from release 1.1
+(``runs/release_1_1.rst``).
 
 Views
 -----
 
 ``make handoff`` builds every view from the routed layout into
-``build/handoff`` and checks them against the netlist and against sign-off.
+``build/900mhz/handoff`` and checks them against the netlist and against
+sign-off. ``make handoff GRADE=1ghz`` builds the 1.0 GHz grade's views into
+``build/1ghz/handoff``, under the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +194,7 @@ IR drop, and is the figure to size the supply with.
 Clocks and resets
 -----------------
 
-``clk`` (900 MHz) and ``fab_clk`` (600 MHz) are asynchronous, and no signal
+``clk`` (900 MHz, or 1.0 GHz in that grade) and ``fab_clk`` (600 MHz) are asynchronous, and no signal
 crosses between them inside the block. The clock trees are built into the
 block. The latency from the clock pin to the registers, averaged over the
 registers, is given below as the hand-off constraints state it, with the 5%
@@ -302,6 +308,71 @@ length, first and last flop and whether ``scan_out`` shows the shifted bit
 true or inverted (the kit's scan flops have only an inverted output). The
 project's scan shift simulation reads the same file. The memories have no
 built-in self-test, and no ATPG patterns are delivered.
+
+Speed grades
+------------
+
+The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
+900 MHz grade, with the constraints of its own period, so only the netlist's
+cell sizes and threshold voltages, the clock trees and the repairs differ.
+Sign-off's frozen check holds its pins, pin order and outline to the 900 MHz
+layout.
+
+These are the same in both grades:
+
+- the outline, the pins (names, layers, edges, order and places), the
+  abstract's obstruction and the M9 supply straps;
+- the places and orientations of the seven memories;
+- the function, the ports' protocols, the reset behaviour, the scan chains'
+  count, clocks and order of their ports, and the 100 MHz shift;
+- ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - ``eq_`` in, ``seq_`` in and out, ``dec_`` and ``llr_`` in and out,
+       ``scan_`` in function mode
+     - 444, 556, 500 and 556 ps
+     - 400, 500, 450 and 500 ps
+   * - mean ``clk`` arrival at the registers, SS / FF
+     - 358.5 / 201.1 ps
+     - 244.2 / 157.7 ps
+   * - mean ``fab_clk`` arrival at the registers, SS / FF
+     - 356.9 / 202.8 ps
+     - 197.0 / 136.8 ps
+   * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
+     - 1,027 / 1,011 ps
+     - 844 / 767 ps
+   * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
+     - 515 / 503 ps
+     - 431 / 392 ps
+   * - re-detect power at TT, with the memories' Liberty power
+     - 53.6 mW, 76.6 mA
+     - 58.2 mW, 83.2 mA
+   * - re-detect current with the memory allowance
+     - 103.0 mA (3 mW and 0.5 mW a memory)
+     - 109.6 mA (3.34 mW and 0.56 mW a memory)
+   * - no sector activity and capture alone, with the allowance
+     - 62.2 and 63.3 mA
+     - 65.3 and 66.5 mA
+   * - static IR drop, VDD / VSS
+     - 1.96% / 1.55%
+     - 2.17% / 1.72%
+
+The 1.0 GHz grade's clock trees are shorter, so its registers see the clock
+pin about 114 ps sooner at SS. Take the arrivals of the grade that you place
+from its own hand-off constraints, which state them for each corner, and
+balance the chip's clock tree to them. Swapping the grades moves the arrival
+by 114 ps at SS and 43 ps at FF, so a chip's clock tree that was balanced to
+one grade must be balanced again for the other.
 
 Estimates
 ---------
