@@ -16,13 +16,16 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 CHAINS = 16
 SCAN_ENABLE_PORT = "scan_en"
+# Hold repair can leave long runs of buffers between two flops of a chain (ten
+# on the 1.0 GHz layout), so the search through buffers goes deep
+BUFFER_DEPTH = 32
 
 
 def reaches_scan(design, net, end, depth=0):
     """Whether a net leads through buffers and inverters to a scan input or to the chain's scan output."""
     if net == end:
         return True
-    if depth > 8 or net is None:
+    if depth > BUFFER_DEPTH or net is None:
         return False
     for instance, pin in design.loads.get(net, []):
         cell, pins = design.instances[instance]
