@@ -52,10 +52,10 @@ check-power:
 # Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
 # ratios fail is left in $@.new, so that make does not take it for done.
 $(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POWER_SCRIPTS) \
-    constraints/vardar_ddnp.sdc constraints/grades.tcl
+    constraints/vardar_ddnp.sdc constraints/grades.tcl $(LIMITS)
 	@mkdir -p $(@D) $(CHECK_DIR)
 	set -o pipefail; python3 scripts/power_run.py --netlist $(LAYOUT_DIR)/final.v --spef $(LAYOUT_DIR)/final.spef \
-	  $(power_grade) --work $(POWER_WORK) --report $@.new | tee $(CHECK_DIR)/power_report.log
+	  $(power_grade) --work $(POWER_WORK) --report $@.new --limits $(LIMITS) | tee $(CHECK_DIR)/power_report.log
 	mv $@.new $@
 
 # Each check must reject its bad case in tests/cases, and for the expected reason

@@ -7,6 +7,7 @@ import math
 import os
 import sys
 import textwrap
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -19,9 +20,6 @@ NUMBERS = [
     "excluded_internal_mw", "excluded_switching_mw", "excluded_leakage_mw", "excluded_mw", "excluded_cells",
 ]
 PARTS = ("internal", "switching", "leakage")
-
-# The specification's SRAM power for static IR drop, which sign-off adds to each instance
-IR_ALLOWANCE_MW = {"fakeram7_2048x39": 3.0, "fakeregfile_32x46": 0.5}
 
 
 class PowerError(Exception):
@@ -89,10 +87,6 @@ def derive(result, path):
     if abs(macro_sum - result["macro_mw"]) > 1e-3 * max(1.0, result["macro_mw"]):
         raise PowerError(f"{path}: the memories add up to {macro_sum:.4f} mW, not the macro group's "
                          f"{result['macro_mw']:.4f} mW")
-    unknown = sorted({macro["cell"] for macro in result["macros"]} - set(IR_ALLOWANCE_MW))
-    if unknown:
-        raise PowerError(f"{path}: no IR-drop allowance for {', '.join(unknown)}")
-    result["allowance_mw"] = sum(IR_ALLOWANCE_MW[macro["cell"]] for macro in result["macros"])
     pins = sum(result["activity"].values())
     result["annotated_pins"] = result["activity"].get("saif", 0)
     result["pins"] = pins
@@ -118,6 +112,19 @@ def ratios(results, limits):
     return rows
 
 
+def ir_allowance(path):
+    """SRAM power for static IR drop by memory cell, which sign-off adds to each instance, from the grade's limits."""
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise PowerError(f"{path}: cannot read the limits: {error}")
+    allowance = limits.get("power", {}).get("macro_mw", {})
+    if not allowance:
+        raise PowerError(f"{path}: no [power] macro_mw")
+    return {cell: float(value) for cell, value in allowance.items()}
+
+
 def sha256(path):
     hasher = hashlib.sha256()
     with open(os.path.join(ROOT, path), "rb") as handle:
@@ -130,10 +137,15 @@ def paragraph(text):
     return textwrap.wrap(" ".join(text.split()), width=88, initial_indent="  ", subsequent_indent="  ")
 
 
-def write_report(path, inputs, settings, loads, results, limits, volts):
+def write_report(path, inputs, settings, loads, results, limits, volts, allowance, allowance_source):
     """Write the hand-off report. inputs: (label, path) pairs to name with their sha256;
-    settings: (label, text) pairs; loads: load -> (title, bench arguments, window text)."""
+    settings: (label, text) pairs; loads: load -> (title, bench arguments, window text);
+    allowance: IR-drop power by memory cell, taken from allowance_source."""
     names = list(loads)
+    cells = {macro["cell"] for load in names for macro in results[load]["macros"]}
+    unknown = sorted(cells - set(allowance))
+    if unknown:
+        raise PowerError(f"{allowance_source}: no IR-drop allowance for {', '.join(unknown)}")
     lines = [
         "Vardar-DDNP power at three loads",
         "",
@@ -171,6 +183,7 @@ def write_report(path, inputs, settings, loads, results, limits, volts):
 
     for load in names:
         result = results[load]
+        result["allowance_mw"] = sum(allowance[macro["cell"]] for macro in result["macros"])
         result["current_ma"] = result["total_mw"] / volts
         result["allowed_total_mw"] = result["total_mw"] + result["allowance_mw"]
         result["allowed_current_ma"] = result["allowed_total_mw"] / volts
@@ -211,13 +224,13 @@ def write_report(path, inputs, settings, loads, results, limits, volts):
         kinds.setdefault(macro["cell"], []).append(macro)
     views = " ".join(f"""Each {cell} gives {sum(m['internal'] for m in group) / len(group):.2f} mW internal power
         and {sum(m['leakage'] for m in group) / len(group):.3f} mW leakage in the {names[0]} load.""" for cell, group in sorted(kinds.items()))
-    allowance = " and ".join(f"{IR_ALLOWANCE_MW[cell]:g} mW for each {cell}" for cell in sorted(kinds))
-    allowance += f", {results[names[0]]['allowance_mw']:g} mW for all {len(results[names[0]]['macros'])}"
+    allowance_text = " and ".join(f"{allowance[cell]:g} mW for each {cell}" for cell in sorted(kinds))
+    allowance_text += f", {results[names[0]]['allowance_mw']:g} mW for all {len(results[names[0]]['macros'])}"
     lines.append("")
     lines += paragraph(f"""The memories' Liberty views are typical only. They charge a fixed energy for each
         clock edge and a leakage, with almost nothing for the data pins, so these figures are estimates and
-        change little with the load. {views} The specification's SRAM power for static IR drop ({allowance})
-        is not a measurement. Sign-off adds it to each instance's power for the static IR-drop check, and
+        change little with the load. {views} The SRAM power for static IR drop in {allowance_source}
+        ({allowance_text}) is not a measurement. Sign-off adds it to each instance's power for the static IR-drop check, and
         the rows with the allowance above add it the same way, as a bound for sizing the supply.""")
     lines += [
         "",

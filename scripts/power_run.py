@@ -49,6 +49,7 @@ def parse_arguments():
     parser.add_argument("--capture-max", type=float, default=30.0, help="capture power, percent of re-detect")
     parser.add_argument("--saif", help="use this activity file for every load instead of simulating")
     parser.add_argument("--report", help="write the hand-off power report to this file")
+    parser.add_argument("--limits", help="sign-off limits of the grade, whose SRAM power for IR drop the report adds")
     parser.add_argument("--jobs", type=int, default=3, help="compiler and timer processes")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="least share of annotated pins, percent")
     return parser.parse_args()
@@ -318,6 +319,16 @@ def main():
             fail(f"unknown load {load}")
     if arguments.report and sorted(loads) != sorted(LOADS):
         fail("the report needs all three loads")
+    allowance = {}
+    if arguments.report:
+        if not arguments.limits:
+            fail("the report needs the grade's sign-off limits (--limits)")
+        try:
+            allowance = pr.ir_allowance(os.path.join(ROOT, arguments.limits))
+        except pr.PowerError as error:
+            fail(str(error))
+        print(f"SRAM power for IR drop from {arguments.limits}: "
+              + ", ".join(f"{cell} {value:g} mW" for cell, value in sorted(allowance.items())))
 
     # Simulate the loads side by side, one process each
     saifs = {}
@@ -384,7 +395,8 @@ def main():
         loads_text = {load: (TITLES[load], " ".join(bench_arguments(load, period_ps)), windows[load]) for load in loads}
         settings = [("Grade", arguments.grade), ("Clocks", clocks)]
         try:
-            pr.write_report(arguments.report, inputs, settings, loads_text, results, limits, supply_volts())
+            pr.write_report(arguments.report, inputs, settings, loads_text, results, limits, supply_volts(),
+                            allowance, arguments.limits)
         except pr.PowerError as error:
             fail(str(error))
         print(f"wrote {arguments.report}")
