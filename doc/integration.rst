@@ -359,10 +359,10 @@ These differ:
      - 58.2 mW, 83.2 mA
    * - re-detect current with the memory allowance
      - 103.0 mA (3 mW and 0.5 mW a memory)
-     - 109.6 mA (3.34 mW and 0.56 mW a memory)
+     - 112.6 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
      - 62.2 and 63.3 mA
-     - 65.3 and 66.5 mA
+     - 68.3 and 69.5 mA
    * - static IR drop, VDD / VSS
      - 1.96% / 1.55%
      - 2.17% / 1.72%
