@@ -448,12 +448,15 @@ runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
 Floorplan
 ---------
 
-The core is sized from the scan-swapped netlist. With 10,584 um2 of standard
-cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
-6.08 x 16.8 um register file), 52% utilization needs 59,630 um2. A width of
-1.3 times the height then gives a core of 278.96 x 213.57 um (791 rows) and,
-with a margin of 2.16 um, a die of 283.28 x 217.89 um. The floorplan starts at
-52.05% and the routed block ends at 54.6%.
+The core was sized from the scan-swapped netlist of the 900 MHz grade. With
+10,584 um2 of standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um
+SRAMs and one 6.08 x 16.8 um register file), 52% utilization needs
+59,630 um2. A width of 1.3 times the height then gives a core of
+278.96 x 213.57 um (791 rows of 5,166 sites) and, with a margin of 2.16 um, a
+die of 283.28 x 217.89 um. The flow's settings fix these rows and sites, so
+every speed grade has the same outline. The 900 MHz grade starts at 52.05%
+and its routed block ends at 54.6%. The 1.0 GHz netlist holds 10,740 um2 of
+standard cells and starts at 52.31%.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +681,7 @@ and merges the GDS.
      - Work
    * - 1_floorplan
      - flow/floorplan.tcl
-     - outline from the netlist's area, macros, pins, rows and taps
+     - the fixed outline, macros, pins, rows and taps
    * - 2_scan_swap
      - flow/scan_swap.tcl
      - every flop swapped for its scan twin
