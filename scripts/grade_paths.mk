@@ -1,8 +1,9 @@
 # Failing setup paths of a speed grade
 
-# A placed database (.odb or .def) is timed with placement estimates and
-# ideal clocks, a routed one with the parasitics in GRADE_PATHS_SPEF and
-# propagated clocks.
+# A placed database is timed with placement estimates and ideal clocks, a
+# routed one with the parasitics in GRADE_PATHS_SPEF and propagated clocks.
+# The timer can't read the router's database, so an .odb is read through the
+# DEF that every stage writes beside it.
 GRADE_PATHS_DB ?= $(LAYOUT_DIR)/6_detail_place.odb
 GRADE_PATHS_SPEF ?=
 GRADE_PATHS_THREADS := 4
@@ -10,23 +11,15 @@ GRADE_PATHS_NAME ?= $(GRADE)_$(basename $(notdir $(GRADE_PATHS_DB)))
 GRADE_PATHS_ROOT := build/grade_paths
 GRADE_PATHS_DIR := $(GRADE_PATHS_ROOT)/$(GRADE_PATHS_NAME)
 grade_paths_timer = openroad -no_init -no_splash -threads $(GRADE_PATHS_THREADS) -exit
-grade_paths_def = $(if $(filter %.odb,$(GRADE_PATHS_DB)),$(GRADE_PATHS_DIR)/layout.def,$(GRADE_PATHS_DB))
+grade_paths_def = $(patsubst %.odb,%.def,$(GRADE_PATHS_DB))
 
 .PHONY: grade-paths grade-paths-bad-case
 
-# The timer can't read the router's database, so an .odb goes through DEF first
 grade-paths:
-	@test -f "$(GRADE_PATHS_DB)" || { echo "no database $(GRADE_PATHS_DB): set GRADE_PATHS_DB"; exit 1; }
+	@test -f "$(grade_paths_def)" || { echo "no DEF $(grade_paths_def): set GRADE_PATHS_DB"; exit 1; }
 	@test -z "$(GRADE_PATHS_SPEF)" -o -f "$(GRADE_PATHS_SPEF)" || { echo "no parasitics $(GRADE_PATHS_SPEF)"; exit 1; }
 	@mkdir -p $(GRADE_PATHS_DIR)
 	@rm -f $(addprefix $(GRADE_PATHS_DIR)/,summary.rpt paths.rpt near.rpt worst.rpt classes.rpt ends.tsv)
-	@if [ "$(grade_paths_def)" != "$(GRADE_PATHS_DB)" ]; then \
-	  test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }; \
-	  echo "== grade paths: $(GRADE_PATHS_DB) to DEF"; \
-	  GRADE_PATHS_ODB=$(GRADE_PATHS_DB) GRADE_PATHS_DEF=$(grade_paths_def) \
-	    $(PNR) scripts/grade_paths_def.tcl > $(GRADE_PATHS_DIR)/def.log 2>&1 \
-	    || { tail -5 $(GRADE_PATHS_DIR)/def.log; exit 1; }; \
-	fi
 	@echo "== grade paths: timing $(GRADE_PATHS_DB) at grade $(GRADE), log in $(GRADE_PATHS_DIR)/timing.log"
 	@set -o pipefail; GRADE=$(GRADE) LAYOUT_DIR=$(GRADE_PATHS_DIR) GRADE_PATHS_THREADS=$(GRADE_PATHS_THREADS) \
 	  GRADE_PATHS_DEF=$(grade_paths_def) GRADE_PATHS_SPEF=$(GRADE_PATHS_SPEF) GRADE_PATHS_OUT=$(GRADE_PATHS_DIR) \
