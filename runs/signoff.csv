@@ -13,3 +13,17 @@ vardar_ddnp,setup_slack_ns,0.032859
 vardar_ddnp,synth_cells,66002
 vardar_ddnp,timed_endpoints,52646
 vardar_ddnp,wire_length_um,552954
+vardar_ddnp_1ghz,bench_retry_cycles,55705
+vardar_ddnp_1ghz,cell_area_um2,11925.8
+vardar_ddnp_1ghz,core_area_um2,59578.3
+vardar_ddnp_1ghz,die_area_um2,61724.8
+vardar_ddnp_1ghz,excepted_endpoints,4
+vardar_ddnp_1ghz,exceptions,4
+vardar_ddnp_1ghz,hold_slack_ns,0.00939
+vardar_ddnp_1ghz,max_delays_ns,12.667
+vardar_ddnp_1ghz,period_ns,1
+vardar_ddnp_1ghz,power_mw,58.8433
+vardar_ddnp_1ghz,setup_slack_ns,0.024622
+vardar_ddnp_1ghz,synth_cells,66556
+vardar_ddnp_1ghz,timed_endpoints,52646
+vardar_ddnp_1ghz,wire_length_um,551030
