@@ -105,13 +105,19 @@ gds: $(LAYOUT_DIR)/vardar_ddnp.gds
 
 layout_final: $(LAYOUT_DIR)/vardar_ddnp.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
 
-# Picture of the routed design, cut to 64 colours to keep it small
-doc/layout_routed.png: $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
+# Picture of each grade's routed design, cut to 64 colours to keep it small
+ROUTED_PICTURE_900mhz := doc/layout_routed.png
+ROUTED_PICTURE_1ghz := doc/layout_routed_1ghz.png
+ROUTED_PICTURE := $(ROUTED_PICTURE_$(GRADE))
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/layout_routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
 	magick $(LAYOUT_DIR)/layout_routed_full.png -colors 64 PNG8:$@
 
-.PHONY: clock_tree global_route detail_route eco gds layout_final
+routed_picture: $(ROUTED_PICTURE)
+
+.PHONY: clock_tree global_route detail_route eco gds layout_final routed_picture
 
 # The ECO stage must repair weakened paths, and fail where the repair may not touch them
 ECO_TEST_DIR ?= build/$(GRADE)/eco_test
