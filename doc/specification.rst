@@ -448,14 +448,15 @@ runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
 Floorplan
 ---------
 
-The core was sized from the scan-swapped netlist of the 900 MHz grade. With
-10,584 um2 of standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um
+The core was sized from an earlier scan-swapped netlist of the 900 MHz grade.
+With 10,584 um2 of standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um
 SRAMs and one 6.08 x 16.8 um register file), 52% utilization needs
 59,630 um2. A width of 1.3 times the height then gives a core of
 278.96 x 213.57 um (791 rows of 5,166 sites) and, with a margin of 2.16 um, a
 die of 283.28 x 217.89 um. The flow's settings fix these rows and sites, so
-every speed grade has the same outline. The 900 MHz grade starts at 52.05%
-and its routed block ends at 54.6%. The 1.0 GHz netlist holds 10,740 um2 of
+every speed grade has the same outline. The 900 MHz grade's released netlist
+holds 10,577 um2 of standard cells, starts at 52.03% and its routed block ends
+at 54.6%. The 1.0 GHz netlist holds 10,740 um2 of
 standard cells and starts at 52.31%.
 
 .. list-table::

@@ -43,7 +43,9 @@ Layout
 ------
 
 The outline is release 1.0's, and the netlist fills 52.31% of the core at the
-floorplan (52.05% at 900 MHz), within the 0.5% that the floorplan check
+floorplan (52.03% at 900 MHz by the floorplan check of the release run;
+the 52.05% that release 1.0's documents gave came from an earlier netlist),
+within the 0.5% that the floorplan check
 allows. The stages repaired the rest. Setup slack by the flow's own timing
 (ps):
 
