@@ -174,6 +174,34 @@ another in its place, which the bench caught: it reported 27 of 30. The same
 RTL and bench thus gave two draws; the sign-off command's rule decides which
 mutants it sets aside, and the reason for the difference was not traced.
 
+Excerpts of the release runs' output, a selection of the lines in order::
+
+    signoff run signoff/vardar_ddnp.toml -j 8 --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 869 s
+    PASS  slack        36 of 36 items passed, 1058 s
+    PASS  ir           2 of 2 items passed, 2473 s
+    PASS  drc          3 of 3 items passed, 3338 s
+    PASS  mutants      2 of 2 items passed, 3391 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vardar_ddnp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/vardar_ddnp_1ghz.toml -j 7 --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 529 s
+    PASS  lvs          7 of 7 items passed, 894 s
+    PASS  slack        36 of 36 items passed, 1214 s
+    PASS  ir           2 of 2 items passed, 2658 s
+    PASS  drc          3 of 3 items passed, 3534 s
+    PASS  mutants      2 of 2 items passed, 3608 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vardar_ddnp_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check's items read ``pins``, ``pin_order`` and ``outline``: 0
+changes each against ``build/900mhz/layout/final.def``.
+
 What moved at 900 MHz
 ---------------------
 
