@@ -41,8 +41,14 @@ check_floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_scan_swap.def \
 	  --placed $(LAYOUT_DIR)/5_scan_stitch.def --settings flow/settings.tcl
 
+# Pictures of the layout in doc/, named by grade: the 900 MHz grade's without a suffix
+PICTURE_SUFFIX_1ghz := _1ghz
+PICTURE_SUFFIX := $(PICTURE_SUFFIX_$(GRADE))
+PLACED_PICTURE := doc/layout_placed$(PICTURE_SUFFIX).png
+ROUTED_PICTURE := doc/layout_routed$(PICTURE_SUFFIX).png
+
 # Picture of the placed design
-doc/layout_placed.png: $(LAYOUT_DIR)/6_detail_place.odb scripts/layout_picture.tcl
+$(PLACED_PICTURE): $(LAYOUT_DIR)/6_detail_place.odb scripts/layout_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/6_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
@@ -105,11 +111,7 @@ gds: $(LAYOUT_DIR)/vardar_ddnp.gds
 
 layout_final: $(LAYOUT_DIR)/vardar_ddnp.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
 
-# Picture of each grade's routed design, cut to 64 colours to keep it small
-ROUTED_PICTURE_900mhz := doc/layout_routed.png
-ROUTED_PICTURE_1ghz := doc/layout_routed_1ghz.png
-ROUTED_PICTURE := $(ROUTED_PICTURE_$(GRADE))
-
+# Picture of the routed design, cut to 64 colours to keep it small
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/layout_routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
