@@ -67,6 +67,10 @@ release runs ran side by side with 8 and 7 cores, each with ``--out`` set to
      - 765 s
      - passed: the early checks of both grades, the 1.0 GHz ones beside the
        900 MHz ones
+   * - ``.ci/run`` on a clean clone with an empty HOME
+     - ``9fe0492``
+     - 741 s
+     - passed
 
 ``make signoff`` of each grade ran the bench, the four-state reset check,
 synthesis, the layout from floorplan to GDS, the ECO stage test cases,
@@ -261,8 +265,8 @@ Not run
 - The ECO stage ran on both release layouts without edits; no timing,
   metal-only or functional ECO was asked for.
 - Power was computed at TT only. No SS or FF power and no glitch power.
-- CI ran on commit ``6298812``, which adds the per-grade layout picture to
-  the release commit; the commits after it change only documents and run
-  records.
+- CI ran on commits ``6298812`` and ``9fe0492``, which add the per-grade
+  layout pictures' rules to the release commit; the commits after them change
+  only documents and run records.
 - The bench at one and three lanes (``make bench-lanes``) was not run for this
   release; the RTL and bench are release 1.0's.
