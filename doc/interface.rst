@@ -149,7 +149,8 @@ Commands
 Every command is one 32-bit word, so a packet never spans words and the
 command stream needs no realignment after a reset. Bits 31:28 give the opcode.
 Every command gets exactly one response word, except ``RETRY``, which gets one
-at its end, or at once if it is refused.
+at its end, or at once if it is refused. An ``ABORT`` taken during a retry gets
+its response after the retry's response.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +201,18 @@ at its end, or at once if it is refused.
      - runs a retry
    * - 11
      - ``STATUS``
-     - 2:0 register (0 to 4)
+     - 2:0 register (0 to 5)
      - returns a status register
    * - 12
      - ``ECC_DIAG``
      - 6:0 sample mask, 13:7 decision mask
      - sets the check-bit masks for writes
+   * - 13
+     - ``ABORT``
+     - none
+     - ends a running retry early (see `Abort`_)
 
-Bits not named are ignored. Opcodes 0, 13, 14 and 15 are unknown. A command
+Bits not named are ignored. Opcodes 0, 14 and 15 are unknown. A command
 that is refused in the present state gets ``BUSY`` even if a field is also out
 of range.
 
@@ -242,6 +247,9 @@ data in bits 23:0. A command with any status but 0 changes nothing.
      - ``DECISIONS``
      - fewer than ceil(N / 32) decision words in the latest write-back since
        the last capture started
+   * - 7
+     - ``ABORTED``
+     - the retry was ended early by ``ABORT`` (``RETRY`` only)
 
 Data bits are 0 except for these commands:
 
@@ -254,6 +262,11 @@ Data bits are 0 except for these commands:
   edge that takes the ``RETRY`` word to the edge that moves the last LLR, so a
   retry whose last LLR moved 1,000 edges after the command reports 1,000. The
   requirement is at most 56,500 for N = 37,000 with ``llr_ready`` held high.
+- ``RETRY`` with ``ABORTED``: bits 16:0 the cycle count up to the end of the
+  retry (saturating), bits 18:17 the phase in which it ended (1 copy or
+  retrain, 2 store load, 3 detection), bits 23:19 zero. The count is the
+  number of ``clk`` edges from the edge that takes the ``RETRY`` word to the
+  edge before the one that loads this response into the response register.
 
 Status registers
 ----------------
@@ -290,10 +303,18 @@ Status registers
      - double error in the last retrain pass
    * - 3
      - 16:0
-     - cycle count of the last retry
+     - cycle count of the last retry, as its response gave it
    * - 4
      - 13:0
      - the two ``ECC_DIAG`` masks
+   * - 5
+     - 15:0
+     - samples retrained in the last retry: N for a retry that reached the
+       store load, K for one aborted before (see `Abort`_)
+   * -
+     - 17:16
+     - where the last retry ended: 0 ran whole, 1 aborted in the copy or
+       retrain phase, 2 in the store load, 3 in detection
 
 Reset values: g0 = 32, g1 = 16, metric shift 6, reliability shift 2, k_p = 16,
 k_b = 6, k_v = 6, masks 0, every count and flag 0. The working memory, sample
@@ -356,6 +377,10 @@ Order and collisions
      - ``BUSY``
      - ``BUSY``
      - ``BUSY``
+   * - ``ABORT``
+     - ``OK`` with no change
+     - ``OK`` with no change
+     - ends the retry; ``OK`` after the retry's response
 
 ``RETRY`` is checked in this order: ``BUSY``, then ``LENGTH`` (no valid
 sector, or N outside 256 to 4 x captured words), then ``DECISIONS``. The start
@@ -376,6 +401,77 @@ Where two requests meet on one resource, the outcome is fixed:
   response goes first. While the response register is full the block stops
   taking commands.
 
+Abort
+-----
+
+``ABORT`` ends a running retry at the next point where every unit is whole,
+keeps the captured sector, the decisions, ``TARGET``, ``STEPS``, the masks and
+the working memory as it then stands, and makes the block ready for the next
+command. The retry gets its one response, with status ``ABORTED``, and the
+``ABORT`` gets ``OK`` after it. With no retry running, ``ABORT`` gets ``OK``
+and changes nothing.
+
+How the retry ends depends on the phase that it is in when retry control sees
+the ``ABORT``, which is in the cycle after the edge that takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - End
+     - Working memory, result set
+   * - copy of the start set
+     - the copy of all eight words is finished, and no sample is retrained
+       (K = 0)
+     - the start set
+   * - retrain
+     - no further sample is taken; the samples taken so far finish their
+       updates
+     - the start set retrained over samples 0 to K - 1
+   * - store load
+     - the load of the store is finished; no lane starts
+     - the start set retrained over the whole sector (K = N)
+   * - detection
+     - both lanes are cleared and no further LLR is offered; the LLRs already
+       offered on ``llr_valid`` still move
+     - the start set retrained over the whole sector (K = N)
+
+K is given in status register 5. Retraining over samples 0 to K - 1 means the
+updates of exactly those samples, as a retry of length K on the same sector
+would make them, so the model gives every word. Only the result set is
+written: the start set changes only when it is the result set, and the other
+sets never. Every LLR that moves belongs to the retry, moves before its
+response is loaded, and equals the model's LLR for its bit index. The lanes'
+LLRs that were not yet offered are dropped.
+
+With ``llr_ready`` high and the response register empty, the ``RETRY``
+response is loaded at most 32 edges after the edge that takes the ``ABORT`` in
+the copy, retrain and detection phases, and at most 200 edges after it in the
+store load. While ``llr_ready`` is low, the end waits for the offered LLRs to
+move. Status register 2 then holds the single and double errors of the sample
+and decision words that the retrain pass read before it stopped, which can
+include words fetched ahead of sample K.
+
+A ``RETRY`` sent after the ``ABORT`` response runs exactly as on a block that
+reached the same state without an abort, and gives the same LLRs and response.
+A retry with no ``ABORT`` runs and responds as before.
+
+Where an ``ABORT`` meets other events, the outcome is fixed:
+
+- An ``ABORT`` taken at the edge that moves the retry's last LLR, or later,
+  finds the retry done: the retry's response is ``OK`` with its full data, and
+  the ``ABORT`` gets ``OK``. One taken an edge earlier ends the retry as
+  ``ABORTED`` in detection, even when no LLR is left to drop.
+- Two ``ABORT`` words in a row: the first ends the retry, the second finds
+  none running and gets ``OK``.
+- While the response register is full, the block takes no command, so an
+  ``ABORT`` waits at the port until the response leaves, and the retry goes
+  on meanwhile. Once taken, an ``ABORT`` gets its ``OK`` only after the
+  retry's response has been taken.
+- An ``ABORT`` taken at edge 1 or edge 2 of a compute reset is lost with the
+  reset, which ends the retry with no response (see `Resets`_). One sent in
+  the first cycle after the reset finds no retry and gets ``OK``.
+
 Resets
 ------
 
@@ -388,6 +484,12 @@ samples it high as edge 1, the synchronized reset ends after edge 2, and the
 ready outputs can rise after edge 3; a command can be sent in the cycle after
 edge 3. ``fab_rst_n`` works the same way on ``fab_clk``, and ``bm_out`` is 0
 from edge 3 until new data has passed both stages.
+
+A compute reset ends a running retry with no response, and an ``ABORT`` that
+waits for the retry's response is lost with it. The lanes take the compute
+reset one edge later than the other units, through a register that an abort
+in detection also sets, so they leave the reset one edge later too. No port
+shows the difference, since a retry cannot start that early.
 
 A compute reset does not touch the pass-through, and a fabric reset does not
 touch the compute domain.

@@ -334,7 +334,8 @@ high, synchronous) and ``scan_en``, which only goes to its clock gates.
    * - ``ddnp_lane``
      - sample fetch, branch metrics, ACS, SOVA, LLR buffer
    * - ``ddnp_retry_control``
-     - retry sequence, segments, cycle count, completion response
+     - retry sequence, segments, cycle count, abort, completion response,
+       the lanes' reset register
    * - ``ddnp_llr_output``
      - the two LLR slots of the ``llr_`` port
    * - ``ddnp_passthrough``
@@ -394,6 +395,14 @@ until its last LLR has left its buffer. LLR stream from each lane:
 usual valid/ready rule: a word moves in a cycle where both are high, and valid
 never falls before it moves.
 
+Abort, from the packet decoder to retry control: ``abort``, high while an
+``ABORT`` word waits in the command register for a running retry to end. The
+decoder holds the word, and takes no other command, until retry control has
+handed over its response. Retry control tells the retrainer to stop with
+``stop``, a level, and reads back ``remaining[15:0]``, the samples of the
+sector not yet taken. It clears the lanes through ``lane_rst``, the register
+that also carries the compute reset to them.
+
 Working-memory host port of the retrainer, served only while the retrainer is
 idle: ``host_rd_en``, ``host_rd_addr[4:0]``, ``host_rd_data[45:0]`` (one cycle
 after ``host_rd_en``), ``host_wr_en``, ``host_wr_addr[4:0]``,
@@ -431,6 +440,44 @@ in strict turn, and the rest of lane 0's LLRs once lane 2 has sent its last.
 lanes. Both pass, and a retry takes 74,173 cycles with one lane and 61,868 with
 three, against 55,705 with two (``runs/bench_lanes.rst``). The 56,500-cycle
 limit applies to two lanes only.
+
+Abort
+~~~~~
+
+An ``ABORT`` word (:doc:`interface`) ends a retry at the next point where every
+unit is whole. Retry control sees it in the cycle after the edge that takes it
+and acts by phase:
+
+- Copy and retrain. Retry control raises ``stop``. A copy in progress finishes
+  its eight words and the walk then starts with no sample. During the walk the
+  retrainer takes no further sample, and the samples already taken run through
+  the pipeline and write their updates, as after the last sample of a sector.
+  K, the number of samples taken, is ``n - remaining`` when the retrainer goes
+  idle. The lane jobs' division, which runs in the first 19 cycles of a retry,
+  is also let finish, so that the next retry finds it idle.
+- Store load. The eight divisions finish and the store holds the result set,
+  but no lane starts.
+- Detection. Retry control sets ``lane_rst`` for six cycles, which clears both
+  lanes as a reset does: their fetch, pipelines, flush and LLR buffers, and
+  ``busy``. Six cycles cover the four-cycle read latency of the sample memory,
+  so a read granted before the clear returns into a lane that is still held.
+  The two slots of ``llr_output`` are not cleared, and the retry ends once
+  they are empty.
+
+Each path ends in the response state with status ``ABORTED``, the phase and
+the cycle count. The store's load and the lanes' clear take at most 100 and
+7 cycles, and the retrainer's drain 9, which gives the bounds of 200 and 32
+edges that :doc:`interface` states. After the end every clock gate's enable
+is back at its idle value: ``stop`` and ``lane_rst`` fall, the retrainer,
+store and lanes are idle, and the decoder's held ``ABORT`` is answered.
+
+The stop sits in registers ahead of the units that it ends: ``stop`` and
+``lane_rst`` are register outputs of retry control, and the decoder's
+``abort`` is decoded from its command register. No gating enable in front of
+a wide register or multiplier gains a term, which keeps the paths that fill
+the period of the 1.0 GHz grade as they were. The lanes' reset register adds
+a cycle of their own ahead of the lanes' reset tree in place of the shared
+one.
 
 Size
 ----
@@ -636,11 +683,14 @@ Resets
 
 Each domain has its own active-low reset (``rst_n``, ``fab_rst_n``), taken
 through two flops of its own clock. Every other register resets synchronously,
-because the kit's scan flops have no asynchronous reset. A reset pulse must be
+because the kit's scan flops have no asynchronous reset. The lanes take the
+synchronized reset through one more register, ``lane_rst`` in retry control,
+which an abort in detection also sets, so they enter and leave the reset one
+edge after the other units. A reset pulse must be
 at least four cycles of its clock wide.
 
-A compute reset clears every compute register, aborts the running command with
-no response, closes an open write-back, disarms capture, and marks the captured
+A compute reset clears every compute register, ends the running command with
+no response (a retry, and an ``ABORT`` waiting for it), closes an open write-back, disarms capture, and marks the captured
 sector and the decisions invalid. SRAM contents are kept, and the working
 memory takes no write while the reset is asserted, so a parameter write taken
 at edge 1 of a reset is lost like any other transfer. A fabric reset
