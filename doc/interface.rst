@@ -485,6 +485,20 @@ ready outputs can rise after edge 3; a command can be sent in the cycle after
 edge 3. ``fab_rst_n`` works the same way on ``fab_clk``, and ``bm_out`` is 0
 from edge 3 until new data has passed both stages.
 
+A pulse on ``rst_n`` shorter than four cycles, which at least one rising edge
+of ``clk`` samples low, resets the domain as a longer one does, with the same
+edge counts: the synchronized reset is then asserted for as many cycles as
+edges sampled the pin low. A pulse that no edge samples is not seen. Four
+cycles are required so that a pulse from an asynchronous source is sampled
+for certain. Both rules hold for ``fab_rst_n`` on ``fab_clk``, and the two
+resets may come at the same time, each acting as it does alone.
+
+In shift mode (``scan_en`` high) every flop of the netlist takes its scan
+input, so a reset has no effect on the registers while ``scan_en`` is high.
+After shift mode, hold ``rst_n`` low for at least four cycles with
+``scan_en`` low before you use the block. In the RTL, which has no scan
+multiplexers, the same sequence gives the same state.
+
 A compute reset ends a running retry with no response, and an ``ABORT`` that
 waits for the retry's response is lost with it. The lanes take the compute
 reset one edge later than the other units, through a register that an abort
