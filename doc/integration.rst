@@ -294,8 +294,10 @@ the memory derate are in the arcs.
 ``make handoff`` reads both constraint files back with the hand-off netlist
 and parasitics, one timer session for each corner, and fails unless every
 worst setup and hold slack agrees with the whole sign-off run within 2 ps.
-In release 1.0 the 27 figures compared (worst setup and hold, output setup
-and hold, and mean arrivals, for each mode and corner) agreed within 0.6 ps.
+The comparison has 26 figures: for each of the two modes and two corners
+the worst setup and hold, the output setup and hold and the mean arrivals of
+both clocks, and the worst setup and hold of ``runs/signoff.csv``. In releases
+1.0 and 1.1 they agreed within 0.6 ps.
 
 Test
 ----

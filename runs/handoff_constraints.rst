@@ -321,7 +321,14 @@ Since this record, the Liberty views read the hand-off SPEF
 (``flow/timing_model.tcl``), and ``doc/integration.rst`` describes the two
 files. Release 1.0 (``runs/release_1_0.rst``) ran ``make handoff`` after
 ``make signoff`` on the layout of the changed RTL, so the comparison took the
-whole sign-off run in ``build/signoff/vardar_ddnp``. All 27 figures agreed
+whole sign-off run in ``build/signoff/vardar_ddnp``. All 26 figures agreed
 within 0.6 ps (worst: FF output hold, -0.571 ps; worst setup at SS +0.000 ps,
 worst hold at FF -0.297 ps). ``make check_handoff_constraints_bad_case``
 rejected the wrong budget and the missing figure.
+
+This paragraph first gave 27 figures. Every version of
+``scripts/compare_handoff_timing.py`` since it was written compares the same
+26: six for each of the four mode and corner pairs (worst setup and hold,
+output setup and hold, the mean arrivals of ``clk`` and ``fab_clk``) and the
+two worst slacks of ``runs/signoff.csv``. The count in the text was wrong, not
+the comparison, and releases 1.0 and 1.1 compared the same figures.

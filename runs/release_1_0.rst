@@ -100,7 +100,8 @@ Figures
      - 16 chains pass (7 of 867, 7 of 866, 2 of 289 flops)
      - ``make check-own``, ``vardar_ddnp_scan.rst``
    * - Hand-off read-back
-     - 27 figures within 0.6 ps of sign-off
+     - 26 figures within 0.6 ps of sign-off (first recorded as 27, a
+       miscount: the comparison has always listed 26 rows)
      - ``make handoff``
 
 Every figure of the README was compared with these runs and is taken from
