@@ -24,6 +24,26 @@ proc corner_slack {corner kind} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e12}]
 }
 
+# Hold at the memory inputs, whose timing rests on typical-only views
+proc memory_hold {label} {
+  global eco_figures
+  set memories [get_cells -filter "ref_name == $::sample_ram_master || ref_name == $::working_ram_master" *]
+  set inputs [get_pins -of_objects $memories -filter "direction == input"]
+  if {[llength $memories] != 7 || [llength $inputs] == 0} {
+    fail_stage "found [llength $memories] memories and [llength $inputs] memory inputs, not 7 memories"
+  }
+  foreach corner {slow fast} {
+    set worst [lindex [find_timing_paths -path_delay min -scenes $corner -to $inputs -group_path_count 1] 0]
+    if {$worst eq ""} {
+      fail_stage "no hold path into the memory inputs at $corner"
+    }
+    # The property is in the command time unit, ps for this kit
+    dict set eco_figures $label "func $corner memory hold" [get_property $worst slack]
+  }
+  report_checks -path_delay min -scenes fast -to $inputs -group_path_count 5 -endpoint_path_count 1 \
+    -format summary > $::report_dir/eco_${label}_memory_hold_ff.rpt
+}
+
 # Time each sign-off mode at both corners, then return to the flow's constraints.
 # The flow's constraints leave scan_en free, which times the paths of both modes at the function period.
 proc time_modes {label} {
@@ -41,6 +61,7 @@ proc time_modes {label} {
 
     # List the worst register ends of the function mode: setup at SS, hold at FF
     if {$mode eq "func"} {
+      memory_hold $label
       report_checks -path_delay max -scenes slow -path_group $::compute_clock -group_path_count 20 \
         -endpoint_path_count 1 -format summary > $::report_dir/eco_${label}_worst_setup_ss.rpt
       report_checks -path_delay min -scenes fast -path_group $::compute_clock -group_path_count 20 \
