@@ -220,7 +220,8 @@ Responses
 ---------
 
 A response word holds the opcode in bits 31:28, a status code in bits 27:24 and
-data in bits 23:0. A command with any status but 0 changes nothing.
+data in bits 23:0. A command with any status but 0 changes nothing, except a
+``RETRY`` that ends as ``ABORTED`` (see `Abort`_).
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +267,10 @@ Data bits are 0 except for these commands:
   retry (saturating), bits 18:17 the phase in which it ended (1 copy or
   retrain, 2 store load, 3 detection), bits 23:19 zero. The count is the
   number of ``clk`` edges from the edge that takes the ``RETRY`` word to the
-  edge before the one that loads this response into the response register.
+  edge at which the retry ends. With the response register empty, the
+  response is loaded at the next edge, so the count is one less than the
+  edges from the ``RETRY`` word to the load. If the register is full then,
+  the response waits, and the wait is not counted.
 
 Status registers
 ----------------
@@ -432,8 +436,8 @@ the ``ABORT``, which is in the cycle after the edge that takes it.
      - the load of the store is finished; no lane starts
      - the start set retrained over the whole sector (K = N)
    * - detection
-     - both lanes are cleared and no further LLR is offered; the LLRs already
-       offered on ``llr_valid`` still move
+     - both lanes are cleared; they hand no LLR to the port after two more
+       edges, and the LLRs already in the two slots still move
      - the start set retrained over the whole sector (K = N)
 
 K is given in status register 5. Retraining over samples 0 to K - 1 means the
@@ -442,15 +446,18 @@ would make them, so the model gives every word. Only the result set is
 written: the start set changes only when it is the result set, and the other
 sets never. Every LLR that moves belongs to the retry, moves before its
 response is loaded, and equals the model's LLR for its bit index. The lanes'
-LLRs that were not yet offered are dropped.
+LLRs that were not yet in a slot are dropped.
 
 With ``llr_ready`` high and the response register empty, the ``RETRY``
 response is loaded at most 32 edges after the edge that takes the ``ABORT`` in
 the copy, retrain and detection phases, and at most 200 edges after it in the
 store load. While ``llr_ready`` is low, the end waits for the offered LLRs to
-move. Status register 2 then holds the single and double errors of the sample
-and decision words that the retrain pass read before it stopped, which can
-include words fetched ahead of sample K.
+move. Status register 2 is cleared when a retry is accepted and then holds
+the single and double errors of the sample and decision words that the
+retrain pass read before it stopped. Those are the ceil(K / 4) sample words
+and ceil(K / 32) decision words that hold samples 0 to K - 1, and up to four
+further sample words and two further decision words that were fetched ahead,
+also when K = 0.
 
 A ``RETRY`` sent after the ``ABORT`` response runs exactly as on a block that
 reached the same state without an abort, and gives the same LLRs and response.
@@ -500,10 +507,10 @@ After shift mode, hold ``rst_n`` low for at least four cycles with
 multiplexers, the same sequence gives the same state.
 
 A compute reset ends a running retry with no response, and an ``ABORT`` that
-waits for the retry's response is lost with it. The lanes take the compute
-reset one edge later than the other units, through a register that an abort
-in detection also sets, so they leave the reset one edge later too. No port
-shows the difference, since a retry cannot start that early.
+waits for the retry's response is lost with it. The retrainer can still write
+updates into the result set at edges 1 and 2, so after a reset during a retry
+the result set is undefined until it is written again. The other three sets
+are kept.
 
 A compute reset does not touch the pass-through, and a fabric reset does not
 touch the compute domain.

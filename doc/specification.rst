@@ -334,8 +334,7 @@ high, synchronous) and ``scan_en``, which only goes to its clock gates.
    * - ``ddnp_lane``
      - sample fetch, branch metrics, ACS, SOVA, LLR buffer
    * - ``ddnp_retry_control``
-     - retry sequence, segments, cycle count, abort, completion response,
-       the lanes' reset register
+     - retry sequence, segments, cycle count, abort, completion response
    * - ``ddnp_llr_output``
      - the two LLR slots of the ``llr_`` port
    * - ``ddnp_passthrough``
@@ -400,8 +399,9 @@ Abort, from the packet decoder to retry control: ``abort``, high while an
 decoder holds the word, and takes no other command, until retry control has
 handed over its response. Retry control tells the retrainer to stop with
 ``stop``, a level, and reads back ``remaining[15:0]``, the samples of the
-sector not yet taken. It clears the lanes through ``lane_rst``, the register
-that also carries the compute reset to them.
+sector not yet taken. It clears the lanes with ``lane_clear``, a register
+that the top ORs with the synchronized reset at the lanes' ``rst`` ports, so
+the lanes' clock gates open for it as they do for a reset.
 
 Working-memory host port of the retrainer, served only while the retrainer is
 idle: ``host_rd_en``, ``host_rd_addr[4:0]``, ``host_rd_data[45:0]`` (one cycle
@@ -422,14 +422,14 @@ Retry sequence
      - about 12
    * - retrain samples 0 to N-1, with pipeline fill
      - N + about 20
-   * - load the store (eight divisions)
-     - about 150
+   * - load the store (eight divisions of 12 cycles)
+     - 96
    * - lanes: N/2 + 31 (lane 0) or N/2 + 32 + 31 (lane 1), with pipeline fill
      - 18,563 + about 20
    * - drain the LLR buffers and the port
      - about 5
    * - total
-     - about 55,800, against the required 56,500
+     - about 55,750, against the required 56,500 (55,705 measured)
 
 One lane would take N + 31 detect cycles (about 74,200 in all), and a third
 lane would wait behind the two-slot ``llr_`` port, so the design has two lanes.
@@ -445,39 +445,68 @@ Abort
 ~~~~~
 
 An ``ABORT`` word (:doc:`interface`) ends a retry at the next point where every
-unit is whole. Retry control sees it in the cycle after the edge that takes it
-and acts by phase:
+unit is whole. Take E as the edge that takes the word. The decoder's
+``abort`` is high from E, retry control registers its response to it at
+E + 1, and the units act on those registers at E + 2. By phase:
 
-- Copy and retrain. Retry control raises ``stop``. A copy in progress finishes
-  its eight words and the walk then starts with no sample. During the walk the
-  retrainer takes no further sample, and the samples already taken run through
-  the pipeline and write their updates, as after the last sample of a sector.
-  K, the number of samples taken, is ``n - remaining`` when the retrainer goes
-  idle. The lane jobs' division, which runs in the first 19 cycles of a retry,
-  is also let finish, so that the next retry finds it idle.
+- Copy and retrain. Retry control raises ``stop``. The copy of all eight
+  words always runs, also when it has not begun by E + 2, and the walk then
+  starts with no sample. During the walk the retrainer takes no further
+  sample, and the samples already taken run through the pipeline and write
+  their updates, as after the last sample of a sector. K, the number of
+  samples taken, is N - ``remaining`` when the retrainer goes idle. The lane
+  jobs' division, which runs for 19 cycles from the start of a retry, is also
+  let finish, so that the next retry finds it idle.
 - Store load. The eight divisions finish and the store holds the result set,
   but no lane starts.
-- Detection. Retry control sets ``lane_rst`` for six cycles, which clears both
-  lanes as a reset does: their fetch, pipelines, flush and LLR buffers, and
-  ``busy``. Six cycles cover the four-cycle read latency of the sample memory,
-  so a read granted before the clear returns into a lane that is still held.
-  The two slots of ``llr_output`` are not cleared, and the retry ends once
-  they are empty.
+- Detection. Retry control sets ``lane_clear`` for six cycles, which clears
+  both lanes as a reset does: their fetch, pipelines, flush and LLR buffers,
+  and ``busy``. A lane can still hand an LLR to the output slots at E + 1 and
+  E + 2, and none after E + 2. Six cycles cover the four-cycle read latency of
+  the sample memory, so a read granted before the clear returns into a lane
+  that is still held. The two output slots are not cleared, and the retry
+  ends once they are empty.
 
-Each path ends in the response state with status ``ABORTED``, the phase and
-the cycle count. The store's load and the lanes' clear take at most 100 and
-7 cycles, and the retrainer's drain 9, which gives the bounds of 200 and 32
-edges that :doc:`interface` states. After the end every clock gate's enable
-is back at its idle value: ``stop`` and ``lane_rst`` fall, the retrainer,
-store and lanes are idle, and the decoder's held ``ABORT`` is answered.
+Each path ends when retry control enters its response state, with status
+``ABORTED``, the phase and the cycle count, and the response is loaded at the
+next edge if the response register is empty. The bounds of :doc:`interface`
+follow from the longest path of each phase, counted from E with two edges to
+see the word and three to end and load the response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Longest wait
+     - Edges after E
+   * - copy, retrain
+     - the lane jobs' division, when the ``ABORT`` follows the ``RETRY`` at
+       once (18 edges); otherwise the rest of the copy (8) and the drain (9)
+     - 21
+   * - store load
+     - the whole load, 96 edges
+     - 101
+   * - detection
+     - the clear, 6 edges, and the slots, 1 edge with ``llr_ready`` high
+     - 12
+
+The interface states 32 and 200 edges, which leaves room for the RTL's
+exact counts. Once the response is loaded, ``stop`` and ``lane_clear`` are
+low, the retrainer, the store, the division, the lanes and the output slots
+are idle, and the cycle counter waits for the next retry, so every clock gate
+but the decoder's is closed. The decoder answers the held ``ABORT`` when the
+sequencer takes the retry response, which can be any time later, and its
+gates close after that answer. With three lanes, the output's turn goes back
+to lane 0 at the start of every detection, so a retry after an abort sends
+its LLRs in the same order as on a block that never aborted.
 
 The stop sits in registers ahead of the units that it ends: ``stop`` and
-``lane_rst`` are register outputs of retry control, and the decoder's
+``lane_clear`` are register outputs of retry control, and the decoder's
 ``abort`` is decoded from its command register. No gating enable in front of
 a wide register or multiplier gains a term, which keeps the paths that fill
-the period of the 1.0 GHz grade as they were. The lanes' reset register adds
-a cycle of their own ahead of the lanes' reset tree in place of the shared
-one.
+the period of the 1.0 GHz grade as they were. The one gate added on a long
+path is the OR of ``lane_clear`` with the synchronized reset, at the root of
+the lanes' reset tree, which has the whole period.
 
 Size
 ----
@@ -683,10 +712,7 @@ Resets
 
 Each domain has its own active-low reset (``rst_n``, ``fab_rst_n``), taken
 through two flops of its own clock. Every other register resets synchronously,
-because the kit's scan flops have no asynchronous reset. The lanes take the
-synchronized reset through one more register, ``lane_rst`` in retry control,
-which an abort in detection also sets, so they enter and leave the reset one
-edge after the other units. A reset pulse must be
+because the kit's scan flops have no asynchronous reset. A reset pulse must be
 at least four cycles of its clock wide.
 
 A compute reset clears every compute register, ends the running command with
