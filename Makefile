@@ -82,8 +82,9 @@ design-json: $(DESIGN_JSON)
 $(STAMPS)/bench.hash: FORCE
 	$(call hash_inputs,$(RTL) $(BENCH) models/*.sv tests/bench/run_bench.sh,)
 
+# Each grade builds the bench in its own folder, so both grades can run at once
 $(STAMPS)/bench.done: $(STAMPS)/bench.hash
-	tests/bench/run_bench.sh
+	BENCH_BUILD=$(BUILD)/bench tests/bench/run_bench.sh
 	@touch $@
 
 bench: $(STAMPS)/bench.done
