@@ -158,3 +158,104 @@ budgets that the review recomputed at 1.111 ns were checked again at
      - worst port path passes by +168.6 ps
      - ``runs/grade_1ghz_03_failing_ends.rst``, sign-off ``sdc`` and
        ``slack``
+
+Abort command
+-------------
+
+Release 1.2 adds ``ABORT``, which changes how a retry ends. The change to the
+specification was reviewed, before the RTL was final, by a reviewer who had
+only the requirements and the specification and worked each phase, a stalled
+LLR port, the resets and the clock gates through it. Every case below was
+fixed in the specification. The ``abort`` and ``reset_edges`` runs are
+``+test=abort`` and ``+test=reset_edges`` of the testbench of the ECO's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A compute reset that one edge samples low resets the other units once,
+       and lanes reset through a register one edge later. For that edge the
+       output slots, already out of reset, take a stale LLR of the ended
+       retry and offer it on ``llr_valid``.
+     - high
+     - The lanes are reset by the synchronized reset OR a clear register of
+       retry control, so they reset with the other units.
+     - ``reset_edges`` (one-cycle resets in detection)
+   * - A2
+     - With the lanes' clock gates opened only by the synchronized reset, a
+       clear during a stalled LLR port reaches no gated lane flop.
+     - medium
+     - The clear enters the lanes at their ``rst`` port, which also opens
+       their gates.
+     - ``abort`` (abort with ``llr_ready`` low, then a second retry)
+   * - A3
+     - "No further LLR is offered" is false: a lane can still hand an LLR to
+       the slots at the two edges after the ``ABORT``.
+     - medium
+     - The interface says a lane hands no LLR to the port after E + 2, and
+       every LLR that moves is checked against the model.
+     - ``abort`` (detection)
+   * - A4
+     - "A command with any status but 0 changes nothing" contradicts an
+       aborted retry, which leaves a retrained result set and new status
+       registers.
+     - medium
+     - ``ABORTED`` is named as the exception.
+     - ``abort`` (working memory read back)
+   * - A5
+     - Status register 2 after an abort depends on an unstated prefetch
+       depth, and on whether the pass had started for K = 0.
+     - medium
+     - The register is cleared at acceptance and counts the words of samples
+       0 to K - 1 and at most four sample and two decision words fetched
+       ahead.
+     - ``abort`` (errors injected by ``ECC_DIAG``)
+   * - A6
+     - The aborted cycle count is ambiguous when the response register is
+       full as the retry ends.
+     - medium
+     - The count ends at the edge at which the retry ends; a wait for the
+       response register is not counted.
+     - ``abort`` (response register full)
+   * - A7
+     - After a reset during a retry, the working memory's result set can hold
+       updates written at edges 1 and 2, which no register reports.
+     - medium
+     - The result set is undefined after such a reset and the other sets are
+       kept.
+     - ``reset_compute``, ``abort`` (reset edges)
+   * - A8
+     - The store load was given as about 150 cycles in one place and at most
+       100 in another, and the bounds were not derived.
+     - low
+     - The load is 96 cycles, and each bound is given as a sum.
+     - ``abort`` (bounds)
+   * - A9
+     - With three lanes the output's turn after an abort is unstated, so a
+       later retry could send in another order.
+     - low
+     - The turn returns to lane 0 at the start of every detection.
+     - ``make bench-lanes`` (``abort`` at one and three lanes)
+   * - A10
+     - A copy that has not begun when the ``ABORT`` is seen may or may not
+       run.
+     - low
+     - The copy of all eight words always runs.
+     - ``abort`` (copy phase)
+   * - A11
+     - "Every clock gate is closed after the end" leaves out the decoder,
+       which answers the ``ABORT`` only when the retry response is taken.
+     - low
+     - The units are listed, and the decoder's idle point is stated apart.
+     - ``abort`` (response held by ``seq_rsp_ready`` low)
+   * - A12
+     - K was written as n - remaining, where n is the noise.
+     - low
+     - Written as N - ``remaining``.
+     - none needed
