@@ -267,10 +267,9 @@ Data bits are 0 except for these commands:
   retry (saturating), bits 18:17 the phase in which it ended (1 copy or
   retrain, 2 store load, 3 detection), bits 23:19 zero. The count is the
   number of ``clk`` edges from the edge that takes the ``RETRY`` word to the
-  edge at which the retry ends. With the response register empty, the
-  response is loaded at the next edge, so the count is one less than the
-  edges from the ``RETRY`` word to the load. If the register is full then,
-  the response waits, and the wait is not counted.
+  edge at which the retry ends. The held ``ABORT`` keeps the response
+  register empty, so the response is loaded at the next edge, and the count
+  is one less than the edges from the ``RETRY`` word to the load.
 
 Status registers
 ----------------

@@ -502,11 +502,14 @@ its LLRs in the same order as on a block that never aborted.
 
 The stop sits in registers ahead of the units that it ends: ``stop`` and
 ``lane_clear`` are register outputs of retry control, and the decoder's
-``abort`` is decoded from its command register. No gating enable in front of
-a wide register or multiplier gains a term, which keeps the paths that fill
-the period of the 1.0 GHz grade as they were. The one gate added on a long
-path is the OR of ``lane_clear`` with the synchronized reset, at the root of
-the lanes' reset tree, which has the whole period.
+``abort`` is decoded from its command register and the retry-busy flag. No
+gating enable in the lanes, the retrainer's pipelines or the store gains a
+term, which keeps the paths that fill the period of the 1.0 GHz grade as
+they were. Two terms are added on register-to-register paths with room: the
+decoder's execute condition waits while an ``ABORT`` is held, which reaches
+the enables of its response, argument and configuration registers (at least
+159 ps of slack in synthesis at 1.000 ns), and the OR of ``lane_clear`` with
+the synchronized reset sits at the root of the lanes' reset tree.
 
 Size
 ----
