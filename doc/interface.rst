@@ -435,8 +435,8 @@ the ``ABORT``, which is in the cycle after the edge that takes it.
      - the load of the store is finished; no lane starts
      - the start set retrained over the whole sector (K = N)
    * - detection
-     - both lanes are cleared; they hand no LLR to the port after two more
-       edges, and the LLRs already in the two slots still move
+     - both lanes are cleared and hand no LLR to the port after edge E + 2
+       (E takes the ``ABORT``); the LLRs that the port holds still move
      - the start set retrained over the whole sector (K = N)
 
 K is given in status register 5. Retraining over samples 0 to K - 1 means the
@@ -446,6 +446,11 @@ written: the start set changes only when it is the result set, and the other
 sets never. Every LLR that moves belongs to the retry, moves before its
 response is loaded, and equals the model's LLR for its bit index. The lanes'
 LLRs that were not yet in a slot are dropped.
+
+Each slot of the port holds up to two LLRs, the one offered on ``llr_valid``
+and one waiting behind it. While ``llr_ready`` stays low from E on, at most
+two LLRs a slot move after E, the second only once the first has moved. With
+``llr_ready`` high, the lanes' last LLRs move by edge E + 4.
 
 With ``llr_ready`` high and the response register empty, the ``RETRY``
 response is loaded at most 32 edges after the edge that takes the ``ABORT`` in
