@@ -319,6 +319,10 @@ Status registers
      - where the last retry ended: 0 ran whole, 1 aborted in the copy or
        retrain phase, 2 in the store load, 3 in detection
 
+Registers 2, 3 and 5 describe the last retry that ended, so they keep their
+values while a retry runs, except register 2, which is cleared when a retry is
+accepted and counts up while its retrain pass runs.
+
 Reset values: g0 = 32, g1 = 16, metric shift 6, reliability shift 2, k_p = 16,
 k_b = 6, k_v = 6, masks 0, every count and flag 0. The working memory, sample
 memory and decision memory are not cleared.
@@ -489,7 +493,7 @@ Resets
 ``rst_n`` is taken through two ``clk`` flops. Counting the rising edge at which
 ``rst_n`` is first sampled low as edge 1, the synchronized reset asserts after
 edge 2. ``seq_cmd_ready``, ``dec_ready``, ``seq_rsp_valid`` and ``llr_valid``
-are low from edge 2 on. A transfer at edge 1 or edge 2 may be accepted and is
+are low after edge 2. A transfer at edge 1 or edge 2 may be accepted and is
 then lost in the reset. When ``rst_n`` rises, counting the first edge that
 samples it high as edge 1, the synchronized reset ends after edge 2, and the
 ready outputs can rise after edge 3; a command can be sent in the cycle after
@@ -506,9 +510,12 @@ resets may come at the same time, each acting as it does alone.
 
 In shift mode (``scan_en`` high) every flop of the netlist takes its scan
 input, so a reset has no effect on the registers while ``scan_en`` is high.
-After shift mode, hold ``rst_n`` low for at least four cycles with
-``scan_en`` low before you use the block. In the RTL, which has no scan
-multiplexers, the same sequence gives the same state.
+After shift mode, hold ``rst_n`` and ``fab_rst_n`` low for at least four
+cycles with ``scan_en`` low before you use the block. The memories' enables
+come from flops that shift too, so the sample, decision and working memories
+can be written during shift and their contents are undefined afterwards. In
+the RTL, which has no scan multiplexers, the same sequence gives the same
+register state.
 
 A compute reset ends a running retry with no response, and an ``ABORT`` that
 waits for the retry's response is lost with it. The retrainer can still write
