@@ -174,6 +174,10 @@ only the comparison was edited.
 Not covered
 -----------
 
+Release 1.2's testbench covers every case below but the first gate-level
+note, in its ``reset_edges`` run (``runs/bench_abort.rst``). The list stands
+as it was for release 1.1.
+
 - The contents of the decision memory after a decision word at edge 1 or
   edge 2. They cannot be seen at the ports, because a retry reads only words
   that a later write-back has written again. Only the word count is checked.
