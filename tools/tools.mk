@@ -20,6 +20,8 @@ XCHECK_RUN = tools/xcheck.sh
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 1800
 EQUIV_RUN = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck.sh
+# Equivalence of two netlists: golden, netlist, work folder
+EQUIV_NETLIST_RUN = $(EQUIV_RUN) --golden
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/write_netlist.tcl
 
 # Versions, for the record of each run
