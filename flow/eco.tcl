@@ -110,16 +110,14 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set violations [count_violations edited]
 }
 
-# Repair what is left, moving only new and resized cells
+# Repair what is left, moving only new and resized cells. Unchanged cells are locked before
+# the repair, because the repair's own legalization moves their neighbours otherwise. Cells that
+# the edits added stand where the edits put them, so they are legalized even when nothing needs repair.
 set fill_removed 0
-if {$violations} {
-  log_step "repair slew, capacitance, fanout and timing"
+set cells_edited [expr {[snapshot_instances] ne $cells_before}]
+if {$violations || $cells_edited} {
   remove_fillers
   set fill_removed 1
-  repair_design
-  # Aim 10 ps past zero for the wires that routing changes again
-  repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 0
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -129,29 +127,47 @@ if {$violations} {
       lappend locked $inst
     }
   }
+  if {$violations} {
+    log_step "repair slew, capacitance, fanout and timing"
+    repair_design
+    # Aim 10 ps past zero for the wires that routing changes again
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 0
+  }
+
+  # Free the cells that the repair resized, then legalize
+  log_step "legalize the new and resized cells"
+  foreach inst $locked {
+    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 } else {
-  log_step "no violation to repair"
+  log_step "no violation to repair, no cell to legalize"
 }
 
-# Sort the changes by class
+# Sort the changes by class, and list each changed start cell for a later frozen check
 set changes [dict create]
 set touched_nets [dict create]
 set cells_after [snapshot_instances]
+set change_list [open $report_dir/eco_changes.txt w]
 dict for {name cell} $cells_after {
   set class [cell_class [lindex $cell 0]]
   if {![dict exists $cells_before $name]} {
-    dict incr changes "$class added"
+    set change added
   } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
-    dict incr changes "$class resized"
+    set change resized
   } elseif {[dict get $cells_before $name] ne $cell} {
-    dict incr changes "$class moved"
+    set change moved
   } else {
     continue
   }
+  dict incr changes "$class $change"
+  puts $change_list "$change $class $name"
   foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -162,8 +178,10 @@ dict for {name cell} $cells_after {
 dict for {name cell} $cells_before {
   if {![dict exists $cells_after $name]} {
     dict incr changes "[cell_class [lindex $cell 0]] removed"
+    puts $change_list "removed [cell_class [lindex $cell 0]] $name"
   }
 }
+close $change_list
 
 foreach name $eco_nets {
   set net [[ord::get_db_block] findNet $name]
