@@ -51,6 +51,9 @@ include scripts/checks.mk
 # Failing ends of a layout by class, at the grade's period
 include scripts/grade_paths.mk
 
+# Functional ECOs on the routed layout of release 1.1
+include flow/eco.mk
+
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb

@@ -99,13 +99,18 @@ $(LAYOUT_DIR)/vardar_ddnp.gds.inputs: $(LAYOUT_DIR)/final.def scripts/merge_gds.
 	@echo "$(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_ALLOW_EMPTY)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Merge a DEF into a GDS: DEF, GDS, log
+define merge_gds
+klayout -zz -r scripts/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
+  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" \
+  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(3) 2>&1 \
+  || { cat $(3); rm -f $(2); exit 1; }; \
+cat $(3)
+endef
+
 $(LAYOUT_DIR)/vardar_ddnp.gds: $(LAYOUT_DIR)/vardar_ddnp.gds.inputs
 	@echo "== GDS merge, log in $(LAYOUT_DIR)/logs/gds.log"
-	@klayout -zz -r scripts/merge_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
-	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
-	  || { cat $(LAYOUT_DIR)/logs/gds.log; rm -f $@; exit 1; }
-	@cat $(LAYOUT_DIR)/logs/gds.log
+	@$(call merge_gds,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/logs/gds.log)
 
 gds: $(LAYOUT_DIR)/vardar_ddnp.gds
 

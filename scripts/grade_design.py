@@ -2,6 +2,7 @@
 """Design description of one speed grade."""
 import argparse
 import json
+import os
 import subprocess
 import sys
 
@@ -19,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", required=True)
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--sources", help="folder that holds a patched copy of the sources, such as an ECO's")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -32,6 +34,14 @@ def main():
     if compute[0]["period_ns"] != base_ns or compute[0]["target_ns"] != base_ns:
         sys.exit(f"GRADE FAIL {args.design} gives clk {compute[0]['period_ns']} ns, "
                  f"but the 900mhz grade is {base_ns} ns")
+
+    # Point at a patched copy of the sources. The specification and the layout's settings stay the project's own.
+    if args.sources:
+        design["files"] = [os.path.join(args.sources, path) for path in design["files"]]
+        design["inc"] = [os.path.join(args.sources, path) for path in design["inc"]]
+        for key in ("files", "inc", "data"):
+            design["bench"][key] = [os.path.join(args.sources, path) for path in design["bench"][key]]
+        design["model"] = os.path.join(args.sources, design["model"])
 
     # Set the grade's compute period
     period_ns = grade_period_ps(args.grade) / 1000.0

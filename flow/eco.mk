@@ -1,0 +1,160 @@
+# Functional ECOs on a routed start layout
+
+# Start layout: release 1.1, rebuilt from its own commit in its own folder
+ECO_START_COMMIT := 4f3a51c
+ECO_START := build/eco_start/$(GRADE)
+ECO_START_LAYOUT := $(ECO_START)/build/$(GRADE)/layout
+ECO_START_SYNTH := $(ECO_START)/build/$(GRADE)/synth/vardar_ddnp.v
+
+# ECO name (ECO=abort takes eco/abort/*.patch), patches and folders. The sources are shared by both grades.
+ECO ?=
+ECO_ROOT ?= build/eco/$(ECO)
+ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SRC := $(ECO_ROOT)/src
+ECO_BUILD := $(ECO_ROOT)/$(GRADE)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/vardar_ddnp.v
+ECO_EDITS_FILE := $(ECO_BUILD)/edits/edits.tcl
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_SOURCES := rtl model tb tests/bench design.json
+ECO_SOURCE_FILES = $(shell find $(ECO_SOURCES) -type f | sort)
+eco_rtl = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+
+.PHONY: eco-start eco-source eco-synth eco-edits eco-layout eco-equiv eco-scan eco_functional_test_case
+
+# Start layout
+$(ECO_START_LAYOUT)/vardar_ddnp.gds:
+	@echo "== start layout of $(ECO_START_COMMIT) in $(ECO_START)"
+	rm -rf $(ECO_START)
+	mkdir -p $(ECO_START)
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START)
+	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) layout_final
+
+eco-start: $(ECO_START_LAYOUT)/vardar_ddnp.gds
+
+# Patched copy of the sources
+$(ECO_ROOT)/stamps/source.hash: FORCE
+	$(call hash_inputs,$(ECO_SOURCE_FILES) $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_ROOT)/stamps/source.done: $(ECO_ROOT)/stamps/source.hash
+	@test -n "$(ECO)" || { echo "name the ECO, such as ECO=abort"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "no patch for ECO $(ECO) in eco/$(ECO)"; exit 1; }
+	@echo "== sources of ECO $(ECO) in $(ECO_SRC)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Design description of the grade, with the sources in the copy
+$(ECO_DESIGN): $(ECO_ROOT)/stamps/source.done constraints/grades.tcl scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --grade $(GRADE) --design $(ECO_SRC)/design.json --sources $(ECO_SRC) -o $@
+
+eco-source: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL
+$(ECO_STAMPS)/synth.hash: $(ECO_ROOT)/stamps/source.done FORCE
+	$(call hash_inputs,$(eco_rtl) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
+
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.hash
+	@echo "== synthesis of ECO $(ECO), log in $(ECO_SYNTH_DIR)/synth.log"
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN) $(LANES) $(SYNTH_THREADS) "$(SYNTH_VT)" $(ECO_SYNTH_DIR) $(eco_rtl) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h -E "^(cells|registers|area|worst slack)" $(ECO_SYNTH_DIR)/results.rpt
+
+eco-synth: $(ECO_DESIGN) $(ECO_SYNTH)
+
+# Edits: the new netlist's changed cones copied into the routed start database
+ECO_EDITS_DIR := $(ECO_BUILD)/edits
+ECO_START_NETLIST := $(ECO_EDITS_DIR)/9_detail_route.v
+
+$(ECO_STAMPS)/edits.hash: $(ECO_SYNTH) eco-start FORCE
+	$(call hash_inputs,$(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_START_LAYOUT)/9_detail_route.def \
+	  scripts/eco_patch.py scripts/netlist_graph.py scripts/scan_chains.py,)
+
+$(ECO_EDITS_FILE): $(ECO_STAMPS)/edits.hash
+	@mkdir -p $(ECO_EDITS_DIR)
+	@echo "== edits of ECO $(ECO), log in $(ECO_EDITS_DIR)/edits.log"
+	NETLIST_DB=$(ECO_START_LAYOUT)/9_detail_route.odb NETLIST_OUT=$(ECO_START_NETLIST) $(PNR_NETLIST_RUN) \
+	  > $(ECO_EDITS_DIR)/write_netlist.log 2>&1 || { tail -5 $(ECO_EDITS_DIR)/write_netlist.log; exit 1; }
+	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(ECO_SYNTH) --layout $(ECO_START_NETLIST) \
+	  --def $(ECO_START_LAYOUT)/9_detail_route.def --removed $(ECO_EDITS_DIR)/removed.txt -o $@.new \
+	  > $(ECO_EDITS_DIR)/edits.log 2>&1 || { tail -20 $(ECO_EDITS_DIR)/edits.log; exit 1; }
+	@grep -E "^(endpoints|cells added|cells removed|registers|clock gates|start nets|swept)" $(ECO_EDITS_DIR)/edits.log
+	mv $@.new $@
+
+eco-edits: $(ECO_EDITS_FILE)
+
+# ECO stage on a copy of the start's routed database, then the GDS
+ECO_LAYOUT_INPUTS = $(ECO_EDITS_FILE) flow/eco.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
+  $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef
+
+$(ECO_STAMPS)/layout.hash: $(ECO_EDITS_FILE) FORCE
+	$(call hash_inputs,$(ECO_LAYOUT_INPUTS),)
+
+$(ECO_LAYOUT)/final.def: $(ECO_STAMPS)/layout.hash
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_LAYOUT)/logs
+	cp $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef $(ECO_LAYOUT)/
+	@echo "== ECO stage of $(ECO), log in $(ECO_LAYOUT)/logs/10_eco.log"
+	@start=$$(date +%s); \
+	 ( LAYOUT_DIR=$(ECO_LAYOUT) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=$(ECO_EDITS_FILE) $(PNR) flow/eco.tcl; \
+	   echo $$? > $(ECO_LAYOUT)/logs/10_eco.status ) > $(ECO_LAYOUT)/logs/10_eco.log 2>&1; \
+	 echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee $(ECO_LAYOUT)/logs/10_eco.time
+	@sed -n '/^ECO edits:/p;/^router violations/p;/^changes by class/,$$p' $(ECO_LAYOUT)/logs/10_eco.log
+	@if [ "$$(cat $(ECO_LAYOUT)/logs/10_eco.status)" != 0 ]; then \
+	   rm -f $@; grep "^STAGE FAILED" $(ECO_LAYOUT)/logs/10_eco.log; echo "ECO stage of $(ECO) failed"; exit 1; \
+	 fi
+
+$(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.def ; @:
+
+$(ECO_LAYOUT)/vardar_ddnp.gds: $(ECO_LAYOUT)/final.def scripts/merge_gds.py
+	@echo "== GDS merge, log in $(ECO_LAYOUT)/logs/gds.log"
+	@$(call merge_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/logs/gds.log)
+
+eco-layout: $(ECO_LAYOUT)/vardar_ddnp.gds
+
+# Equivalence of the routed ECO netlist with the patched RTL's netlist
+ECO_EQ_DIR := $(ECO_BUILD)/equiv
+
+$(ECO_STAMPS)/equiv.hash: $(ECO_LAYOUT)/final.def FORCE
+	$(call hash_inputs,$(ECO_LAYOUT)/final.v $(ECO_SYNTH) $(EQUIV_SCRIPTS),)
+
+$(ECO_STAMPS)/equiv.done: $(ECO_STAMPS)/equiv.hash
+	$(EQUIV_NETLIST_RUN) $(ECO_SYNTH) $(ECO_LAYOUT)/final.v $(ECO_EQ_DIR)
+	@touch $@
+
+eco-equiv: $(ECO_STAMPS)/equiv.done
+
+# Scan chains of the ECO layout, described and shifted as the release's are
+ECO_CHECK_DIR := $(ECO_BUILD)/checks
+ECO_SCAN_DESCRIPTION := $(ECO_CHECK_DIR)/vardar_ddnp_scan.rst
+
+$(ECO_SCAN_DESCRIPTION): $(ECO_LAYOUT)/final.def scripts/scan_description.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	set -o pipefail; python3 scripts/scan_description.py --netlist $(ECO_LAYOUT)/final.v --grade $(GRADE) \
+	  --sdc constraints/vardar_ddnp.sdc --work $(ECO_CHECK_DIR)/scan_description -o $@ \
+	  | tee $(ECO_CHECK_DIR)/scan_description.log
+
+eco-scan: $(ECO_SCAN_DESCRIPTION)
+	set -o pipefail; $(scan_sim_env) scripts/scan_shift_sim.sh --description $(ECO_SCAN_DESCRIPTION) \
+	  --work $(ECO_CHECK_DIR)/scan --cells $(ECO_CHECK_DIR)/cells $(ECO_LAYOUT)/final.def \
+	  | tee $(ECO_CHECK_DIR)/scan_shift.log
+
+# The whole chain on a trial patch, which must add, change and remove logic
+ECO_TRIAL := ECO=trial ECO_ROOT=$(BUILD)/eco_trial ECO_PATCHES=tests/cases/eco_trial.patch
+
+eco_functional_test_case:
+	$(MAKE) --no-print-directory $(ECO_TRIAL) eco-synth eco-edits eco-layout eco-equiv eco-scan
+	@log=$(BUILD)/eco_trial/$(GRADE)/edits/edits.log; \
+	 grep -qE "^registers changed: [1-9][0-9]*, added: [1-9]" $$log \
+	   || { echo "the trial patch changed or added no register"; exit 1; }; \
+	 grep -qE "^cells removed: [1-9]" $$log || { echo "the trial patch removed no cell"; exit 1; }
+	@echo "the ECO chain applied the trial patch to the $(GRADE) layout"
