@@ -13,6 +13,10 @@ PNR_NETLIST_RUN = $(PNR) tools/write_netlist.tcl
 # Bound the tree builder's skew, which it otherwise spends on timing
 export CTS_ARGS := -max_skew 30
 
+# Let the ECO stage's repair spend area on setup. At the default price of area it
+# stopped 157 ps short on the cones that a functional ECO copies from synthesis.
+export ECO_OPT_CONFIG := -area_per_period 20 -effort high
+
 # Simulator, four-state check of the reset
 XCHECK_RUN = tools/xcheck.sh
 
