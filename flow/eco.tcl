@@ -129,6 +129,10 @@ if {$violations || $cells_edited} {
   }
   if {$violations} {
     log_step "repair slew, capacitance, fanout and timing"
+    # Options of the repair beyond OpenROAD's own, such as the price of area, come from the tool settings
+    if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
+      set_opt_config {*}$::env(ECO_OPT_CONFIG)
+    }
     repair_design
     # Aim 10 ps past zero for the wires that routing changes again
     repair_timing -setup -setup_margin 10

@@ -601,7 +601,10 @@ class Patch:
         if key in self.built:
             return self.built[key]
         if leaf is not None:
-            found = self.leaf_source(leaf)
+            # Take the nearest copy that the layout's buffering made of a register or port, if any
+            found = self.reuse(net, point) if leaf[0] in ("register", "macro", "port") else None
+            if found is None:
+                found = self.leaf_source(leaf)
         else:
             found = self.reuse(net, point)
             if found is None:
