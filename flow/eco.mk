@@ -149,11 +149,13 @@ eco-scan: $(ECO_SCAN_DESCRIPTION)
 	  | tee $(ECO_CHECK_DIR)/scan_shift.log
 
 # The whole chain on a trial patch, which must add, change and remove logic
-ECO_TRIAL := ECO=trial ECO_ROOT=$(BUILD)/eco_trial ECO_PATCHES=tests/cases/eco_trial.patch
+ECO_TRIAL_ROOT ?= $(BUILD)/eco_trial
+ECO_TRIAL_PATCH ?= tests/cases/eco_trial.patch
 
 eco_functional_test_case:
-	$(MAKE) --no-print-directory $(ECO_TRIAL) eco-synth eco-edits eco-layout eco-equiv eco-scan
-	@log=$(BUILD)/eco_trial/$(GRADE)/edits/edits.log; \
+	$(MAKE) --no-print-directory ECO=trial ECO_ROOT=$(ECO_TRIAL_ROOT) ECO_PATCHES=$(ECO_TRIAL_PATCH) \
+	  eco-synth eco-edits eco-layout eco-equiv eco-scan
+	@log=$(ECO_TRIAL_ROOT)/$(GRADE)/edits/edits.log; \
 	 grep -qE "^registers changed: [1-9][0-9]*, added: [1-9]" $$log \
 	   || { echo "the trial patch changed or added no register"; exit 1; }; \
 	 grep -qE "^cells removed: [1-9]" $$log || { echo "the trial patch removed no cell"; exit 1; }

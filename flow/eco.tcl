@@ -92,6 +92,120 @@ proc snapshot_instances {} {
   return $cells
 }
 
+# Lock the cells that are as a snapshot holds them, so that only new and resized cells move
+proc lock_unchanged {snapshot} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# Free the locked cells that the repair resized, legalize, and free the rest
+proc legalize_changes {locked snapshot} {
+  foreach inst $locked {
+    if {[lindex [dict get $snapshot [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc repair_violations {} {
+  # Options of the repair beyond OpenROAD's own, such as the price of area, come from the tool settings
+  if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
+    set_opt_config {*}$::env(ECO_OPT_CONFIG)
+  }
+  repair_design
+  # Aim 10 ps past zero for the wires that routing changes again
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 0
+}
+
+# Signal nets of every cell that differs from a snapshot
+proc changed_nets {snapshot} {
+  set nets [dict create]
+  dict for {name cell} [snapshot_instances] {
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $cell} {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Route nets again: incremental global routing is open
+proc route_nets {nets} {
+  global report_dir min_routing_layer max_routing_layer route_end_iteration
+  log_step "route [dict size $nets] changed nets"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+
+# Fill, check and write the final views, then extract them. Returns the router's violations.
+proc finish_layout {fill_removed} {
+  global report_dir fill_cells layout_dir extraction_rules
+  if {$fill_removed} {
+    log_step "fill"
+    filler_placement $fill_cells
+    global_connect
+  }
+  if {[catch {check_placement -verbose -report_file_name $report_dir/eco_placement.rpt} result]} {
+    fail_stage "illegal placement: $result"
+  }
+  set drc_count [count_router_violations $report_dir/eco_drc_final.rpt]
+  check_macros
+  check_supplies
+  check_routed_constraints
+  save_stage 10_eco
+
+  # Write the final views before extraction, which drops the router's patches
+  log_step "final views"
+  write_db $layout_dir/final.odb
+  write_def $layout_dir/final.def
+  write_verilog $layout_dir/final.v
+
+  log_step "extract parasitics"
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $layout_dir/final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/final.spef
+  }
+  return $drc_count
+}
+
+# Whether a setup or hold slack of the sign-off modes is negative
+proc timing_missed {label} {
+  global eco_figures
+  dict for {key value} [dict get $eco_figures $label] {
+    if {([string match "* setup" $key] || [string match "* hold" $key]) && $value < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 log_step "time the routed design"
 set eco_figures [dict create]
 time_modes before
@@ -118,45 +232,66 @@ set cells_edited [expr {[snapshot_instances] ne $cells_before}]
 if {$violations || $cells_edited} {
   remove_fillers
   set fill_removed 1
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set locked [lock_unchanged $cells_before]
+
+  # Legalize added cells before the repair, which otherwise times them where the edits put them
+  if {$cells_edited} {
+    log_step "legalize the added cells"
+    detailed_placement
+    set violations [count_violations edited]
   }
   if {$violations} {
     log_step "repair slew, capacitance, fanout and timing"
-    # Options of the repair beyond OpenROAD's own, such as the price of area, come from the tool settings
-    if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
-      set_opt_config {*}$::env(ECO_OPT_CONFIG)
-    }
-    repair_design
-    # Aim 10 ps past zero for the wires that routing changes again
-    repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 0
+    repair_violations
   }
-
-  # Free the cells that the repair resized, then legalize
   log_step "legalize the new and resized cells"
-  foreach inst $locked {
-    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changes $locked $cells_before
 } else {
   log_step "no violation to repair, no cell to legalize"
 }
 
+# Route the changed nets again
+set touched_nets [changed_nets $cells_before]
+foreach name $eco_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    fail_stage "the edits name the net $name, which the design lacks"
+  }
+  dict set touched_nets $name $net
+}
+if {[dict size $touched_nets] || $eco_edits ne ""} {
+  route_nets $touched_nets
+} else {
+  log_step "nothing changed, the routes stand"
+}
+set drc_count [finish_layout $fill_removed]
+log_step "time the final design"
+time_modes after
+set violations [count_violations after]
+
+# Repair again on the extracted wires where the estimate of the new wires fell short,
+# moving only the cells of this round
+set repair_rounds 3
+set round 1
+while {$round < $repair_rounds && ($violations || [timing_missed after])} {
+  incr round
+  log_step "repair round $round on the extracted wires"
+  set cells_round [snapshot_instances]
+  global_route -start_incremental
+  remove_fillers
+  set fill_removed 1
+  set locked [lock_unchanged $cells_round]
+  repair_violations
+  legalize_changes $locked $cells_round
+  route_nets [changed_nets $cells_round]
+  set drc_count [finish_layout $fill_removed]
+  time_modes after
+  set violations [count_violations after]
+}
+report_stage eco
+
 # Sort the changes by class, and list each changed start cell for a later frozen check
 set changes [dict create]
-set touched_nets [dict create]
 set cells_after [snapshot_instances]
 set change_list [open $report_dir/eco_changes.txt w]
 dict for {name cell} $cells_after {
@@ -172,12 +307,6 @@ dict for {name cell} $cells_after {
   }
   dict incr changes "$class $change"
   puts $change_list "$change $class $name"
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
 }
 dict for {name cell} $cells_before {
   if {![dict exists $cells_after $name]} {
@@ -187,66 +316,7 @@ dict for {name cell} $cells_before {
 }
 close $change_list
 
-foreach name $eco_nets {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    fail_stage "the edits name the net $name, which the design lacks"
-  }
-  dict set touched_nets $name $net
-}
-
-# Route the changed nets again
-if {[dict size $changes] || $eco_edits ne ""} {
-  log_step "route [dict size $touched_nets] changed nets"
-  dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_end_iteration -verbose 1
-} else {
-  log_step "nothing changed, the routes stand"
-}
-if {$fill_removed} {
-  log_step "fill"
-  filler_placement $fill_cells
-  global_connect
-}
-if {[catch {check_placement -verbose -report_file_name $report_dir/eco_placement.rpt} result]} {
-  fail_stage "illegal placement: $result"
-}
-
-# Count the router's violations
-set drc_count [count_router_violations $report_dir/eco_drc_final.rpt]
-
-check_macros
-check_supplies
-check_routed_constraints
-save_stage 10_eco
-
-# Write the final views before extraction, which drops the router's patches
-log_step "final views"
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-
-log_step "extract parasitics"
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $layout_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/final.spef
-}
-
-# Time again and report
-log_step "time the final design"
-time_modes after
-set violations [count_violations after]
-report_stage eco
-
+puts "repair rounds: $round"
 puts "changes by class:"
 if {[dict size $changes] == 0} {
   puts "  none"

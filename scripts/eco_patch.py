@@ -747,8 +747,10 @@ class Patch:
     # Clock, scan enable and scan chains
 
     def clock_nets(self, root_net):
-        """Nets of a clock tree below a root, through buffers, that clock a register or a gate."""
-        found = []
+        """Leaf nets of a clock tree below a root, through buffers: nets that clock registers or gates and drive no
+        further buffer. A net higher up would clock a new flop early and cost hold buffers on its paths."""
+        leaves = []
+        others = []
         stack = [root_net]
         seen = set()
         while stack:
@@ -757,15 +759,17 @@ class Patch:
                 continue
             seen.add(net)
             sinks = []
+            branches = 0
             for name, pin in self.layout.loads(net):
                 master = function_of(self.layout.master(name))
                 if TRANSPARENT.match(master):
                     stack.append(self.layout.pins(name).get("Y"))
+                    branches += 1
                 elif pin == "CLK" and name in self.layout.original:
                     sinks.append(name)
             if sinks:
-                found.append((net, sinks))
-        return found
+                (others if branches else leaves).append((net, sinks))
+        return leaves or others
 
     def nearest_net(self, candidates, point):
         best = None
