@@ -767,15 +767,20 @@ ECO stage
 The ECO stage reads the routed database with the parasitics that detailed
 routing extracted. It times the ``func`` and ``shift`` modes at SS and FF, and
 the flow's own constraints, in which ``scan_en`` is free, at both corners. When
-a setup, hold, slew, capacitance or fanout violation is found, it removes the
-fill, repairs setup with a margin of 10 ps for the wires that routing changes
-again and hold with none, and legalizes with every unchanged
-cell locked, so that only new and resized cells move. The nets of every changed
+a setup, hold, slew, capacitance or fanout violation is found, or the edits add
+cells, it removes the fill and locks every unchanged cell. Added cells are
+legalized first, so that the repair times them where they stay. It then repairs
+setup with a margin of 10 ps for the wires that routing changes again and hold
+with none, frees the cells that the repair resized, and legalizes, so that only
+new and resized cells move. The repair may spend area on setup, which the
+tool settings in ``tools/`` allow. The nets of every changed
 cell are then routed again by incremental global and detailed routing, and the
 fill is put back. When nothing needs repair the routes are left as they are.
 The stage then checks the router's violations, the macros, the supplies and the
 constraints, writes ``final.odb``, ``final.def`` and ``final.v``, extracts
-``final.spef`` and times the design again. It prints the changes by class
+``final.spef`` and times the design again. Where a slack is still negative, up
+to two more rounds repair on the extracted wires, with the cells of the round
+before locked, and route the changed nets again. It prints the changes by class
 (buffers, delay cells, inverters and logic, each added, removed, resized or
 moved) and a table of the figures before and after, and fails when a
 violation or a router violation is left. ``reports/eco_after_worst_setup_ss.rpt``
@@ -810,3 +815,86 @@ routing commands of their own.
   database in its edits. The synthesized copy then stands as the netlist of
   that ECO's own sign-off configuration, with a ``[frozen]`` table and the same
   limits.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A functional ECO starts from the routed layout of release 1.1 (commit
+``4f3a51c``), which ``make eco-start`` rebuilds in ``build/eco_start/GRADE``
+from its own checkout when it is missing. You put the RTL change as one or more
+patches in ``eco/NAME/`` and run, for each grade:
+
+.. code-block:: sh
+
+   make eco-synth eco-edits eco-layout eco-equiv eco-scan ECO=NAME GRADE=900mhz
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Result in ``build/eco/NAME``
+   * - ``eco-source``
+     - copies ``rtl/``, ``model/``, ``tb/``, ``tests/bench`` and
+       ``design.json``, applies the patches, and writes the grade's design
+       description for the copy
+     - ``src/``, ``GRADE/design.json``
+   * - ``eco-synth``
+     - synthesizes the patched copy as ``make synth`` does
+     - ``GRADE/synth/``
+   * - ``eco-edits``
+     - writes the start's netlist from its routed database and runs
+       ``scripts/eco_patch.py``
+     - ``GRADE/edits/edits.tcl`` and ``edits.log``
+   * - ``eco-layout``
+     - runs the ECO stage with those edits on a copy of the start's
+       ``9_detail_route.odb``, then merges the GDS
+     - ``GRADE/layout/``
+   * - ``eco-equiv``
+     - proves the routed netlist equal to the patched synthesis
+     - ``GRADE/equiv/``
+   * - ``eco-scan``
+     - describes the chains of the routed netlist and shifts through each
+     - ``GRADE/checks/``
+
+Each target runs again only when the content of its inputs changes.
+
+``scripts/eco_patch.py`` gives every net of the new netlist, of the old one and
+of the layout a function: a structural number, with buffers passed through and
+registers (by name without the kind that synthesis appends), ports, macro
+outputs, clock gates and constants as leaves, and a signature from 6,144
+simulated patterns, of which a third have mostly 0 or mostly 1 at each leaf. The
+layout must have the old netlist's function at every register, clock gate,
+macro input and output port, or the script stops. An endpoint of the new netlist
+whose function the layout lacks gets its new cone. The cone reuses every
+layout net of the same structure, or of the same signature on the same leaves
+where the signature is not near a constant, and takes the nearest such net. The
+rest is copied from the new netlist, with synthesis' buffers left out, and
+each new cell is placed at the centre of the cells it connects to. Nets are
+found by function in the layout itself, because the layout's repair keeps cell
+names but may move inverters across a cell.
+
+A new flop is the scan twin of its synthesized flop. It takes its clock from the
+nearest leaf net of its clock's tree, its scan enable from the nearest scan
+flop's, and its place in the chain in front of the nearest chained flop of its
+clock, so every chain stays whole. A new clock gate takes the nearest leaf net of
+the compute clock. A constant gets a tie cell of its own. Registers and clock
+gates that the new netlist lacks are removed, and their chain is joined around
+them. Every start cell that then drives nothing is removed, down its cone. The
+script prints the counts of cells added and removed, the changed, new and
+removed registers and the nets touched, and the name of each removed start
+cell.
+
+The signatures can miss a difference that only a rare condition shows, so the
+proof of ``eco-equiv`` decides. The ECO stage writes
+``reports/eco_changes.txt``, which names every added, removed, resized and
+moved cell: the removed and resized ones go under ``except`` in the ECO's
+``[frozen]`` table.
+
+``make eco_functional_test_case GRADE=900mhz`` runs the chain on
+``tests/cases/eco_trial.patch`` in ``build/GRADE/eco_trial``. The trial adds a
+retry count behind an existing clock gate and shows it in the response, and
+drops the saturation of the reported corrections, so it changes registers' cones,
+adds registers and removes cells. The test fails unless the layout is legal and
+routed without a router violation, meets the stage's timing, is proved equal to
+the trial's synthesis and shifts through every chain.
