@@ -12,14 +12,22 @@ LANES ?= 2
 # folder and has its own sign-off configuration; constraints/grades.tcl holds
 # the period and port budgets of each.
 export GRADE ?= 900mhz
-CONFIG_900mhz := signoff/vardar_ddnp.toml
-CONFIG_1ghz := signoff/vardar_ddnp_1ghz.toml
-CONFIG := $(CONFIG_$(GRADE))
-ifeq ($(CONFIG),)
+LIMITS_900mhz := signoff/vardar_ddnp.limits.toml
+LIMITS_1ghz := signoff/vardar_ddnp_1ghz.limits.toml
+LIMITS := $(LIMITS_$(GRADE))
+ifeq ($(LIMITS),)
 $(error unknown GRADE $(GRADE): use 900mhz or 1ghz)
 endif
+
+# Release 1.2 is the ABORT ECO (eco/abort) on each grade's routed layout of
+# release 1.1, with its own sign-off configuration. ECO= selects the release
+# 1.1 design and configuration alone, which CI's early checks use.
+ECO ?= abort
+CONFIG_SUFFIX := $(if $(ECO),_$(ECO))
+CONFIG_900mhz := signoff/vardar_ddnp$(CONFIG_SUFFIX).toml
+CONFIG_1ghz := signoff/vardar_ddnp_1ghz$(CONFIG_SUFFIX).toml
+CONFIG := $(CONFIG_$(GRADE))
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
-LIMITS := signoff/$(CONFIG_NAME).limits.toml
 SIGNOFF_COMMON := signoff/vardar_ddnp_common.toml
 BUILD := build/$(GRADE)
 STAMPS := $(BUILD)/stamps
@@ -43,6 +51,12 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 # Layout results, from flow/stages.mk
 export LAYOUT_DIR := $(BUILD)/layout
 include flow/stages.mk
+
+# Functional ECOs on the routed layout of release 1.1
+include flow/eco.mk
+
+# The layout whose final views the checks and the hand-off judge: the ECO's, or the frozen design's
+FINAL_DIR := $(if $(ECO),$(ECO_LAYOUT),$(LAYOUT_DIR))
 include flow/handoff.mk
 
 # Checks of the targets that sign-off does not measure
@@ -50,9 +64,6 @@ include scripts/checks.mk
 
 # Failing ends of a layout by class, at the grade's period
 include scripts/grade_paths.mk
-
-# Functional ECOs on the routed layout of release 1.1
-include flow/eco.mk
 
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
@@ -73,7 +84,7 @@ endef
 
 # Design description of the grade: design.json with the grade's compute period
 DESIGN_JSON_900mhz := design.json
-DESIGN_JSON := $(or $(DESIGN_JSON_$(GRADE)),$(BUILD)/design.json)
+DESIGN_JSON := $(if $(ECO),$(ECO_DESIGN),$(or $(DESIGN_JSON_$(GRADE)),$(BUILD)/design.json))
 
 $(BUILD)/design.json: design.json constraints/grades.tcl scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -81,16 +92,20 @@ $(BUILD)/design.json: design.json constraints/grades.tcl scripts/grade_design.py
 
 design-json: $(DESIGN_JSON)
 
-# Testbench
-$(STAMPS)/bench.hash: FORCE
-	$(call hash_inputs,$(RTL) $(BENCH) models/*.sv tests/bench/run_bench.sh,)
+# Testbench of the frozen design, or of the ECO's patched copy, which runs from that copy's root
+BENCH_ROOT := $(if $(ECO),$(ECO_SRC),.)
+BENCH_DIR := $(if $(ECO),$(ECO_BUILD),$(BUILD))/bench
+BENCH_STAMP := $(if $(ECO),$(ECO_STAMPS),$(STAMPS))/bench
+
+$(BENCH_STAMP).hash: $(if $(ECO),$(ECO_DESIGN)) FORCE
+	$(call hash_inputs,$(RTL) $(BENCH) models/*.sv tests/bench/run_bench.sh $(if $(ECO),$(ECO_SOURCE_FILES) $(ECO_PATCHES)),)
 
 # Each grade builds the bench in its own folder, so both grades can run at once
-$(STAMPS)/bench.done: $(STAMPS)/bench.hash
-	BENCH_BUILD=$(BUILD)/bench tests/bench/run_bench.sh
+$(BENCH_STAMP).done: $(BENCH_STAMP).hash
+	BENCH_BUILD=$(abspath $(BENCH_DIR)) $(BENCH_ROOT)/tests/bench/run_bench.sh
 	@touch $@
 
-bench: $(STAMPS)/bench.done
+bench: $(BENCH_STAMP).done
 
 # Synthesis
 $(STAMPS)/synth.hash: FORCE
@@ -144,9 +159,9 @@ early: $(STAMPS)/early.done
 # Floorplan and scan targets
 check-floorplan: check_floorplan
 
-# Four-state reset check of the control outputs
-xcheck:
-	$(XCHECK_RUN)
+# Four-state reset check of the control outputs, on the ECO's RTL where there is one
+xcheck: $(if $(ECO),eco-source)
+	$(if $(ECO),XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_BUILD=$(ECO_BUILD)/xcheck) $(XCHECK_RUN)
 
 # Sign-off checks that need only the sources
 design-bench: $(DESIGN_JSON)
@@ -169,7 +184,8 @@ define ci_steps
 for step in $(2); do \
   echo "== ci: $$step ($(1))"; \
   start=$$(date +%s); \
-  $(MAKE) --no-print-directory GRADE=$(1) $$step || { echo "== ci: $$step ($(1)) FAILED"; exit 1; }; \
+  eco=; case $$step in ci-signoff|design-bench) eco=$(ECO) ;; esac; \
+  $(MAKE) --no-print-directory GRADE=$(1) ECO=$$eco $$step || { echo "== ci: $$step ($(1)) FAILED"; exit 1; }; \
   echo "$$step ($(1)) $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
 done
 endef
@@ -196,10 +212,15 @@ frozen-start:
 
 .PHONY: frozen-start
 
-# Every level to GDS, then sign-off and the project's own checks
+# Every level to GDS, then sign-off and the project's own checks. With an ECO
+# the frozen design is built and shown to be release 1.1's, and the ECO is
+# applied to it and judged; the trial ECO shows the chain on a known change.
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
-SIGNOFF_STEPS := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
+SIGNOFF_STEPS_FROZEN := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
   check-floorplan check-own
+SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
+  eco_functional_test_case eco-layout eco-equiv check-own
+SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_FROZEN))
 signoff: export LAST_STAGE = 10_eco
 
 signoff:

@@ -1,10 +1,14 @@
 # Functional ECOs on a routed start layout
 
-# Start layout: release 1.1, rebuilt from its own commit in its own folder
+# Start layout: release 1.1's routed layout, which the frozen sources and
+# scripts rebuild in the grade's own folder. eco-start-check rebuilds it from
+# the release commit itself, in a folder of its own, and compares the two.
 ECO_START_COMMIT := 4f3a51c
-ECO_START := build/eco_start/$(GRADE)
-ECO_START_LAYOUT := $(ECO_START)/build/$(GRADE)/layout
-ECO_START_SYNTH := $(ECO_START)/build/$(GRADE)/synth/vardar_ddnp.v
+ECO_START_LAYOUT := $(LAYOUT_DIR)
+ECO_START_SYNTH := $(SYNTH_NETLIST)
+ECO_RELEASE := build/eco_start/$(GRADE)
+ECO_RELEASE_LAYOUT := $(ECO_RELEASE)/build/$(GRADE)/layout
+ECO_RELEASE_SYNTH := $(ECO_RELEASE)/build/$(GRADE)/synth/vardar_ddnp.v
 
 # ECO name (ECO=abort takes eco/abort/*.patch), patches and folders. The sources are shared by both grades.
 ECO ?=
@@ -18,21 +22,33 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/vardar_ddnp.v
 ECO_EDITS_FILE := $(ECO_BUILD)/edits/edits.tcl
 ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_SOURCES := rtl model tb tests/bench design.json
+ECO_SOURCES := rtl model models tb tests/bench tests/model design.json
 ECO_SOURCE_FILES = $(shell find $(ECO_SOURCES) -type f | sort)
 eco_rtl = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
-.PHONY: eco-start eco-source eco-synth eco-edits eco-layout eco-equiv eco-scan eco_functional_test_case
+.PHONY: eco-start eco-start-check eco-source eco-synth eco-edits eco-layout eco-equiv eco-scan eco_functional_test_case
 
-# Start layout
-$(ECO_START_LAYOUT)/vardar_ddnp.gds:
-	@echo "== start layout of $(ECO_START_COMMIT) in $(ECO_START)"
-	rm -rf $(ECO_START)
-	mkdir -p $(ECO_START)
-	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START)
-	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) layout_final
+# Start layout from the frozen sources
+eco-start:
+	$(MAKE) --no-print-directory ECO= LAST_STAGE=10_eco layout_final
 
-eco-start: $(ECO_START_LAYOUT)/vardar_ddnp.gds
+# The same layout from the release commit, built once
+$(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds:
+	@echo "== layout of release commit $(ECO_START_COMMIT) in $(ECO_RELEASE)"
+	rm -rf $(ECO_RELEASE)
+	mkdir -p $(ECO_RELEASE)
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_RELEASE)
+	$(MAKE) -C $(ECO_RELEASE) --no-print-directory GRADE=$(GRADE) layout_final
+
+# The start must be the release's synthesized netlist and routed layout byte for byte
+eco-start-check: eco-start $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds
+	@for pair in "$(ECO_START_SYNTH) $(ECO_RELEASE_SYNTH)" \
+	    "$(ECO_START_LAYOUT)/9_detail_route.def $(ECO_RELEASE_LAYOUT)/9_detail_route.def" \
+	    "$(ECO_START_LAYOUT)/final.def $(ECO_RELEASE_LAYOUT)/final.def"; do \
+	  set -- $$pair; \
+	  if cmp -s $$1 $$2; then echo "same: $$1 and $$2, sha256 $$(sha256sum < $$1 | cut -c1-16)"; \
+	  else echo "ECO START FAIL: $$1 differs from $$2 of commit $(ECO_START_COMMIT)"; exit 1; fi; \
+	done
 
 # Patched copy of the sources
 $(ECO_ROOT)/stamps/source.hash: FORCE

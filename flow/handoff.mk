@@ -7,14 +7,14 @@ handoff_modes := func shift
 handoff_corners := ss ff
 handoff_sdcs := $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/$(handoff_design)_$(mode).sdc)
 handoff_views := $(addprefix $(HANDOFF_DIR)/$(handoff_design),.gds .lef .v .spef _ss.lib _ff.lib) $(handoff_sdcs)
-handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(LAYOUT_DIR)
+handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(FINAL_DIR)
 handoff_timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 # The router's sessions for the views, on the hand-off's own share of the cores
 handoff_pnr = $(subst -threads $(PNR_THREADS),-threads $(HANDOFF_THREADS),$(PNR))
 
 # Copies of the routed layout
-$(HANDOFF_DIR)/$(handoff_design).gds: $(LAYOUT_DIR)/vardar_ddnp.gds
-$(HANDOFF_DIR)/$(handoff_design).v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/$(handoff_design).gds: $(FINAL_DIR)/vardar_ddnp.gds
+$(HANDOFF_DIR)/$(handoff_design).v: $(FINAL_DIR)/final.v
 
 $(HANDOFF_DIR)/$(handoff_design).gds $(HANDOFF_DIR)/$(handoff_design).v:
 	@mkdir -p $(@D)
@@ -24,7 +24,7 @@ $(HANDOFF_DIR)/$(handoff_design).gds $(HANDOFF_DIR)/$(handoff_design).v:
 # extraction (final.spef) left setup at SS 11.5 ps short of sign-off's figure,
 # so OpenROAD's extractor makes this view, with the platform's via resistances.
 $(HANDOFF_DIR)/$(handoff_design).spef: flow/handoff_parasitics.tcl flow/settings.tcl flow/common.tcl \
-    $(LAYOUT_DIR)/final.def
+    $(FINAL_DIR)/final.def
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "== parasitics, log in $(HANDOFF_DIR)/logs/parasitics.log"
 	@$(handoff_env) HANDOFF_SPEF=$@ $(handoff_timer) flow/handoff_parasitics.tcl \
@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/$(handoff_design).spef: flow/handoff_parasitics.tcl flow/settings
 	@grep -h '^parasitics' $(HANDOFF_DIR)/logs/parasitics.log
 
 # Abstract
-$(HANDOFF_DIR)/$(handoff_design).lef: flow/abstract.tcl flow/settings.tcl flow/common.tcl $(LAYOUT_DIR)/final.odb
+$(HANDOFF_DIR)/$(handoff_design).lef: flow/abstract.tcl flow/settings.tcl flow/common.tcl $(FINAL_DIR)/final.odb
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "== abstract, log in $(HANDOFF_DIR)/logs/abstract.log"
@@ -44,7 +44,7 @@ $(HANDOFF_DIR)/$(handoff_design).lef: flow/abstract.tcl flow/settings.tcl flow/c
 # Constraints of each mode, with the register arrivals of both corners as numbers
 $(HANDOFF_DIR)/$(handoff_design)_%.sdc $(HANDOFF_DIR)/arrivals_%.tsv: flow/handoff_constraints.tcl \
     flow/settings.tcl flow/common.tcl flow/route_common.tcl constraints/vardar_ddnp.sdc constraints/grades.tcl \
-    $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
+    $(FINAL_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "== constraints of $* mode, log in $(HANDOFF_DIR)/logs/constraints_$*.log"
@@ -63,7 +63,7 @@ handoff_corner_ss := slow
 handoff_corner_ff := fast
 
 $(HANDOFF_DIR)/$(handoff_design)_%.lib: flow/timing_model.tcl flow/settings.tcl flow/common.tcl \
-    $(HANDOFF_DIR)/timing_views.sdc $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
+    $(HANDOFF_DIR)/timing_views.sdc $(FINAL_DIR)/final.odb $(HANDOFF_DIR)/$(handoff_design).spef
 	@test -n "$(handoff_corner_$*)" || { echo "no corner for the view $*"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "== timing view $* at the $(handoff_corner_$*) corner, log in $(HANDOFF_DIR)/logs/timing_$*.log"
@@ -150,7 +150,7 @@ HANDOFF_LIMIT_PS ?= 2
 handoff_compare = python3 scripts/compare_handoff_timing.py --csv runs/signoff.csv \
   --name $(CONFIG_NAME) --period-ps $(CLK_PERIOD_PS) \
   $(if $(wildcard $(HANDOFF_SIGNOFF_RUN)/report.json),--signoff-run $(HANDOFF_SIGNOFF_RUN)) \
-  --layout $(LAYOUT_DIR)/final.def --arrivals $(HANDOFF_DIR) --limit-ps $(HANDOFF_LIMIT_PS)
+  --layout $(FINAL_DIR)/final.def --arrivals $(HANDOFF_DIR) --limit-ps $(HANDOFF_LIMIT_PS)
 
 check_handoff_constraints: $(handoff_readbacks) scripts/compare_handoff_timing.py
 	$(handoff_compare) --readback $(handoff_readback_dir) --table $(HANDOFF_DIR)/timing_comparison.rst

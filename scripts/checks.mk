@@ -1,9 +1,9 @@
 # Project checks of the targets that sign-off does not measure
 
 # Inputs: the newest layout, and the netlist whose activity gives power, with its parasitics once routed
-CHECK_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_detail_place.def)
-POWER_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(SYNTH_NETLIST))
-POWER_SPEF ?= $(if $(filter $(LAYOUT_DIR)/final.v,$(POWER_NETLIST)),$(wildcard $(LAYOUT_DIR)/final.spef))
+CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(FINAL_DIR)/6_detail_place.def)
+POWER_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(SYNTH_NETLIST))
+POWER_SPEF ?= $(if $(filter $(FINAL_DIR)/final.v,$(POWER_NETLIST)),$(wildcard $(FINAL_DIR)/final.spef))
 CHECK_DIR := $(BUILD)/checks
 POWER_WORK := $(CHECK_DIR)/power
 # The testbench runs at the grade's period, which the timer holds the constraints to
@@ -14,7 +14,7 @@ POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_load
 
 # Scan description of the routed netlist, which the scan shift simulation reads
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
-SCAN_LAYOUT ?= $(LAYOUT_DIR)/final.def
+SCAN_LAYOUT ?= $(FINAL_DIR)/final.def
 SCAN_CELLS := $(CHECK_DIR)/cells
 scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
 
@@ -30,10 +30,10 @@ check-vt:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/vt_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/vt_share.log
 
-$(SCAN_DESCRIPTION): $(LAYOUT_DIR)/final.v constraints/vardar_ddnp.sdc constraints/grades.tcl scripts/scan_description.py \
+$(SCAN_DESCRIPTION): $(FINAL_DIR)/final.v constraints/vardar_ddnp.sdc constraints/grades.tcl scripts/scan_description.py \
     scripts/scan_chains.py scripts/scan_timing.tcl scripts/tt_libraries.tcl scripts/netlist_graph.py
 	@mkdir -p $(@D) $(CHECK_DIR)
-	set -o pipefail; python3 scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v --grade $(GRADE) \
+	set -o pipefail; python3 scripts/scan_description.py --netlist $(FINAL_DIR)/final.v --grade $(GRADE) \
 	  --sdc constraints/vardar_ddnp.sdc --work $(CHECK_DIR)/scan_description -o $@ \
 	  | tee $(CHECK_DIR)/scan_description.log
 
@@ -51,10 +51,10 @@ check-power:
 
 # Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
 # ratios fail is left in $@.new, so that make does not take it for done.
-$(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POWER_SCRIPTS) \
+$(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS) \
     constraints/vardar_ddnp.sdc constraints/grades.tcl $(LIMITS)
 	@mkdir -p $(@D) $(CHECK_DIR)
-	set -o pipefail; python3 scripts/power_run.py --netlist $(LAYOUT_DIR)/final.v --spef $(LAYOUT_DIR)/final.spef \
+	set -o pipefail; python3 scripts/power_run.py --netlist $(FINAL_DIR)/final.v --spef $(FINAL_DIR)/final.spef \
 	  $(power_grade) --work $(POWER_WORK) --report $@.new --limits $(LIMITS) | tee $(CHECK_DIR)/power_report.log
 	mv $@.new $@
 

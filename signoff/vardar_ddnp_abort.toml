@@ -1,0 +1,23 @@
+# Vardar-DDNP sign-off configuration, release 1.2: the ABORT ECO on the 900 MHz grade's routed layout
+
+include = ["signoff/vardar_ddnp.limits.toml", "signoff/vardar_ddnp_common.toml",
+           "signoff/vardar_ddnp_abort_frozen.toml"]
+# design.json of the patched copy of the sources, written by make eco-source
+design = "build/eco/abort/900mhz/design.json"
+
+[files]
+synth = "build/eco/abort/900mhz/synth/vardar_ddnp.v"
+def = "build/eco/abort/900mhz/layout/final.def"
+gds = "build/eco/abort/900mhz/layout/vardar_ddnp.gds"
+
+# Function mode: scan_en held at 0
+[[mode]]
+name = "func"
+sdc = ["constraints/vardar_ddnp.sdc"]
+vars = { GRADE = "900mhz" }
+
+# Scan shift at 100 MHz: scan_en held at 1
+[[mode]]
+name = "shift"
+sdc = ["constraints/vardar_ddnp.sdc"]
+vars = { GRADE = "900mhz" }
