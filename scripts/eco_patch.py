@@ -139,7 +139,8 @@ class Functions:
 
 
 class Netlist:
-    """A synthesized netlist with a function number for every net that reaches a register, gate, macro or port."""
+    """A synthesized netlist, or one written from the layout, with a structural number, a signature and a leaf mask
+    for every net that reaches a register, clock gate, macro or output port."""
 
     def __init__(self, path, library, functions):
         try:

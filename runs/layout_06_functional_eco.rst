@@ -1,0 +1,191 @@
+Functional ECO on the routed layout
+===================================
+
+A functional ECO applies a synthesized RTL change to the routed layout of
+release 1.1 (commit ``4f3a51c``) and keeps every untouched cell in place. The
+specification's section on functional ECOs describes the make targets and the
+patch generator, ``scripts/eco_patch.py``. These runs brought both to the state
+of that section, first on the trial patch ``tests/cases/eco_trial.patch`` and
+then on the ABORT change in ``eco/abort/``.
+
+Results
+-------
+
+Each run started from a copy of the grade's ``9_detail_route.odb`` and ended
+with a legal layout, no router violation, an equivalence proof of ``final.v``
+against the patched RTL's synthesis and a shift through all 16 chains. Slacks
+are the ECO stage's own, in ps, for the function mode (setup at SS, hold at
+FF). No start cell was resized or moved in any run; the start cells that
+changed were all removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial, 900 MHz
+     - Trial, 1.0 GHz
+     - ABORT, 900 MHz
+     - ABORT, 1.0 GHz
+   * - endpoints changed, new
+     - 29, 4
+     - 30, 4
+     - 446, 26
+     - 445, 26
+   * - registers changed, added
+     - 28, 4
+     - 29, 4
+     - 375, 26
+     - 374, 26
+   * - clock gate enables rebuilt
+     - 1
+     - 1
+     - 71
+     - 71
+   * - cells added by the edits
+     - 71
+     - 79
+     - 1,097
+     - 1,111
+   * - start cells removed
+     - 37
+     - 52
+     - 1,037
+     - 1,009
+   * - cells added by the repair
+     - 10
+     - 18
+     - 791
+     - 1,042
+   * - start nets rewired
+     - 202
+     - 224
+     - 2,492
+     - 2,500
+   * - nets routed again
+     - 220
+     - 259
+     - 3,458
+     - 3,670 and 128
+   * - repair rounds
+     - 1
+     - 1
+     - 1
+     - 2
+   * - setup before, after
+     - +21.9, +21.9
+     - +16.5, +16.5
+     - +21.9, +13.0
+     - +16.5, +10.4
+   * - hold before, after
+     - +10.8, +13.2
+     - +10.4, +13.1
+     - +10.8, +12.9
+     - +10.4, +13.1
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cell area (um2), start 32,542 and 32,673
+     - 32,547
+     - 32,678
+     - 32,637
+     - 32,790
+   * - ECO stage, whole chain (s)
+     - 51, 300
+     - 50, 315
+     - 52, 281
+     - 77, 275
+
+The whole chain takes synthesis (20 s), the patch generator (about a minute),
+the ECO stage, the GDS merge, the equivalence proof (about a minute) and the
+scan shift. The one clock gate that the trial rebuilt
+(``u_samples.u_track_gate``) kept its function, but its enable is near a
+constant over the patterns, and such a net is rebuilt rather than matched. The
+ABORT change rebuilt the enables of all 68 lane clock gates, two of the decoder's
+and that one. Its new registers all went into chain 2, which grew
+from 867 to 893 flops.
+
+Failures met on the way
+-----------------------
+
+**Resynthesis renames and restructures.** A first generator matched nets by
+structure alone. Synthesis of the trial RTL mapped unchanged logic anew
+throughout (its estimate went from -117 to -195 ps), so 8,341 of 13,208
+endpoints looked changed. Nets now also carry a signature from 6,144 simulated
+patterns, and equal signatures on equal leaves count as equal logic, which left
+29 changed endpoints.
+
+**A rare condition hides from the patterns.** The first trial layout failed the
+proof (``difference-under-a-guessed-pairing`` on ``u_decoder.rsp_q[26]``). The
+generator had reused a net that equalled the inverted reset on every pattern
+but also depended on a command compare that the patterns never made true. Nets
+must now also depend on the same leaves, by a mask of leaf bits, before one
+stands for the other. The proof at the end stays the judge.
+
+**The layout moved an inverter across a named cell.** The 1.0 GHz trial then
+failed the proof on ``rsp_q[24]`` and ``rsp_q[26]``. In the routed layout cell
+``_082120_`` inverts ``net1603``, itself the inverted register output, where the
+synthesized ``_082120_`` inverts the register output directly: the repair kept
+the name and changed the polarity. The generator now finds nets by function in
+the layout's own netlist, and first checks that the layout has the old
+netlist's function at all 13,208 endpoints.
+
+**Scan outputs taken for changed logic.** Compared against the layout, the
+scan outputs (tied low in synthesis, driven by the chains in the layout) looked
+changed, and the edits tied them low. The ECO stage caught it as 7 slew
+violations (up to -6.3 ps at ``output16120/A``). The scan outputs are now left
+out of the comparison.
+
+**The repair moved locked neighbours.** On the 900 MHz trial two unchanged
+cells (``_078346_``, ``_094424_``) moved by 0.054 and 0.108 um. They were
+locked only after the repair, whose own legalization had moved them to make
+room for new cells. Unchanged cells are now locked before the repair.
+
+**The repair stopped short on the ABORT cones.** At 900 MHz the repair ended at
+-157 ps (RSZ-0062) and the stage failed at -100.5 ps on
+``g_lane[0].u_lane.u_llr_buffer.reserved[3]``. The repair judged that more
+area was not worth the period. The tool settings now let the ECO stage's
+repair spend area on setup, and the stage met +10.6 ps.
+
+**Legalization and routing undid the repair at 1.0 GHz.** The ABORT layout then
+missed by 32.0 ps on ``u_retry.status_retrained[13]``, a 16-bit subtraction
+(``n_q - retrain_remaining``) that synthesis built as a chain of FAx1 cells.
+The repair had timed 2,100 new cells where the edits put them, and
+legalization moved 168 of them over 12 rows (1,800 um in all). Legalized
+before the repair, the miss fell to 18.9 ps, and a second repair round on the
+extracted wires closed it at +10.4 ps with 128 nets routed again. DRT-1231 did
+not occur in any run.
+
+Sign-off checks
+---------------
+
+Scratch configurations under ``build/signoff_eco`` (not committed) include the
+grade's limits and the common settings, take the patched copy's design
+description, the patched synthesis as ``files.synth`` and the ECO layout, and
+hold it to the start's ``final.def`` with ``[frozen]`` (placement, pins, pin
+order, outline), the removed cells listed under ``except``.
+``signoff run --only equiv,frozen,structure -j 4`` gave:
+
+.. code-block:: text
+
+   vardar_ddnp_trial_900mhz   PASS structure 7 of 7, PASS equiv 6 of 6, PASS frozen 5 of 5
+                              (frozen.except allows 37 changes), 4 min 39 s
+   vardar_ddnp_abort_900mhz   PASS structure 7 of 7, PASS equiv 6 of 6, PASS frozen 5 of 5
+                              (frozen.except allows 1037 changes), 5 min 35 s
+   vardar_ddnp_abort_1ghz     PASS structure 7 of 7, PASS equiv 6 of 6, PASS frozen 5 of 5
+                              (frozen.except allows 1009 changes), 5 min 32 s
+
+Each verdict line read ``SIGNOFF PARTIAL`` with the other checks not run.
+
+Not run
+-------
+
+The testbench was not run on the patched RTL, and no whole sign-off was run on
+an ECO layout. The sign-off logic checks were not run on the 1.0 GHz trial. The
+ABORT layouts' hand-off views, power and IR drop were not made.
+
+A comment-only patch still gave 22 changed endpoints, whose functions are near
+constant over the patterns and were rebuilt from the new synthesis, with the
+proof passing. Such rebuilds cost cells but not correctness. The trial test
+rejected that patch because it added no register.
