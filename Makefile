@@ -173,8 +173,9 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 ci-signoff: $(DESIGN_JSON)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-# Continuous integration, each step timed: the checks of the 900 MHz grade,
-# and beside them the early checks of the 1 GHz grade on the same sources
+# Continuous integration, each step timed: sign-off's checks of the ECO's
+# sources and the flow of the frozen design through scan stitching for the
+# 900 MHz grade, and beside them the same early checks of the 1 GHz grade
 CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
@@ -219,7 +220,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 SIGNOFF_STEPS_FROZEN := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
   check-floorplan check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
-  eco_functional_test_case eco-layout eco-equiv check-own
+  eco_functional_test_case eco-layout eco-equiv eco-frozen-check check-own
 SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_FROZEN))
 signoff: export LAST_STAGE = 10_eco
 

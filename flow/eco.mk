@@ -10,13 +10,14 @@ ECO_RELEASE := build/eco_start/$(GRADE)
 ECO_RELEASE_LAYOUT := $(ECO_RELEASE)/build/$(GRADE)/layout
 ECO_RELEASE_SYNTH := $(ECO_RELEASE)/build/$(GRADE)/synth/vardar_ddnp.v
 
-# ECO name (ECO=abort takes eco/abort/*.patch), patches and folders. The sources are shared by both grades.
+# ECO name (ECO=abort takes eco/abort/*.patch), patches and folders.
 ECO ?=
 ECO_ROOT ?= build/eco/$(ECO)
 ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_SRC := $(ECO_ROOT)/src
 ECO_BUILD := $(ECO_ROOT)/$(GRADE)
 ECO_STAMPS := $(ECO_BUILD)/stamps
+# Each grade patches a copy of its own, so that both grades can run at once
+ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/vardar_ddnp.v
@@ -51,10 +52,10 @@ eco-start-check: eco-start $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds
 	done
 
 # Patched copy of the sources
-$(ECO_ROOT)/stamps/source.hash: FORCE
+$(ECO_STAMPS)/source.hash: FORCE
 	$(call hash_inputs,$(ECO_SOURCE_FILES) $(ECO_PATCHES),$(ECO_PATCHES))
 
-$(ECO_ROOT)/stamps/source.done: $(ECO_ROOT)/stamps/source.hash
+$(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.hash
 	@test -n "$(ECO)" || { echo "name the ECO, such as ECO=abort"; exit 1; }
 	@test -n "$(ECO_PATCHES)" || { echo "no patch for ECO $(ECO) in eco/$(ECO)"; exit 1; }
 	@echo "== sources of ECO $(ECO) in $(ECO_SRC)"
@@ -68,14 +69,14 @@ $(ECO_ROOT)/stamps/source.done: $(ECO_ROOT)/stamps/source.hash
 	@touch $@
 
 # Design description of the grade, with the sources in the copy
-$(ECO_DESIGN): $(ECO_ROOT)/stamps/source.done constraints/grades.tcl scripts/grade_design.py
+$(ECO_DESIGN): $(ECO_STAMPS)/source.done constraints/grades.tcl scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py --grade $(GRADE) --design $(ECO_SRC)/design.json --sources $(ECO_SRC) -o $@
 
 eco-source: $(ECO_DESIGN)
 
 # Synthesis of the patched RTL
-$(ECO_STAMPS)/synth.hash: $(ECO_ROOT)/stamps/source.done FORCE
+$(ECO_STAMPS)/synth.hash: $(ECO_STAMPS)/source.done FORCE
 	$(call hash_inputs,$(eco_rtl) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
 
 $(ECO_SYNTH): $(ECO_STAMPS)/synth.hash
@@ -176,3 +177,36 @@ eco_functional_test_case:
 	   || { echo "the trial patch changed or added no register"; exit 1; }; \
 	 grep -qE "^cells removed: [1-9]" $$log || { echo "the trial patch removed no cell"; exit 1; }
 	@echo "the ECO chain applied the trial patch to the $(GRADE) layout"
+
+# Frozen table of the ECO's sign-off configuration. It is committed beside the
+# configuration, so the check fails when the layout's change list has moved on.
+ECO_FROZEN_NAME_900mhz := vardar_ddnp_$(ECO)_frozen
+ECO_FROZEN_NAME_1ghz := vardar_ddnp_1ghz_$(ECO)_frozen
+ECO_FROZEN := signoff/$(ECO_FROZEN_NAME_$(GRADE)).toml
+ECO_FROZEN_BUILT := $(ECO_BUILD)/$(ECO_FROZEN_NAME_$(GRADE)).toml
+
+$(ECO_FROZEN_BUILT): $(ECO_LAYOUT)/final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT)/reports/eco_changes.txt \
+	  --start $(ECO_START_LAYOUT)/final.def --eco $(ECO) -o $@
+
+eco-frozen: $(ECO_FROZEN_BUILT)
+	cp $(ECO_FROZEN_BUILT) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_FROZEN_BUILT)
+	@cmp -s $(ECO_FROZEN_BUILT) $(ECO_FROZEN) \
+	  || { echo "ECO FROZEN FAIL $(ECO_FROZEN) differs from $(ECO_FROZEN_BUILT): run make eco-frozen and commit it"; exit 1; }
+	@echo "$(ECO_FROZEN) matches the ECO stage's change list"
+
+.PHONY: eco-frozen eco-frozen-check
+
+# The whole flow from the ECO's RTL, so that the next full build is known to
+# close too: every stage from the floorplan on the ECO's netlist, then
+# sign-off's timing and electrical checks on that layout
+ECO_FULL_LAYOUT := $(ECO_BUILD)/full
+
+eco-full-flow: $(ECO_SYNTH)
+	$(MAKE) --no-print-directory ECO= LAYOUT_DIR=$(ECO_FULL_LAYOUT) SYNTH_NETLIST=$(ECO_SYNTH) LAST_STAGE=10_eco layout_final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(ECO_FULL_LAYOUT) --only slack,electrical \
+	  --out $(ECO_BUILD)/signoff/full | tee $(ECO_BUILD)/full_signoff.log | tail -20
+
+.PHONY: eco-full-flow
