@@ -176,7 +176,7 @@ ci-signoff: $(DESIGN_JSON)
 # Continuous integration, each step timed: sign-off's checks of the ECO's
 # sources and the flow of the frozen design through scan stitching for the
 # 900 MHz grade, and beside them the same early checks of the 1 GHz grade
-CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case
+CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case eco-frozen-bad-case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
 

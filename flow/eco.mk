@@ -210,3 +210,16 @@ eco-full-flow: $(ECO_SYNTH)
 	  --out $(ECO_BUILD)/signoff/full | tee $(ECO_BUILD)/full_signoff.log | tail -20
 
 .PHONY: eco-full-flow
+
+# The table's writer must stop on a change list with a line it cannot read
+eco-frozen-bad-case:
+	@mkdir -p $(ECO_BUILD)
+	@if python3 scripts/eco_frozen.py --changes tests/cases/eco_changes_unreadable.txt --start start.def \
+	    --eco bad -o $(ECO_BUILD)/frozen_bad.toml > $(ECO_BUILD)/frozen_bad.log 2>&1; then \
+	  cat $(ECO_BUILD)/frozen_bad.log; echo "eco_frozen.py passed tests/cases/eco_changes_unreadable.txt"; exit 1; \
+	elif ! grep "ECO FROZEN FAIL .*cannot read 'swapped" $(ECO_BUILD)/frozen_bad.log; then \
+	  cat $(ECO_BUILD)/frozen_bad.log; echo "eco_frozen.py failed, but not on the unreadable line"; exit 1; \
+	fi
+	@echo "eco_frozen.py rejected tests/cases/eco_changes_unreadable.txt as expected"
+
+.PHONY: eco-frozen-bad-case
