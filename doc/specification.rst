@@ -849,13 +849,22 @@ Functional ECOs
 ~~~~~~~~~~~~~~~
 
 A functional ECO starts from the routed layout of release 1.1 (commit
-``4f3a51c``), which ``make eco-start`` rebuilds in ``build/eco_start/GRADE``
-from its own checkout when it is missing. You put the RTL change as one or more
-patches in ``eco/NAME/`` and run, for each grade:
+``4f3a51c``). The frozen sources and scripts rebuild it in ``build/GRADE``
+(``make eco-start``), and ``make eco-start-check`` also builds the release
+commit itself in ``build/eco_start/GRADE`` and fails unless the synthesized
+netlist, ``9_detail_route.def`` and ``final.def`` are the same byte for byte.
+You put the RTL change as one or more patches in ``eco/NAME/`` and run, for
+each grade:
 
 .. code-block:: sh
 
    make eco-synth eco-edits eco-layout eco-equiv eco-scan ECO=NAME GRADE=900mhz
+
+Release 1.2 is the ECO ``abort``, which the Makefile selects by default, so
+``make signoff``, ``make handoff`` and ``make check-own`` judge the ECO's
+layout with ``signoff/vardar_ddnp_abort.toml`` or
+``signoff/vardar_ddnp_1ghz_abort.toml``. ``ECO=`` selects the frozen design of
+release 1.1 and its configurations.
 
 .. list-table::
    :header-rows: 1
@@ -864,10 +873,10 @@ patches in ``eco/NAME/`` and run, for each grade:
      - Work
      - Result in ``build/eco/NAME``
    * - ``eco-source``
-     - copies ``rtl/``, ``model/``, ``tb/``, ``tests/bench`` and
-       ``design.json``, applies the patches, and writes the grade's design
-       description for the copy
-     - ``src/``, ``GRADE/design.json``
+     - copies ``rtl/``, ``model/``, ``models/``, ``tb/``, ``tests/bench``,
+       ``tests/model`` and ``design.json``, applies the patches, and writes
+       the grade's design description for the copy
+     - ``GRADE/src/``, ``GRADE/design.json``
    * - ``eco-synth``
      - synthesizes the patched copy as ``make synth`` does
      - ``GRADE/synth/``
@@ -882,6 +891,15 @@ patches in ``eco/NAME/`` and run, for each grade:
    * - ``eco-equiv``
      - proves the routed netlist equal to the patched synthesis
      - ``GRADE/equiv/``
+   * - ``eco-frozen``
+     - writes the ``[frozen]`` table of the ECO's configuration from the
+       stage's change list into ``signoff/``; ``eco-frozen-check`` fails
+       when the committed table differs
+     - ``GRADE/*_frozen.toml``
+   * - ``eco-full-flow``
+     - runs every layout stage from the floorplan on the patched synthesis,
+       then sign-off's ``slack`` and ``electrical`` checks on that layout
+     - ``GRADE/full/``
    * - ``eco-scan``
      - describes the chains of the routed netlist and shifts through each
      - ``GRADE/checks/``

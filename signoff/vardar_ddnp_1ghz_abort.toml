@@ -5,10 +5,14 @@ include = ["signoff/vardar_ddnp_1ghz.limits.toml", "signoff/vardar_ddnp_common.t
 # design.json of the patched copy of the sources, written by make eco-source
 design = "build/eco/abort/1ghz/design.json"
 
+# The ECO's layout; make eco-full-flow sets layout to the full flow's from the same RTL
+[vars]
+layout = "build/eco/abort/1ghz/layout"
+
 [files]
 synth = "build/eco/abort/1ghz/synth/vardar_ddnp.v"
-def = "build/eco/abort/1ghz/layout/final.def"
-gds = "build/eco/abort/1ghz/layout/vardar_ddnp.gds"
+def = "$layout/final.def"
+gds = "$layout/vardar_ddnp.gds"
 
 # Function mode: scan_en held at 0
 [[mode]]
