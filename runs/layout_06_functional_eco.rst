@@ -189,3 +189,72 @@ A comment-only patch still gave 22 changed endpoints, whose functions are near
 constant over the patterns and were rebuilt from the new synthesis, with the
 proof passing. Such rebuilds cost cells but not correctness. The trial test
 rejected that patch because it added no register.
+
+Release runs of the ABORT ECO
+-----------------------------
+
+The release's make rules take the start from the frozen build in
+``build/GRADE`` (``eco-start``), which ``make eco-start-check`` compared with a
+build of commit ``4f3a51c`` in ``build/eco_start/GRADE``. Both grades'
+synthesized netlists, ``9_detail_route.def`` and ``final.def`` were the same
+byte for byte (``final.def`` sha256 ``b8c9f2bb17084cbd`` at 900 MHz and
+``bf4cbacce80078ce`` at 1.0 GHz). The frozen build's ECO stage, whose script
+now also reports memory-input hold, left both layouts unchanged.
+
+A first release run added a register of the retrainer's remaining count, 16
+flops in retry control, to shorten the subtraction of status register 5. The
+ECO stage then failed at both grades on the flow's own constraints, in which
+``scan_en`` has its function-mode input budget::
+
+    scan_en (input)  u_retry.remaining_held[5]$_DFFE_PP_/SE   -61.51   (900 MHz)
+    scan_en (input)  u_retry.remaining_held[14]$_DFFE_PP_/SE  -116.43  (1.0 GHz)
+
+The paths ran through the hold buffers that keep ``scan_en`` from racing the
+clock tree at FF, and the repair added more of them for the new flops, so
+existing flops of retry control on the same leaves missed too (-45.7 ps at
+``status_double_error``). Spreading the new flops over more leaf nets, two on
+each, did not help (-61.5 and -111.9 ps). The register was taken out again,
+since the stage's repair rounds close the subtraction without it, and the ECO
+closed with the patch that the table above used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1.0 GHz
+   * - endpoints changed, new; registers changed, added
+     - 446, 26; 375, 26
+     - 445, 26; 374, 26
+   * - cells added (edits and repair), start cells removed
+     - 1,888, 1,037
+     - 2,152, 1,009
+   * - start cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - nets routed again
+     - 3,458
+     - 3,671 and 126
+   * - repair rounds, ECO stage time
+     - 1, 71 s
+     - 2, 83 s
+   * - function-mode setup at SS, before and after (ps)
+     - +21.9, +13.0
+     - +16.5, +9.4
+   * - hold at FF, before and after (ps)
+     - +10.8, +12.9
+     - +10.4, +13.1
+   * - memory-input hold at FF, before and after (ps)
+     - +20.5, +20.5
+     - +24.8, +24.7
+   * - router violations; slew, capacitance, fanout
+     - 0; 0, 0, 0
+     - 0; 0, 0, 0
+   * - proof of ``final.v`` against the patched synthesis
+     - pass
+     - pass
+
+The 1.0 GHz stage came out 1 ps below the run in the table above (+9.4
+against +10.4 ps) from the same patch and start. The testbench of the patched
+copy passed its twelve runs (``runs/bench_abort.rst``). The figures that the
+whole sign-off runs give are in ``runs/signoff_05_abort_eco.rst``.

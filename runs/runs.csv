@@ -25,3 +25,7 @@ grade_1ghz_03_failing_ends_placed,6_detail_place,-0.014,-0.016,,,,32146
 grade_1ghz_03_failing_ends_routed,10_eco,0.025,0.000,,,,32673
 release_1_1_900mhz,10_eco,0.033,0.000,0.011,0,0,32542
 release_1_1_1ghz,10_eco,0.025,0.000,0.009,0,0,32673
+eco_abort_remaining_held_900mhz,10_eco,-0.061,,0.013,,0,
+eco_abort_remaining_held_1ghz,10_eco,-0.112,,0.013,,0,
+eco_abort_900mhz,10_eco,0.013,0.000,0.013,0,0,
+eco_abort_1ghz,10_eco,0.009,0.000,0.013,0,0,
