@@ -376,6 +376,52 @@ balance the chip's clock tree to them. Swapping the grades moves the arrival
 by 114 ps at SS and 43 ps at FF, so a chip's clock tree that was balanced to
 one grade must be balanced again for the other.
 
+Release 1.2: the ABORT command
+------------------------------
+
+Release 1.2 adds the ``ABORT`` command (opcode 13, :doc:`interface`), which
+ends a running retry early and keeps the sector, the decisions and the
+settings. Firmware that never sends opcode 13 sees the block exactly as in
+release 1.1: the same responses, LLRs and cycle counts, with the one change
+that ``STATUS 5`` now reads a register instead of answering ``RANGE``. A retry
+that ends by ``ABORT`` answers with status 7, ``ABORTED``, and its cycle count
+and phase. Send the next ``RETRY`` only after the ``ABORT``'s own ``OK``.
+
+The change went in as a functional ECO on each grade's routed layout of
+release 1.1. The chip's floorplan needs nothing:
+
+- The abstract, the pins (names, layers, edges, order and places) and the
+  outline are unchanged, and sign-off's frozen check holds them to release
+  1.1's layout of the same grade.
+- Every standard cell of release 1.1 that the ECO did not remove stays where it
+  was, with the same size. The memories did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - cells added, of which by the repair
+     - 1,888, 791
+     - 2,152, 1,041
+   * - cells of release 1.1 removed, resized, moved
+     - 1,037, 0, 0
+     - 1,009, 0, 0
+   * - registers changed, added
+     - 375, 26
+     - 374, 26
+   * - nets routed again
+     - 3,458
+     - 3,797
+
+These views change, so take all of them from the release 1.2 hand-off:
+the GDS, the netlist, the parasitics, both Liberty views, the power report and
+the scan description. The 26 new flops sit in scan chain 2, which grows from
+867 to 893 flops; the chains keep their ports, clocks and order. The timing
+views change only slightly: the ECO touched no port buffer and no clock tree
+branch but for the leaf nets of the new flops.
+
 Estimates
 ---------
 
