@@ -417,8 +417,9 @@ release 1.1. The chip's floorplan needs nothing:
 
 These views change, so take all of them from the release 1.2 hand-off:
 the GDS, the netlist, the parasitics, both Liberty views, the power report and
-the scan description. The 26 new flops sit in scan chain 2, which grows from
-867 to 893 flops; the chains keep their ports, clocks and order. The timing
+the scan description. The 26 new flops join the compute chain of the flop
+nearest each, so chain lengths change; the chains keep their ports, clocks
+and order, and the scan description gives the new lengths. The timing
 views change only slightly: the ECO touched no port buffer and no clock tree
 branch but for the leaf nets of the new flops.
 
