@@ -186,7 +186,7 @@ fixed in the specification. The ``abort`` and ``reset_edges`` runs are
      - high
      - The lanes are reset by the synchronized reset OR a clear register of
        retry control, so they reset with the other units.
-     - ``reset_edges`` (one-cycle resets in detection)
+     - ``reset_edges`` (one-cycle ``rst_n`` pulse during a retry)
    * - A2
      - With the lanes' clock gates opened only by the synchronized reset, a
        clear during a stalled LLR port reaches no gated lane flop.
@@ -220,8 +220,9 @@ fixed in the specification. The ``abort`` and ``reset_edges`` runs are
      - The aborted cycle count is ambiguous when the response register is
        full as the retry ends.
      - medium
-     - The count ends at the edge at which the retry ends; a wait for the
-       response register is not counted.
+     - The count ends at the edge at which the retry ends. The held
+       ``ABORT`` keeps the response register empty, so the response is loaded
+       at the next edge.
      - ``abort`` (response register full)
    * - A7
      - After a reset during a retry, the working memory's result set can hold
