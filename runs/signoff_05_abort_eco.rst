@@ -4,7 +4,7 @@ Sign-off of the ABORT ECO
 Each grade's ECO layout (``runs/layout_06_functional_eco.rst``, release runs)
 was judged by the whole sign-off run of its configuration,
 ``signoff/vardar_ddnp_abort.toml`` and ``signoff/vardar_ddnp_1ghz_abort.toml``,
-with ``--record``. Both ran side by side on commit ``ff3e7b8``'s sources and
+with ``--record``. Both ran side by side on the sources of commit ``622add1`` and
 the layouts built from them, with 8 and 7 cores. These runs were not made by
 ``make signoff``: the project's own checks ran after them with
 ``make check-own``, and no run started from a fresh clone.
