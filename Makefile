@@ -235,5 +235,5 @@ FORCE:
 
 # Workload and commands at other lane counts, outside CI
 .PHONY: bench-lanes
-bench-lanes:
-	tests/bench/run_lanes.sh
+bench-lanes: $(if $(ECO),$(ECO_DESIGN))
+	LANES_BUILD=$(abspath $(BENCH_DIR))/lanes $(BENCH_ROOT)/tests/bench/run_lanes.sh
