@@ -430,7 +430,9 @@ The memories have typical-only Liberty views, derated by 10% at SS and FF.
 These figures rest on them and are estimates:
 
 - the memory read and write timing, of which the hold checks at the memory
-  inputs come closest (+20.5 ps at FF);
+  inputs come closest: +20.5 ps at FF in the 900 MHz grade and +24.8 ps in
+  the 1.0 GHz grade in release 1.1, +20.5 ps and +24.7 ps after the ABORT
+  ECO, as the ECO stage reports them;
 - memory power in ``vardar_ddnp_power.rpt`` and in the power table above;
 - the Liberty views' arcs through the memories.
 
