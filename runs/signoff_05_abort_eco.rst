@@ -104,3 +104,52 @@ Coverage of the changed modules: the only uncovered lines or branches in them
 are the unreachable ``default`` branches of retry control's two state
 machines and the saturation of the corrections count in the retrainer's fetch
 unit, which was uncovered before.
+
+Project checks
+--------------
+
+``make check-own`` of each grade judged the ECO layouts afterwards, and every
+check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 900 MHz
+     - 1.0 GHz
+   * - compute flops behind clock gates
+     - 96.02% (11,673 of 12,157)
+     - 96.02%
+   * - SLVT share of cells
+     - 8.14%
+     - 12.34%
+   * - idle and capture power over re-detect power, TT
+     - 5.98%, 8.50%
+     - 5.67%, 8.33%
+   * - scan shift through all 16 chains
+     - pass; chain 2 holds the 26 new flops (893 flops)
+     - pass
+
+The power runs use release 1.1's testbench activity (``tests/power``), whose
+loads send no ``ABORT``, on the ECO's routed netlist and parasitics.
+
+The whole flow from the ECO's RTL
+---------------------------------
+
+``make eco-full-flow`` ran every layout stage from the floorplan on the
+patched synthesis of each grade, in ``build/eco/abort/GRADE/full``, with the
+release flow's scripts and settings unchanged, then sign-off's ``slack`` and
+``electrical`` checks on that layout (``-D layout=...``, 3 cores each):
+
+.. code-block:: text
+
+   900 MHz   PASS electrical 13 of 13, PASS slack 36 of 36
+             setup_slack_ns=0.021693 hold_slack_ns=0.010435
+   1.0 GHz   PASS electrical 13 of 13, PASS slack 36 of 36
+             setup_slack_ns=0.034782 hold_slack_ns=0.011282
+
+After the clock tree the 900 MHz layout missed setup by 58 ps on a
+branch-metric product of lane 0 and the 1.0 GHz layout by 44 ps, and the
+global-route repair closed both (+13.4 and +24.8 ps at the stage's own
+timing). The layouts end at 54.9% and 54.7% utilization. Only these two checks
+were run on them.
