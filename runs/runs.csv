@@ -27,7 +27,7 @@ release_1_1_900mhz,10_eco,0.033,0.000,0.011,0,0,32542
 release_1_1_1ghz,10_eco,0.025,0.000,0.009,0,0,32673
 eco_abort_remaining_held_900mhz,10_eco,-0.061,,0.013,,0,
 eco_abort_remaining_held_1ghz,10_eco,-0.112,,0.013,,0,
-eco_abort_900mhz,10_eco,0.013,0.000,0.013,0,0,
-eco_abort_1ghz,10_eco,0.009,0.000,0.013,0,0,
-eco_abort_full_flow_900mhz,10_eco,0.022,0.000,0.010,0,0,
-eco_abort_full_flow_1ghz,10_eco,0.035,0.000,0.011,0,0,
+eco_abort_900mhz,10_eco,0.013,0.000,0.013,,0,
+eco_abort_1ghz,10_eco,0.009,0.000,0.013,,0,
+eco_abort_full_flow_900mhz,10_eco,0.022,0.000,0.010,,0,
+eco_abort_full_flow_1ghz,10_eco,0.035,0.000,0.011,,0,
