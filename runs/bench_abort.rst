@@ -85,7 +85,9 @@ On the ECO's RTL, every run passes (run times on a shared machine)::
 All twelve take 10 to 17 s together. ``abort`` and ``reset_edges`` also pass
 for seeds 101 to 105. ``make bench-lanes`` runs the workload, commands and
 abort tests at one and three lanes, and all pass (74,173 and 61,868 retry
-cycles). The model's self-test passes.
+cycles). ``make bench-lanes`` of the release's make rules, which runs the
+patched copy's lane script, passed the same three runs at both lane counts
+afterwards. The model's self-test passes.
 
 Before the interface said how many LLRs a slot can still move, the abort run
 failed one case and stood in ``tb/pending``::
