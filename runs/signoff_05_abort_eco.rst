@@ -153,3 +153,19 @@ branch-metric product of lane 0 and the 1.0 GHz layout by 44 ps, and the
 global-route repair closed both (+13.4 and +24.8 ps at the stage's own
 timing). The layouts end at 54.9% and 54.7% utilization. Only these two checks
 were run on them.
+
+A fresh clone
+-------------
+
+A fresh clone of commit ``af4bb21``, with ``build/`` linked to an empty
+folder, ran the steps of ``make signoff`` before ``check-own`` for each grade
+side by side (``design-json bench xcheck synth eco-start-check
+eco_test_cases equiv check-floorplan eco_functional_test_case eco-layout
+eco-equiv eco-frozen-check``, with ``LAST_STAGE=10_eco``). Every step passed
+in about 27 minutes. The start matched the build of commit ``4f3a51c`` byte
+for byte, the held ECO test case failed as it must, the trial ECO and the
+ABORT ECO were proved equal to their synthesis, the ABORT ECO's stage gave
+the same +13.0 and +9.4 ps as before, and both committed frozen tables
+matched the stage's change lists, so the ECO repeats exactly. ``make
+check-own``, the sign-off command and ``make handoff`` were not run in that
+clone.
