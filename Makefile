@@ -55,8 +55,11 @@ include flow/stages.mk
 # Functional ECOs on the routed layout of release 1.1
 include flow/eco.mk
 
-# The layout whose final views the checks and the hand-off judge: the ECO's, or the frozen design's
+# The layout whose final views the checks and the hand-off judge: the ECO's, or the frozen design's.
+# Their results go beside it, so that the two never share a folder.
 FINAL_DIR := $(if $(ECO),$(ECO_LAYOUT),$(LAYOUT_DIR))
+FINAL_BUILD := $(if $(ECO),$(ECO_BUILD),$(BUILD))
+HANDOFF_DIR ?= $(FINAL_BUILD)/handoff
 include flow/handoff.mk
 
 # Checks of the targets that sign-off does not measure

@@ -150,20 +150,8 @@ $(ECO_STAMPS)/equiv.done: $(ECO_STAMPS)/equiv.hash
 
 eco-equiv: $(ECO_STAMPS)/equiv.done
 
-# Scan chains of the ECO layout, described and shifted as the release's are
-ECO_CHECK_DIR := $(ECO_BUILD)/checks
-ECO_SCAN_DESCRIPTION := $(ECO_CHECK_DIR)/vardar_ddnp_scan.rst
-
-$(ECO_SCAN_DESCRIPTION): $(ECO_LAYOUT)/final.def scripts/scan_description.py scripts/scan_chains.py
-	@mkdir -p $(@D)
-	set -o pipefail; python3 scripts/scan_description.py --netlist $(ECO_LAYOUT)/final.v --grade $(GRADE) \
-	  --sdc constraints/vardar_ddnp.sdc --work $(ECO_CHECK_DIR)/scan_description -o $@ \
-	  | tee $(ECO_CHECK_DIR)/scan_description.log
-
-eco-scan: $(ECO_SCAN_DESCRIPTION)
-	set -o pipefail; $(scan_sim_env) scripts/scan_shift_sim.sh --description $(ECO_SCAN_DESCRIPTION) \
-	  --work $(ECO_CHECK_DIR)/scan --cells $(ECO_CHECK_DIR)/cells $(ECO_LAYOUT)/final.def \
-	  | tee $(ECO_CHECK_DIR)/scan_shift.log
+# Scan chains of the ECO layout, described and shifted by the project's own scan check
+eco-scan: check-scan-shift
 
 # The whole chain on a trial patch, which must add, change and remove logic
 ECO_TRIAL_ROOT ?= $(BUILD)/eco_trial

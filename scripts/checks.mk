@@ -4,7 +4,7 @@
 CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(FINAL_DIR)/6_detail_place.def)
 POWER_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(SYNTH_NETLIST))
 POWER_SPEF ?= $(if $(filter $(FINAL_DIR)/final.v,$(POWER_NETLIST)),$(wildcard $(FINAL_DIR)/final.spef))
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(FINAL_BUILD)/checks
 POWER_WORK := $(CHECK_DIR)/power
 # The testbench runs at the grade's period, which the timer holds the constraints to
 power_grade := --grade $(GRADE) --period-ps $(CLK_PERIOD_PS)
