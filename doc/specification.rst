@@ -901,8 +901,9 @@ release 1.1 and its configurations.
        then sign-off's ``slack`` and ``electrical`` checks on that layout
      - ``GRADE/full/``
    * - ``eco-scan``
-     - describes the chains of the routed netlist and shifts through each
-     - ``GRADE/checks/``
+     - runs the project's scan check on the ECO layout: describes the chains
+       of the routed netlist and shifts through each
+     - ``GRADE/handoff/`` and ``GRADE/checks/``
 
 Each target runs again only when the content of its inputs changes.
 
