@@ -223,7 +223,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 SIGNOFF_STEPS_FROZEN := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
   check-floorplan check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
-  eco_functional_test_case eco-layout eco-equiv eco-frozen-check check-own
+  eco_functional_test_case eco-edits-repeat eco-layout eco-equiv eco-frozen-check check-own
 SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_FROZEN))
 signoff: export LAST_STAGE = 10_eco
 

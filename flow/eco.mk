@@ -109,6 +109,51 @@ $(ECO_EDITS_FILE): $(ECO_STAMPS)/edits.hash
 
 eco-edits: $(ECO_EDITS_FILE)
 
+# The edits must not depend on the run: the generator runs twice more, in
+# processes started with the string hash seeds 1 and 2, and both must write the
+# edits and the removed list of eco-edits byte for byte. ECO_REPEAT_PATCH names
+# another generator for the two runs, such as an older one, to see the check fail.
+ECO_REPEAT_PATCH ?= scripts/eco_patch.py
+ECO_REPEAT_DIR := $(ECO_EDITS_DIR)/repeat
+
+eco-edits-repeat: $(ECO_EDITS_FILE)
+	@rm -rf $(ECO_REPEAT_DIR)
+	@mkdir -p $(ECO_REPEAT_DIR)
+	@echo "== edits of ECO $(ECO) twice more by $(ECO_REPEAT_PATCH), hash seeds 1 and 2, logs in $(ECO_REPEAT_DIR)"
+	@pids=""; for seed in 1 2; do \
+	  PYTHONHASHSEED=$$seed PYTHONPATH=scripts python3 $(ECO_REPEAT_PATCH) --old $(ECO_START_SYNTH) --new $(ECO_SYNTH) \
+	    --layout $(ECO_START_NETLIST) --def $(ECO_START_LAYOUT)/9_detail_route.def \
+	    --removed $(ECO_REPEAT_DIR)/removed_$$seed.txt -o $(ECO_REPEAT_DIR)/edits_$$seed.tcl \
+	    > $(ECO_REPEAT_DIR)/edits_$$seed.log 2>&1 & pids="$$pids $$!"; \
+	 done; \
+	 status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	 [ $$status = 0 ] || { tail -5 $(ECO_REPEAT_DIR)/edits_*.log; echo "ECO EDITS REPEAT FAIL: a run failed"; exit 1; }
+	@for seed in 1 2; do \
+	  for pair in "$(ECO_EDITS_FILE) $(ECO_REPEAT_DIR)/edits_$$seed.tcl" \
+	      "$(ECO_EDITS_DIR)/removed.txt $(ECO_REPEAT_DIR)/removed_$$seed.txt"; do \
+	    set -- $$pair; \
+	    cmp -s $$1 $$2 || { echo "ECO EDITS REPEAT FAIL: $$2 differs from $$1"; exit 1; }; \
+	  done; \
+	done
+	@echo "the edits of ECO $(ECO) repeat byte for byte: $$(wc -l < $(ECO_EDITS_FILE)) lines, sha256 $$(sha256sum < $(ECO_EDITS_FILE) | cut -c1-16)"
+
+# Bad case: the generator of commit db60e56 left the string hash seed free, so
+# its runs differ, and the check must fail on it
+ECO_REPEAT_BAD_COMMIT := db60e56
+ECO_REPEAT_BAD_PATCH := $(ECO_EDITS_DIR)/eco_patch_$(ECO_REPEAT_BAD_COMMIT).py
+
+eco-edits-repeat-bad-case: $(ECO_EDITS_FILE)
+	git show $(ECO_REPEAT_BAD_COMMIT):scripts/eco_patch.py > $(ECO_REPEAT_BAD_PATCH)
+	@if $(MAKE) --no-print-directory eco-edits-repeat ECO_REPEAT_PATCH=$(ECO_REPEAT_BAD_PATCH) \
+	    > $(ECO_EDITS_DIR)/repeat_bad_case.log 2>&1; then \
+	  cat $(ECO_EDITS_DIR)/repeat_bad_case.log; echo "eco-edits-repeat passed the generator of $(ECO_REPEAT_BAD_COMMIT)"; exit 1; \
+	fi
+	@grep "ECO EDITS REPEAT FAIL" $(ECO_EDITS_DIR)/repeat_bad_case.log \
+	  || { cat $(ECO_EDITS_DIR)/repeat_bad_case.log; echo "eco-edits-repeat failed, but not on the edits"; exit 1; }
+	@echo "eco-edits-repeat rejected the generator of $(ECO_REPEAT_BAD_COMMIT), whose hash seed was free"
+
+.PHONY: eco-edits-repeat eco-edits-repeat-bad-case
+
 # ECO stage on a copy of the start's routed database, then the GDS
 ECO_LAYOUT_INPUTS = $(ECO_EDITS_FILE) flow/eco.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
   $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef

@@ -35,6 +35,8 @@ WORD_MASK = (1 << (FAIR_BITS + 2 * BIASED_BITS)) - 1
 DEGENERATE_BITS = 64
 # Width of the mask of the leaves that a net depends on
 SUPPORT_BITS = 1024
+# String hash seed of every run (see pin_hash_seed)
+HASH_SEED = "0"
 LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 LIBERTY_FILES = ["asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
                  "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
@@ -725,20 +727,23 @@ class Patch:
 
     def place(self, rounds=50):
         """Put each new cell at the centre of the cells it connects to; placed cells stay where they are."""
-        new_cells = set(self.layout.added)
+        # Each round moves the cells one after another, so the order and the sums follow the names, never a
+        # set's order: the same netlists then give the same places
+        order = sorted(set(self.layout.added))
+        new_cells = set(order)
         fixed = self.layout.locations
         default = (sum(x for x, _ in fixed.values()) / len(fixed), sum(y for _, y in fixed.values()) / len(fixed))
         points = {}
-        for name in new_cells:
-            placed = [fixed[other] for other in self.links[name] if other not in new_cells and other in fixed]
+        for name in order:
+            placed = [fixed[other] for other in sorted(self.links[name]) if other not in new_cells and other in fixed]
             points[name] = self.centre(placed) if placed else default
         for _ in range(rounds):
-            for name in new_cells:
+            for name in order:
                 neighbours = [fixed[other] if other not in new_cells else points[other]
-                              for other in self.links[name] if other in fixed or other in new_cells]
+                              for other in sorted(self.links[name]) if other in fixed or other in new_cells]
                 if neighbours:
                     points[name] = self.centre(neighbours)
-        for name in new_cells:
+        for name in order:
             fixed[name] = points[name]
 
     @staticmethod
@@ -1061,7 +1066,16 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def pin_hash_seed():
+    """Run again with a fixed string hash seed unless it is set. The patch walks sets of names in many places, and
+    their order follows the seed, which Python draws anew for each run by default: with it free, the same netlists
+    gave edits in another order and cells a unit of the database apart, and the ECO stage then a different repair."""
+    if os.environ.get("PYTHONHASHSEED") != HASH_SEED:
+        os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED=HASH_SEED))
+
+
 def main():
+    pin_hash_seed()
     sys.stdout.reconfigure(line_buffering=True)
     sys.setrecursionlimit(100000)
     arguments = parse_arguments()
