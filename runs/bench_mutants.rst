@@ -48,6 +48,23 @@ and 102.
      - survives: it leaves one stale read-valid to the retrainer after a reset,
        which only the next retry's start clears; no retry can start before
        then, because the reset invalidates the sector
+   * - 106
+     - ``ddnp_sample_memory``: ``route_read``, the second stage of the
+       read-route pipeline, not cleared by reset (control draw of the ABORT
+       ECO's sign-off runs)
+     - survives: a read in flight at the reset's first edge comes out as one
+       stale read-valid two cycles after the reset, to the retrainer's fetch
+       unit or to a lane's fetch unit. Every register that it reaches there
+       (word buffers, write pointers, fill and in-flight counts, the
+       corrections count and the double-error flag) is set again by the next
+       retry's ``start``, and retry control copies the corrections count and
+       the flag into the status registers only when the retrain phase ends.
+       No retry can start before a new capture, because the reset
+       invalidates the sector; an ``ABORT`` does not reset the sample
+       memory, so the mutation does not reach it. This reason was found by
+       reading the RTL of the sample memory, both fetch units and retry
+       control; the mutant was not simulated beyond the sign-off command's
+       own runs
 
 Coverage over the ten runs is 98.3% of lines and 96.8% of branches, with no
 exclusion. The convergence limits are six standard deviations from the mean

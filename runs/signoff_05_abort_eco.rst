@@ -97,8 +97,10 @@ decoder's execute term (109) and the response state's status write (95), and
 all of those were caught. The survivors are 17, 18 and 29 of the whole draw
 and 106 of the control draw. The first three are the survivors of release 1.1
 with the reasons of ``runs/bench_mutants.rst``. Mutant 106 sets the reset value
-of a read-route register of the sample memory; it resembles release 1.1's
-survivor 102 but was not analysed in this release.
+of a read-route register of the sample memory. Like release 1.1's survivor
+102, it can only leave one stale read-valid after a reset, which the next
+retry's start clears before anything reads it (``runs/bench_mutants.rst``,
+from reading the RTL).
 
 Coverage of the changed modules: the only uncovered lines or branches in them
 are the unreachable ``default`` branches of retry control's two state
