@@ -28,19 +28,19 @@ vardar_ddnp_1ghz,synth_cells,66556
 vardar_ddnp_1ghz,timed_endpoints,52646
 vardar_ddnp_1ghz,wire_length_um,551030
 vardar_ddnp_1ghz_abort,bench_retry_cycles,55705
-vardar_ddnp_1ghz_abort,cell_area_um2,12042.9
+vardar_ddnp_1ghz_abort,cell_area_um2,12042.3
 vardar_ddnp_1ghz_abort,core_area_um2,59578.3
 vardar_ddnp_1ghz_abort,die_area_um2,61724.8
 vardar_ddnp_1ghz_abort,excepted_endpoints,4
 vardar_ddnp_1ghz_abort,exceptions,4
-vardar_ddnp_1ghz_abort,hold_slack_ns,0.012776
+vardar_ddnp_1ghz_abort,hold_slack_ns,0.012774
 vardar_ddnp_1ghz_abort,max_delays_ns,12.667
 vardar_ddnp_1ghz_abort,period_ns,1
-vardar_ddnp_1ghz_abort,power_mw,58.9351
-vardar_ddnp_1ghz_abort,setup_slack_ns,0.029081
+vardar_ddnp_1ghz_abort,power_mw,58.9345
+vardar_ddnp_1ghz_abort,setup_slack_ns,0.030292
 vardar_ddnp_1ghz_abort,synth_cells,66706
 vardar_ddnp_1ghz_abort,timed_endpoints,52750
-vardar_ddnp_1ghz_abort,wire_length_um,573581
+vardar_ddnp_1ghz_abort,wire_length_um,573574
 vardar_ddnp_abort,bench_retry_cycles,55705
 vardar_ddnp_abort,cell_area_um2,11889
 vardar_ddnp_abort,core_area_um2,59578.3
