@@ -258,3 +258,47 @@ The 1.0 GHz stage came out 1 ps below the run in the table above (+9.4
 against +10.4 ps) from the same patch and start. The testbench of the patched
 copy passed its twelve runs (``runs/bench_abort.rst``). The figures that the
 whole sign-off runs give are in ``runs/signoff_05_abort_eco.rst``.
+
+The edits did not repeat
+------------------------
+
+The first release start, a fresh clone of commit ``db60e56`` with ``build/``
+linked to an empty folder, stopped at ``eco-frozen-check`` of the 1.0 GHz
+grade: the ECO stage's change list gave 2,153 added cells where the committed
+frozen table said 2,152. The start databases, the patched synthesis and the
+start netlist written for the generator were byte for byte those of the
+earlier build; ``edits.tcl`` and ``removed.txt`` were not. The generator
+walked sets of cell and net names in many places, and Python draws the order
+of such a set anew for each run (the string hash seed). Its placement step
+moves the new cells one after another, 50 rounds, each to the centre of its
+neighbours, so the order of that walk changed where cells landed by a
+database unit, and the edits came out in another order. The 1.0 GHz stage's
+hold repair then inserted one more buffer. This is also a likely cause of the
++9.4 against +10.4 ps above, but that earlier run's edits were not kept, so
+it was not shown.
+
+Run by hand twice on the same inputs with the hash seeds 1 and 2, the
+generator of ``db60e56`` wrote edits that differed in 1,928 lines; with the
+placement step walking the cells and their neighbours in name order, the
+edits held the same lines in another order. Commit ``f7c53d5`` keeps that
+order and also fixes the hash seed, since the order of the edits follows the
+other walks, which were not all made to follow names. ``make
+eco-edits-repeat`` runs the generator twice more, started with the hash
+seeds 1 and 2, and fails unless both write the edits and the removed list of
+``make eco-edits`` byte for byte; ``make signoff`` runs it. ``make
+eco-edits-repeat-bad-case`` runs the check on the generator of ``db60e56``,
+which it rejected (``edits_1.tcl differs``).
+
+In the development build (not a fresh clone), the fixed generator's edits
+repeated at both grades (9,647 lines at 900 MHz, 9,634 at 1.0 GHz). The
+900 MHz ECO stage wrote the routed netlist that was proved before (the
+proof's input hash did not change) and the same frozen table. The 1.0 GHz
+stage gave 2,153 added cells (1,111 by the edits, 1,042 by the repair), the
+same 1,009 removed and none resized or moved, in two repair rounds that
+routed 3,670 and 128 nets again, with the stage's setup at SS +10.4 ps and
+hold at FF +13.1 ps (the figures of the first 1.0 GHz run in the table
+above), and the memory-input hold at FF +24.8 ps before and +24.7 ps after;
+its frozen table changed only in the count of added cells. The proof of its
+routed netlist against the patched synthesis passed. The whole sign-off runs
+of ``runs/signoff_05_abort_eco.rst`` judged the earlier 1.0 GHz layout with
+2,152 added cells; the release runs judge this one.
