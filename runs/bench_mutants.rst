@@ -28,7 +28,10 @@ and 102.
      - caught by ``convergence``: variances that alternate below and above 32
    * - 17
      - ``ddnp_decision_memory``: read grant ignores a pending write
-     - survives: a write needs an open write-back, which a retry refuses
+     - survives: a write needs an open write-back, which a retry refuses.
+       The sign-off runs of the release 1.2 build (``runs/release_1_2.rst``)
+       proved it equivalent, so they count 28 of 30; the earlier runs of the
+       same RTL listed it as a survivor
    * - 18
      - ``ddnp_sample_memory``: one bank's write select stuck at the write
        enable
