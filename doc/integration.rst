@@ -287,10 +287,10 @@ the memory derate are in the arcs.
      - Largest clock-to-output
    * - ``vardar_ddnp_ss.lib``
      - SS, 0.63 V, 100 C
-     - 1,027 ps (``clk``), 1,011 ps (``fab_clk``)
+     - 1,031 ps (``clk``), 1,012 ps (``fab_clk``)
    * - ``vardar_ddnp_ff.lib``
      - FF, 0.77 V, 0 C
-     - 515 ps (``clk``), 503 ps (``fab_clk``)
+     - 519 ps (``clk``), 503 ps (``fab_clk``)
 
 ``make handoff`` reads both constraint files back with the hand-off netlist
 and parasitics, one timer session for each corner, and fails unless every
@@ -298,7 +298,8 @@ worst setup and hold slack agrees with the whole sign-off run within 2 ps.
 The comparison has 26 figures: for each of the two modes and two corners
 the worst setup and hold, the output setup and hold and the mean arrivals of
 both clocks, and the worst setup and hold of ``runs/signoff.csv``. In releases
-1.0 and 1.1 they agreed within 0.6 ps.
+1.0 and 1.1 they agreed within 0.6 ps; in release 1.2 within 0.6 ps at
+900 MHz and 1.2 ps at 1.0 GHz (``runs/release_1_2.rst``).
 
 Test
 ----
@@ -330,7 +331,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ:
+These differ (figures of the release 1.2 hand-off, ``runs/release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -346,35 +347,35 @@ These differ:
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 358.5 / 201.1 ps
-     - 244.2 / 157.7 ps
+     - 361.4 / 203.0 ps
+     - 245.1 / 158.4 ps
    * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 356.9 / 202.8 ps
-     - 197.0 / 136.8 ps
+     - 357.2 / 203.1 ps
+     - 197.1 / 136.9 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 1,027 / 1,011 ps
-     - 844 / 767 ps
+     - 1,031 / 1,012 ps
+     - 845 / 767 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 515 / 503 ps
-     - 431 / 392 ps
+     - 519 / 503 ps
+     - 450 / 392 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 53.6 mW, 76.6 mA
-     - 58.2 mW, 83.2 mA
+     - 53.8 mW, 76.8 mA
+     - 58.4 mW, 83.4 mA
    * - re-detect current with the memory allowance
-     - 103.0 mA (3 mW and 0.5 mW a memory)
-     - 112.6 mA (3.34 mW and 0.56 mW a memory)
+     - 103.3 mA (3 mW and 0.5 mW a memory)
+     - 112.9 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 62.2 and 63.3 mA
-     - 68.3 and 69.5 mA
+     - 62.3 and 63.4 mA
+     - 68.4 and 69.6 mA
    * - static IR drop, VDD / VSS
      - 1.96% / 1.55%
      - 2.17% / 1.72%
 
 The 1.0 GHz grade's clock trees are shorter, so its registers see the clock
-pin about 114 ps sooner at SS. Take the arrivals of the grade that you place
+pin about 116 ps sooner at SS. Take the arrivals of the grade that you place
 from its own hand-off constraints, which state them for each corner, and
 balance the chip's clock tree to them. Swapping the grades moves the arrival
-by 114 ps at SS and 43 ps at FF, so a chip's clock tree that was balanced to
+by 116 ps at SS and 45 ps at FF, so a chip's clock tree that was balanced to
 one grade must be balanced again for the other.
 
 Release 1.2: the ABORT command
@@ -405,7 +406,7 @@ release 1.1. The chip's floorplan needs nothing:
      - 1.0 GHz grade
    * - cells added, of which by the repair
      - 1,888, 791
-     - 2,152, 1,041
+     - 2,153, 1,042
    * - cells of release 1.1 removed, resized, moved
      - 1,037, 0, 0
      - 1,009, 0, 0
@@ -414,7 +415,7 @@ release 1.1. The chip's floorplan needs nothing:
      - 374, 26
    * - nets routed again
      - 3,458
-     - 3,797
+     - 3,798
 
 These views change, so take all of them from the release 1.2 hand-off:
 the GDS, the netlist, the parasitics, both Liberty views, the power report and
@@ -423,6 +424,31 @@ nearest each, so chain lengths change; the chains keep their ports, clocks
 and order, and the scan description gives the new lengths. The timing
 views change only slightly: the ECO touched no port buffer and no clock tree
 branch but for the leaf nets of the new flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure, release 1.1 to 1.2
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - mean ``clk`` arrival, SS / FF
+     - 358.5 to 361.4 / 201.1 to 203.0 ps
+     - 244.2 to 245.1 / 157.7 to 158.4 ps
+   * - mean ``fab_clk`` arrival, SS / FF
+     - 356.9 to 357.2 / 202.8 to 203.1 ps
+     - 197.0 to 197.1 / 136.8 to 136.9 ps
+   * - largest ``clk`` clock-to-output, SS / FF view
+     - 1,027 to 1,031 / 515 to 519 ps
+     - 844 to 845 / 431 to 450 ps
+   * - re-detect current with the memory allowance
+     - 103.0 to 103.3 mA
+     - 112.6 to 112.9 mA
+
+The largest move is the fast view's ``clk`` clock-to-output of the 1.0 GHz
+grade, now at ``llr_valid[1]`` (450 ps, and 448 ps at ``llr_valid[0]``):
+check hold and setup at the chip's LLR inputs against the new view. The
+arrivals moved by up to 2.9 ps; balance the chip's clock tree to the
+release 1.2 constraints.
 
 Estimates
 ---------
