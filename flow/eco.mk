@@ -232,6 +232,17 @@ eco-frozen-check: $(ECO_FROZEN_BUILT)
 
 .PHONY: eco-frozen eco-frozen-check
 
+# Picture of the ECO on the routed layout: added cells red, removed ones blue
+ECO_PICTURE := doc/layout_eco_$(ECO)$(PICTURE_SUFFIX).png
+
+$(ECO_PICTURE): $(ECO_LAYOUT)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO_START_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef -o $@
+
+eco_picture: $(ECO_PICTURE)
+
+.PHONY: eco_picture
+
 # The whole flow from the ECO's RTL, so that the next full build is known to
 # close too: every stage from the floorplan on the ECO's netlist, then
 # sign-off's timing and electrical checks on that layout
