@@ -302,3 +302,52 @@ its frozen table changed only in the count of added cells. The proof of its
 routed netlist against the patched synthesis passed. The whole sign-off runs
 of ``runs/signoff_05_abort_eco.rst`` judged the earlier 1.0 GHz layout with
 2,152 added cells; the release runs judge this one.
+
+Edits in another order
+----------------------
+
+To show what the order of the edits alone does, the release build's
+``make GRADE=1ghz eco-edits-repeat-bad-case`` left the edits of the generator
+of ``db60e56`` at the hash seeds 1 and 2 (``edits/repeat/edits_1.tcl`` and
+``edits_2.tcl``), for the same netlist change as the release's edits: 1,111
+cells added and 1,009 removed by each. Each went through the ECO stage on a
+copy of the 1.0 GHz start database, with the environment that ``make
+eco-layout`` gives the stage (``LAYOUT_DIR``, ``FLOW_SDC=constraints/flow.sdc``,
+``ECO_EDITS``, 4 threads), and then through sign-off's slack check alone::
+
+    signoff run signoff/vardar_ddnp_1ghz_abort.toml -j 4 -D layout=DIR --only slack --out DIR_signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits
+     - Cells added (by the repair)
+     - Stage setup SS / hold FF (ps)
+     - Sign-off setup SS / hold FF (ps)
+   * - release generator (name order, seed pinned)
+     - 2,153 (1,042)
+     - +10.4 / +13.1
+     - +30.3 / +12.8 (release run)
+   * - generator of ``db60e56``, hash seed 1
+     - 2,058 (947)
+     - +18.6 / +13.2
+     - +20.9 / +12.5
+   * - generator of ``db60e56``, hash seed 2
+     - 2,037 (926)
+     - +20.0 / +13.1
+     - +26.4 / +12.6
+   * - generator of ``db60e56``, first record (edits not kept)
+     - 2,152
+     - +9.4 / +13.1
+     - +29.1 / +12.8 (``runs/signoff_05_abort_eco.rst``)
+
+Both stages ended with no router violation and met every figure of the
+stage. The same change, placed and written in another order, moved sign-off's
+setup slack at SS over 9.4 ps and the repair's buffers by over 100, so the
+difference between the first 1.0 GHz record and the release's is of the size
+that the order alone gives; it was not rebuilt, since its edits were not kept.
+The stage's own setup figure and sign-off's ranked the three runs in opposite
+orders: the stage reads the routed layout through the router's extraction and
+repairs to its own figure, and where the repair stops short of sign-off's
+path is not traced here. The pinned order gives the release's layout, and
+``make eco-edits-repeat`` holds it.

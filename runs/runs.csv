@@ -34,3 +34,5 @@ eco_abort_full_flow_1ghz,10_eco,0.035,0.000,0.011,,0,
 eco_abort_1ghz_pinned_order,10_eco,0.010,0.000,0.013,,0,
 release_1_2_900mhz,10_eco,0.022,0.000,0.013,,0,
 release_1_2_1ghz,10_eco,0.030,0.000,0.013,,0,
+eco_abort_1ghz_old_order_seed1,10_eco,0.021,,0.012,,0,
+eco_abort_1ghz_old_order_seed2,10_eco,0.026,,0.013,,0,
