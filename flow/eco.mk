@@ -237,7 +237,9 @@ ECO_PICTURE := doc/layout_eco_$(ECO)$(PICTURE_SUFFIX).png
 
 $(ECO_PICTURE): $(ECO_LAYOUT)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --start $(ECO_START_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def \
-	  --lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef -o $@
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	  -o $(ECO_LAYOUT)/eco_picture.ppm
+	magick $(ECO_LAYOUT)/eco_picture.ppm -colors 64 PNG8:$@
 
 eco_picture: $(ECO_PICTURE)
 
