@@ -421,9 +421,10 @@ These views change, so take all of them from the release 1.2 hand-off:
 the GDS, the netlist, the parasitics, both Liberty views, the power report and
 the scan description. The 26 new flops join the compute chain of the flop
 nearest each, so chain lengths change; the chains keep their ports, clocks
-and order, and the scan description gives the new lengths. The timing
-views change only slightly: the ECO touched no port buffer and no clock tree
-branch but for the leaf nets of the new flops.
+and order, and the scan description gives the new lengths. The ECO touched
+no port buffer and no clock tree branch but for the leaf nets of the new
+flops, and the timing views moved by a few picoseconds, with one larger move
+(below).
 
 .. list-table::
    :header-rows: 1
