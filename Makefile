@@ -19,10 +19,10 @@ ifeq ($(LIMITS),)
 $(error unknown GRADE $(GRADE): use 900mhz or 1ghz)
 endif
 
-# Release 1.2 is the ABORT ECO (eco/abort) on each grade's routed layout of
-# release 1.1, with its own sign-off configuration. ECO= selects the release
-# 1.1 design and configuration alone, which CI's early checks use.
-ECO ?= abort
+# Functional ECOs on a routed layout (flow/eco.mk): ECO=NAME applies the
+# patches of eco/NAME to a copy of the sources and has its own sign-off
+# configuration. The mainline builds none.
+ECO ?=
 CONFIG_SUFFIX := $(if $(ECO),_$(ECO))
 CONFIG_900mhz := signoff/vardar_ddnp$(CONFIG_SUFFIX).toml
 CONFIG_1ghz := signoff/vardar_ddnp_1ghz$(CONFIG_SUFFIX).toml
@@ -176,9 +176,9 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 ci-signoff: $(DESIGN_JSON)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-# Continuous integration, each step timed: sign-off's checks of the ECO's
-# sources and the flow of the frozen design through scan stitching for the
-# 900 MHz grade, and beside them the same early checks of the 1 GHz grade
+# Continuous integration, each step timed: sign-off's checks of the sources
+# and the flow through scan stitching for the 900 MHz grade, and beside them
+# the same early checks of the 1 GHz grade
 CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case eco-frozen-bad-case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
@@ -188,8 +188,7 @@ define ci_steps
 for step in $(2); do \
   echo "== ci: $$step ($(1))"; \
   start=$$(date +%s); \
-  eco=; case $$step in ci-signoff|design-bench) eco=$(ECO) ;; esac; \
-  $(MAKE) --no-print-directory GRADE=$(1) ECO=$$eco $$step || { echo "== ci: $$step ($(1)) FAILED"; exit 1; }; \
+  $(MAKE) --no-print-directory GRADE=$(1) ECO= $$step || { echo "== ci: $$step ($(1)) FAILED"; exit 1; }; \
   echo "$$step ($(1)) $$(( $$(date +%s) - start )) s" | tee -a build/ci/times.txt; \
 done
 endef
@@ -206,25 +205,44 @@ ci:
 	 if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then echo "== ci: FAILED"; exit 1; fi
 	@echo "== ci: passed"; cat build/ci/times.txt
 
-# The 1 GHz grade keeps the outline and pins of the 900 MHz layout, which
-# sign-off's frozen check compares it with, so that layout is built first
-SIGNOFF_PREREQUISITES_1ghz := frozen-start
-SIGNOFF_PREREQUISITES := $(SIGNOFF_PREREQUISITES_$(GRADE))
+# Release 1.2's routed layout of the grade, whose pins, pin order and outline
+# the frozen check holds this layout to. It is built once from the release
+# commit, and must be the layout that release signed off, by its hash.
+FROZEN_START_COMMIT := ba5034e
+FROZEN_START_ROOT := build/release_1_2/$(GRADE)
+FROZEN_START_BUILT := $(FROZEN_START_ROOT)/build/eco/abort/$(GRADE)/layout/final.def
+FROZEN_START := $(BUILD)/frozen_start/final.def
+FROZEN_START_SHA256_900mhz := b8c9f2bb17084cbd
+FROZEN_START_SHA256_1ghz := bf4cbacce80078ce
 
-frozen-start:
-	$(MAKE) --no-print-directory GRADE=900mhz layout_final
+$(FROZEN_START_BUILT):
+	@echo "== layout of release commit $(FROZEN_START_COMMIT) in $(FROZEN_START_ROOT)"
+	rm -rf $(FROZEN_START_ROOT)
+	mkdir -p $(FROZEN_START_ROOT)
+	git archive $(FROZEN_START_COMMIT) | tar -x -C $(FROZEN_START_ROOT)
+	$(MAKE) -C $(FROZEN_START_ROOT) --no-print-directory GRADE=$(GRADE) eco-layout
+
+$(FROZEN_START): $(FROZEN_START_BUILT)
+	@sha=$$(sha256sum < $< | cut -c1-16); \
+	 if [ "$$sha" != "$(FROZEN_START_SHA256_$(GRADE))" ]; then \
+	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 1.2 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
+	 fi; echo "release 1.2 layout of $(GRADE): $<, sha256 $$sha"
+	@mkdir -p $(@D)
+	cp $< $@
+
+frozen-start: $(FROZEN_START)
 
 .PHONY: frozen-start
 
 # Every level to GDS, then sign-off and the project's own checks. With an ECO
-# the frozen design is built and shown to be release 1.1's, and the ECO is
-# applied to it and judged; the trial ECO shows the chain on a known change.
+# the start layout is built and shown to be its release's, and the ECO is
+# applied to it and judged. The trial ECO shows the chain on a known change.
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
-SIGNOFF_STEPS_FROZEN := design-json $(SIGNOFF_PREREQUISITES) bench xcheck synth layout_final eco_test_cases equiv \
-  check-floorplan check-own
+SIGNOFF_STEPS_MAIN := design-json frozen-start bench xcheck synth layout_final eco_test_cases equiv \
+  check-floorplan eco_functional_test_case check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
   eco_functional_test_case eco-edits-repeat eco-layout eco-equiv eco-frozen-check check-own
-SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_FROZEN))
+SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_MAIN))
 signoff: export LAST_STAGE = 10_eco
 
 signoff:

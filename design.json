@@ -74,7 +74,9 @@
       "+test=reset_fabric +seed=7",
       "+test=ecc +seed=8",
       "+test=lengths +seed=9",
-      "+test=convergence +seed=10"
+      "+test=convergence +seed=10",
+      "+test=abort +seed=11",
+      "+test=reset_edges +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,19 +1,22 @@
 # Functional ECOs on a routed start layout
 
-# Start layout: release 1.1's routed layout, which the frozen sources and
-# scripts rebuild in the grade's own folder. eco-start-check rebuilds it from
-# the release commit itself, in a folder of its own, and compares the two.
-ECO_START_COMMIT := 4f3a51c
+# Start layout: the routed layout of the release that ECO_START_COMMIT names,
+# which the current sources and scripts rebuild in the grade's own folder.
+# eco-start-check rebuilds it from the release commit itself, in a folder of
+# its own, and compares the two. Set it to the release commit of the layout
+# that the next ECO edits.
+ECO_START_COMMIT ?=
 ECO_START_LAYOUT := $(LAYOUT_DIR)
 ECO_START_SYNTH := $(SYNTH_NETLIST)
 ECO_RELEASE := build/eco_start/$(GRADE)
 ECO_RELEASE_LAYOUT := $(ECO_RELEASE)/build/$(GRADE)/layout
 ECO_RELEASE_SYNTH := $(ECO_RELEASE)/build/$(GRADE)/synth/vardar_ddnp.v
 
-# ECO name (ECO=abort takes eco/abort/*.patch), patches and folders.
+# ECO name, its folder of patches (ECO=NAME takes eco/NAME/*.patch) and build folders
 ECO ?=
+ECO_PATCH_DIR ?= eco/$(ECO)
 ECO_ROOT ?= build/eco/$(ECO)
-ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD := $(ECO_ROOT)/$(GRADE)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 # Each grade patches a copy of its own, so that both grades can run at once
@@ -27,11 +30,16 @@ ECO_SOURCES := rtl model models tb tests/bench tests/model design.json
 ECO_SOURCE_FILES = $(shell find $(ECO_SOURCES) -type f | sort)
 eco_rtl = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
-.PHONY: eco-start eco-start-check eco-source eco-synth eco-edits eco-layout eco-equiv eco-scan eco_functional_test_case
+.PHONY: eco-start eco-start-commit eco-start-check eco-source eco-synth eco-edits eco-layout eco-equiv eco-scan eco_functional_test_case
 
 # Start layout from the frozen sources
 eco-start:
 	$(MAKE) --no-print-directory ECO= LAST_STAGE=10_eco layout_final
+
+eco-start-commit:
+	@test -n "$(ECO_START_COMMIT)" || { echo "ECO START FAIL: set ECO_START_COMMIT to the release commit of the start layout"; exit 1; }
+	@git rev-parse --verify -q $(ECO_START_COMMIT)^{commit} > /dev/null \
+	  || { echo "ECO START FAIL: no commit $(ECO_START_COMMIT)"; exit 1; }
 
 # The same layout from the release commit, built once
 $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds:
@@ -42,7 +50,7 @@ $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds:
 	$(MAKE) -C $(ECO_RELEASE) --no-print-directory GRADE=$(GRADE) layout_final
 
 # The start must be the release's synthesized netlist and routed layout byte for byte
-eco-start-check: eco-start $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds
+eco-start-check: eco-start-commit eco-start $(ECO_RELEASE_LAYOUT)/vardar_ddnp.gds
 	@for pair in "$(ECO_START_SYNTH) $(ECO_RELEASE_SYNTH)" \
 	    "$(ECO_START_LAYOUT)/9_detail_route.def $(ECO_RELEASE_LAYOUT)/9_detail_route.def" \
 	    "$(ECO_START_LAYOUT)/final.def $(ECO_RELEASE_LAYOUT)/final.def"; do \
@@ -56,8 +64,8 @@ $(ECO_STAMPS)/source.hash: FORCE
 	$(call hash_inputs,$(ECO_SOURCE_FILES) $(ECO_PATCHES),$(ECO_PATCHES))
 
 $(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.hash
-	@test -n "$(ECO)" || { echo "name the ECO, such as ECO=abort"; exit 1; }
-	@test -n "$(ECO_PATCHES)" || { echo "no patch for ECO $(ECO) in eco/$(ECO)"; exit 1; }
+	@test -n "$(ECO)" || { echo "name the ECO, such as ECO=NAME with its patches in eco/NAME"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "no patch for ECO $(ECO) in $(ECO_PATCH_DIR)"; exit 1; }
 	@echo "== sources of ECO $(ECO) in $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)

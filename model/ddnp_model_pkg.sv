@@ -517,7 +517,8 @@ package ddnp_model_pkg;
     OP_WRITEBACK = 9,
     OP_RETRY = 10,
     OP_STATUS = 11,
-    OP_ECC_DIAG = 12
+    OP_ECC_DIAG = 12,
+    OP_ABORT = 13
   } opcode_t;
 
   localparam int ST_OK = 0;
@@ -526,6 +527,13 @@ package ddnp_model_pkg;
   localparam int ST_BUSY = 4;
   localparam int ST_LENGTH = 5;
   localparam int ST_DECISIONS = 6;
+  localparam int ST_ABORTED = 7;
+
+  // Where a retry ended, as status register 5 and the ABORTED response give it
+  localparam int END_WHOLE = 0;
+  localparam int END_RETRAIN = 1;
+  localparam int END_STORE = 2;
+  localparam int END_DETECTION = 3;
 
   class ddnp_model;
     int lane_count;
@@ -569,6 +577,24 @@ package ddnp_model_pkg;
     logic [31:0] retry_response;
     llr_t llr[2][$];
     llr_t lane_queue[3][$];
+
+    // What an abort needs of the running retry: its inputs, the start set as the copy read
+    // it, the error flags of every word it reads, and the LLR of every bit index
+    bit abort_requested;
+    int retry_n;
+    int retry_samples;
+    bit retry_samples_known;
+    int retry_end;
+    int retry_y[];
+    bit retry_b[];
+    ctx_t retry_start_words[CONTEXTS];
+    bit retry_word_single[];
+    bit retry_word_double[];
+    int retry_singles_low;
+    bit retry_double_low;
+    int retry_singles_high;
+    bit retry_double_high;
+    int llr_by_index[];
 
     // Bits of the last immediate response that the model predicts
     logic [31:0] response_mask;
@@ -624,9 +650,27 @@ package ddnp_model_pkg;
       retry_cycles_known = 1'b1;
       retry_from_unwritten = 1'b0;
       retry_response = '0;
+      abort_requested = 1'b0;
+      retry_n = 0;
+      retry_samples = 0;
+      retry_samples_known = 1'b1;
+      retry_end = END_WHOLE;
+      retry_singles_low = 0;
+      retry_double_low = 1'b0;
+      retry_singles_high = 0;
+      retry_double_high = 1'b0;
       response_mask = '1;
       for (int i = 0; i < 2; i++) llr[i].delete();
       for (int i = 0; i < 3; i++) lane_queue[i].delete();
+    endfunction
+
+    // Shift mode may leave any value in the working memory
+    function void forget_working_memory();
+      foreach (work_mem[i]) begin
+        taps_written[i] = 1'b0;
+        bias_written[i] = 1'b0;
+        var_written[i] = 1'b0;
+      end
     endfunction
 
     // Equalizer word with eq_valid high
@@ -681,6 +725,99 @@ package ddnp_model_pkg;
       retry_running = 1'b0;
       retry_cycles_known = (cycles >= 0);
       retry_cycles = (cycles < 0) ? 0 : cycles;
+      abort_requested = 1'b0;
+      retry_samples = retry_n;
+      retry_samples_known = 1'b1;
+      retry_end = END_WHOLE;
+      retry_singles_low = retry_singles;
+      retry_double_low = retry_double;
+      retry_singles_high = retry_singles;
+      retry_double_high = retry_double;
+    endfunction
+
+    // ABORTED response seen, with the phase that it gives. A retry that ended in the store load
+    // or in detection keeps the whole retrain, which start_retry already wrote. One that ended
+    // in the copy or retrain phase has its result set rewritten once K is known.
+    function void retry_aborted(int phase, int cycles, int samples = -1);
+      retry_running = 1'b0;
+      retry_cycles_known = (cycles >= 0);
+      retry_cycles = (cycles < 0) ? 0 : cycles;
+      abort_requested = 1'b0;
+      retry_end = phase;
+      for (int i = 0; i < 2; i++) llr[i].delete();
+      for (int i = 0; i < 3; i++) lane_queue[i].delete();
+      if (phase == END_RETRAIN) begin
+        retry_samples_known = 1'b0;
+        if (samples >= 0) set_abort_samples(samples);
+      end else begin
+        retry_samples = retry_n;
+        retry_samples_known = 1'b1;
+        retry_singles_low = retry_singles;
+        retry_double_low = retry_double;
+        retry_singles_high = retry_singles;
+        retry_double_high = retry_double;
+      end
+    endfunction
+
+    // K of a retry aborted in the copy or retrain phase: the result set becomes the start set
+    // retrained over samples 0 to K-1. The error count covers the words of those samples, and
+    // may also cover up to four sample words and two decision words fetched ahead.
+    function void set_abort_samples(int samples);
+      ctx_t set[CONTEXTS];
+      retry_samples = samples;
+      retry_samples_known = 1'b1;
+      set = retry_start_words;
+      retrain(retry_y, retry_b, samples, cfg, set);
+      for (int c = 0; c < CONTEXTS; c++) work_mem[8 * retry_result_set + c] = set[c];
+      count_read_words((samples + 3) / 4, (samples + 31) / 32, retry_singles_low, retry_double_low);
+      count_read_words((samples + 3) / 4 + 4, (samples + 31) / 32 + 2, retry_singles_high, retry_double_high);
+    endfunction
+
+    // Errors in the first sample and decision words of the last retry's sector
+    function void count_read_words(input int sample_count, input int decision_count, output int singles,
+                                   output bit double_err);
+      int sample_words;
+      int decision_words_all;
+      sample_words = (retry_n + 3) / 4;
+      decision_words_all = (retry_n + 31) / 32;
+      if (sample_count > sample_words) sample_count = sample_words;
+      if (decision_count > decision_words_all) decision_count = decision_words_all;
+      singles = 0;
+      double_err = 1'b0;
+      for (int i = 0; i < sample_count; i++) begin
+        if (retry_word_single[i]) singles++;
+        if (retry_word_double[i]) double_err = 1'b1;
+      end
+      for (int i = 0; i < decision_count; i++) begin
+        if (retry_word_single[sample_words + i]) singles++;
+        if (retry_word_double[sample_words + i]) double_err = 1'b1;
+      end
+    endfunction
+
+    // Status register 2 after the last retry: 1 when the value fits the words it may have read
+    function bit status2_fits(logic [23:0] value);
+      int singles;
+      singles = int'(value[15:0]);
+      if (value[23:17] != 0) return 1'b0;
+      if (singles < (retry_singles_low > 65535 ? 65535 : retry_singles_low)) return 1'b0;
+      if (singles > (retry_singles_high > 65535 ? 65535 : retry_singles_high)) return 1'b0;
+      if (value[16] && !retry_double_high) return 1'b0;
+      if (!value[16] && retry_double_low) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // LLR that the last accepted retry gives bit index, whichever lane sends it
+    function int llr_at(int index);
+      if (index < 0 || index >= llr_by_index.size()) return 99;
+      return llr_by_index[index];
+    endfunction
+
+    function logic [31:0] aborted_response(int phase, int cycles);
+      logic [23:0] data;
+      data = '0;
+      data[16:0] = 17'(cycles > 131071 ? 131071 : cycles);
+      data[18:17] = 2'(phase);
+      return respond(OP_RETRY, ST_ABORTED, data);
     endfunction
 
     function logic [31:0] respond(int opcode, int status, logic [23:0] data = '0);
@@ -710,6 +847,10 @@ package ddnp_model_pkg;
         end
         3: value[16:0] = 17'(retry_cycles);
         4: value[13:0] = {decision_mask, sample_mask};
+        5: begin
+          value[15:0] = 16'(retry_samples);
+          value[17:16] = 2'(retry_end);
+        end
         default: value = '0;
       endcase
       return value;
@@ -841,20 +982,30 @@ package ddnp_model_pkg;
 
         OP_STATUS: begin
           value = int'(word[2:0]);
-          if (value > 4) begin
+          if (value > 5) begin
             response = respond(opcode, ST_RANGE);
             return 1'b1;
           end
           response = respond(opcode, ST_OK, status_register(value));
 
-          // The retrain pass updates register 2 while it runs
-          if (retry_running && (value == 2 || value == 3)) response_mask = 32'hFF00_0000;
+          // The retrain pass updates register 2 while it runs, and an abort in the retrain
+          // phase leaves K and the error count to the block until K is read
+          if (retry_running && (value == 2 || value == 3 || value == 5)) response_mask = 32'hFF00_0000;
           if (value == 3 && !retry_cycles_known) response_mask = 32'hFF00_0000;
+          if (value == 5 && !retry_samples_known) response_mask = 32'hFF00_0000;
+          if (value == 2 && (!retry_samples_known || retry_singles_low != retry_singles_high ||
+                             retry_double_low != retry_double_high)) response_mask = 32'hFF00_0000;
         end
 
         OP_ECC_DIAG: begin
           sample_mask = word[6:0];
           decision_mask = word[13:7];
+          response = respond(opcode, ST_OK);
+        end
+
+        // With a retry running the OK follows the retry's own response
+        OP_ABORT: begin
+          if (retry_running) abort_requested = 1'b1;
           response = respond(opcode, ST_OK);
         end
 
@@ -920,18 +1071,31 @@ package ddnp_model_pkg;
       retry_double = 1'b0;
       y = new[4 * sample_words];
       b = new[32 * needed_words];
+      retry_word_single = new[sample_words + needed_words];
+      retry_word_double = new[sample_words + needed_words];
       for (int i = 0; i < sample_words; i++) begin
         secded_decode(sample_mem[i], data, single, double_err);
         if (single) retry_singles++;
         if (double_err) retry_double = 1'b1;
+        retry_word_single[i] = single;
+        retry_word_double[i] = double_err;
         for (int j = 0; j < 4; j++) y[4 * i + j] = int'($signed(data[8 * j +: 8]));
       end
       for (int i = 0; i < needed_words; i++) begin
         secded_decode(decision_mem[i], data, single, double_err);
         if (single) retry_singles++;
         if (double_err) retry_double = 1'b1;
+        retry_word_single[sample_words + i] = single;
+        retry_word_double[sample_words + i] = double_err;
         for (int j = 0; j < 32; j++) b[32 * i + j] = data[j];
       end
+
+      // Keep the inputs for an abort
+      retry_n = n;
+      retry_y = y;
+      retry_b = b;
+      retry_start_words = set;
+      abort_requested = 1'b0;
 
       // Retrain the result set and load the store
       retrain(y, b, n, cfg, set);
@@ -962,6 +1126,12 @@ package ddnp_model_pkg;
       end
       llr[0] = slot_zero;
       if (lane_count > 1) llr[1] = lane_queue[1];
+
+      // Index every LLR by its bit
+      llr_by_index = new[n];
+      for (int lane = 0; lane < lane_count; lane++) begin
+        foreach (lane_queue[lane][i]) llr_by_index[lane_queue[lane][i].index] = lane_queue[lane][i].value;
+      end
 
       retry_response = respond(OP_RETRY, ST_OK,
                                {6'(retry_singles > 63 ? 63 : retry_singles), retry_double, 17'd0});

@@ -51,9 +51,12 @@ module ddnp_packet_decoder (
   input  logic        retry_rsp_valid,
   input  logic [31:0] retry_rsp_data,
   output logic        retry_rsp_ack,
+  output logic        abort,
   input  logic [15:0] status_corrections,
   input  logic        status_double_error,
   input  logic [16:0] status_cycles,
+  input  logic [15:0] status_retrained,
+  input  logic [1:0]  status_end_phase,
 
   // working-memory host port
   output logic        host_rd_en,
@@ -77,6 +80,7 @@ module ddnp_packet_decoder (
   localparam logic [3:0] OP_RETRY      = 4'd10;
   localparam logic [3:0] OP_STATUS     = 4'd11;
   localparam logic [3:0] OP_ECC_DIAG   = 4'd12;
+  localparam logic [3:0] OP_ABORT      = 4'd13;
 
   localparam logic [3:0] ST_OK        = 4'd0;
   localparam logic [3:0] ST_UNKNOWN   = 4'd1;
@@ -102,12 +106,18 @@ module ddnp_packet_decoder (
   logic        load_command;
   logic        load_read;
   logic        rsp_taken;
+  logic        abort_waits;
+
+  // Hold an ABORT in the command register while a retry runs. The decode reads
+  // registers only, which keeps it off the long paths into the enables behind execute.
+  assign abort_waits = (opcode == OP_ABORT) & (retry_busy | retry_start_q);
+  assign abort = cmd_full_q & abort_waits;
 
   // Decode the handshakes
   assign accept = seq_cmd_valid & cmd_ready_q;
   assign rsp_taken = rsp_valid_q & seq_rsp_ready;
   assign load_retry = retry_rsp_valid & ~rsp_valid_q & ~read_issue_q & ~read_return_q;
-  assign execute = cmd_full_q & ~rsp_valid_q & ~retry_rsp_valid & ~read_issue_q & ~read_return_q;
+  assign execute = cmd_full_q & ~abort_waits & ~rsp_valid_q & ~retry_rsp_valid & ~read_issue_q & ~read_return_q;
   assign load_read = read_return_q;
 
   assign seq_cmd_ready = cmd_ready_q & ~rst;
@@ -197,6 +207,7 @@ module ddnp_packet_decoder (
       3'd2: status_data = {7'd0, status_double_error, status_corrections};
       3'd3: status_data = {7'd0, status_cycles};
       3'd4: status_data = {10'd0, decision_ecc_mask, sample_ecc_mask};
+      3'd5: status_data = {6'd0, status_end_phase, status_retrained};
       default: status_data = 24'd0;
     endcase
   end
@@ -271,11 +282,14 @@ module ddnp_packet_decoder (
         else do_retry = 1'b1;
       end
       OP_STATUS: begin
-        if (field_register > 3'd4) outcome = ST_RANGE;
+        if (field_register > 3'd5) outcome = ST_RANGE;
         else outcome_data = status_data;
       end
       OP_ECC_DIAG: begin
         do_ecc_diag = 1'b1;
+      end
+      OP_ABORT: begin
+        outcome = ST_OK;
       end
       default: begin
         outcome = ST_UNKNOWN;

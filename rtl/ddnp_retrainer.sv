@@ -6,6 +6,7 @@ module ddnp_retrainer (
   input  logic        scan_en,
 
   input  logic        start,
+  input  logic        stop,
   input  logic [15:0] n,
   input  logic [1:0]  start_set,
   input  logic [1:0]  result_set,
@@ -16,6 +17,7 @@ module ddnp_retrainer (
   input  logic [4:0]  k_v,
   output logic        busy,
   output logic        done,
+  output logic [15:0] remaining,
 
   output logic        smp_req,
   output logic [13:0] smp_addr,
@@ -93,13 +95,16 @@ module ddnp_retrainer (
         end
         COPY: begin
           copy_index <= copy_index + 4'd1;
+          // Enter the walk already draining when stopped during the copy
           if (copy_index == 4'd8) begin
             state <= WALK;
-            feeding <= 1'b1;
+            feeding <= ~stop;
+            if (stop) drain_left <= DRAIN_CYCLES;
           end
         end
         default: begin
-          if (take && fetch_last) begin
+          // End the feed after the last sample or on a stop
+          if ((take && fetch_last) || (feeding && stop)) begin
             feeding <= 1'b0;
             drain_left <= DRAIN_CYCLES;
           end
@@ -149,6 +154,7 @@ module ddnp_retrainer (
     .take         (take),
     .ready        (fetch_ready),
     .last         (fetch_last),
+    .remaining    (remaining),
     .sample       (sample),
     .decision     (decision),
     .corrections  (corrections),

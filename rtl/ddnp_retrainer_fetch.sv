@@ -27,6 +27,7 @@ module ddnp_retrainer_fetch (
   input  logic        take,
   output logic        ready,
   output logic        last,
+  output logic [15:0] remaining,
   output logic [7:0]  sample,
   output logic        decision,
 
@@ -78,6 +79,7 @@ module ddnp_retrainer_fetch (
 
   assign ready = (feed_left != 16'd0) && (smp_count != 3'd0) && (dec_count != 2'd0);
   assign last = (feed_left == 16'd1);
+  assign remaining = feed_left;
 
   // Select the head sample and decision
   always_comb begin

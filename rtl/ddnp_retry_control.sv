@@ -13,6 +13,7 @@ module ddnp_retry_control #(
   input  logic [1:0]          start_set,
   input  logic [1:0]          result_set,
   output logic                busy,
+  input  logic                abort,
 
   // retrainer
   output logic                retrain_start,
@@ -22,6 +23,8 @@ module ddnp_retry_control #(
   input  logic                retrain_busy,
   input  logic [15:0]         retrain_corrections,
   input  logic                retrain_double_error,
+  output logic                stop,
+  input  logic [15:0]         retrain_remaining,
 
   // parameter store
   output logic                store_load,
@@ -36,6 +39,7 @@ module ddnp_retry_control #(
   output logic [16*LANES-1:0] lane_end_bit,
   output logic [LANES-1:0]    lane_flush,
   input  logic [LANES-1:0]    lane_busy,
+  output logic                lane_clear,
 
   // LLR port activity
   input  logic                llr_moved,
@@ -46,10 +50,12 @@ module ddnp_retry_control #(
   output logic [31:0]         rsp_data,
   input  logic                rsp_ack,
 
-  // status registers 2 and 3
+  // status registers 2, 3 and 5
   output logic [15:0]         status_corrections,
   output logic                status_double_error,
-  output logic [16:0]         status_cycles
+  output logic [16:0]         status_cycles,
+  output logic [15:0]         status_retrained,
+  output logic [1:0]          status_end_phase
 );
 
   typedef enum logic [2:0] {
@@ -75,14 +81,28 @@ module ddnp_retry_control #(
   logic       store_load_q;
   logic       lane_start_q;
 
+  logic       aborting;
+  logic [2:0] lane_clear_left;
+  logic [1:0] end_phase;
+
   logic retrain_done;
   logic store_done;
   logic detect_done;
+  logic retrain_stopped;
+  logic clear_start;
+  logic clearing;
 
   // Detect the end of each phase
   assign retrain_done = ~retrain_start_q & ~retrain_busy;
   assign store_done = ~store_load_q & ~store_busy;
   assign detect_done = ~lane_start_q & ~(|lane_busy) & llr_empty;
+
+  // Let the job division finish too, so that the next retry finds it idle
+  assign retrain_stopped = retrain_done & (job_state == J_IDLE);
+
+  // Clear the lanes for six cycles, which covers the sample memory's read latency
+  assign clear_start = (state == S_DETECT) & abort & ~aborting & ~detect_done;
+  assign clearing = clear_start | (lane_clear_left != 3'd0);
 
   // Step through the phases
   always_ff @(posedge clk) begin
@@ -91,10 +111,14 @@ module ddnp_retry_control #(
       retrain_start_q <= 1'b0;
       store_load_q <= 1'b0;
       lane_start_q <= 1'b0;
+      aborting <= 1'b0;
+      lane_clear_left <= 3'd0;
+      end_phase <= 2'd0;
     end else begin
       retrain_start_q <= 1'b0;
       store_load_q <= 1'b0;
       lane_start_q <= 1'b0;
+      if (lane_clear_left != 3'd0) lane_clear_left <= lane_clear_left - 3'd1;
       case (state)
         S_IDLE: begin
           if (start) begin
@@ -103,19 +127,41 @@ module ddnp_retry_control #(
           end
         end
         S_RETRAIN: begin
-          if (retrain_done) begin
+          if (abort) begin
+            if (retrain_stopped) begin
+              state <= S_RESPOND;
+              end_phase <= 2'd1;
+            end
+          end else if (retrain_done) begin
             state <= S_LOAD;
             store_load_q <= 1'b1;
           end
         end
         S_LOAD: begin
           if (store_done & job_ready) begin
-            state <= S_DETECT;
-            lane_start_q <= 1'b1;
+            if (abort) begin
+              state <= S_RESPOND;
+              end_phase <= 2'd2;
+            end else begin
+              state <= S_DETECT;
+              lane_start_q <= 1'b1;
+            end
           end
         end
         S_DETECT: begin
-          if (detect_done) state <= S_RESPOND;
+          if (aborting) begin
+            if ((lane_clear_left == 3'd0) & llr_empty) begin
+              state <= S_RESPOND;
+              aborting <= 1'b0;
+              end_phase <= 2'd3;
+            end
+          end else if (detect_done) begin
+            state <= S_RESPOND;
+            end_phase <= 2'd0;
+          end else if (clear_start) begin
+            aborting <= 1'b1;
+            lane_clear_left <= 3'd5;
+          end
         end
         S_RESPOND: begin
           if (rsp_ack) state <= S_IDLE;
@@ -129,6 +175,17 @@ module ddnp_retry_control #(
   assign retrain_start = retrain_start_q;
   assign store_load = store_load_q;
   assign lane_start = lane_start_q;
+
+  // Register the stop and the lanes' clear
+  always_ff @(posedge clk) begin
+    if (rst) stop <= 1'b0;
+    else stop <= (state == S_RETRAIN) & abort & ~retrain_stopped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) lane_clear <= 1'b0;
+    else lane_clear <= clearing;
+  end
 
   // Hold the request
   logic        request_clk;
@@ -300,7 +357,18 @@ module ddnp_retry_control #(
       status_corrections <= retrain_corrections;
       status_double_error <= retrain_double_error;
     end else begin
-      status_cycles <= last_move_q;
+      status_cycles <= (end_phase != 2'd0) ? cycles_q : last_move_q;
+    end
+  end
+
+  // Record where the last retry ended
+  always_ff @(posedge status_clk) begin
+    if (rst) begin
+      status_retrained <= 16'd0;
+      status_end_phase <= 2'd0;
+    end else if (state == S_RESPOND) begin
+      status_retrained <= n_q - retrain_remaining;
+      status_end_phase <= end_phase;
     end
   end
 
@@ -309,6 +377,11 @@ module ddnp_retry_control #(
 
   assign corrections_reported = (|status_corrections[15:6]) ? 6'd63 : status_corrections[5:0];
   assign rsp_valid = (state == S_RESPOND);
-  assign rsp_data = {4'd10, 4'd0, corrections_reported, status_double_error, last_move_q};
+
+  // Report an aborted retry with the count that has run up to this cycle
+  always_comb begin
+    if (end_phase != 2'd0) rsp_data = {4'd10, 4'd7, 5'd0, end_phase, cycles_q};
+    else rsp_data = {4'd10, 4'd0, corrections_reported, status_double_error, last_move_q};
+  end
 
 endmodule

@@ -107,9 +107,12 @@ module vardar_ddnp #(
   logic        retry_rsp_valid;
   logic [31:0] retry_rsp_data;
   logic        retry_rsp_ack;
+  logic        retry_abort;
   logic [15:0] status_corrections;
   logic        status_double_error;
   logic [16:0] status_cycles;
+  logic [15:0] status_retrained;
+  logic [1:0]  status_end_phase;
 
   // Working-memory host port
   logic        decoder_rd_en;
@@ -164,9 +167,12 @@ module vardar_ddnp #(
     .retry_rsp_valid     (retry_rsp_valid),
     .retry_rsp_data      (retry_rsp_data),
     .retry_rsp_ack       (retry_rsp_ack),
+    .abort               (retry_abort),
     .status_corrections  (status_corrections),
     .status_double_error (status_double_error),
     .status_cycles       (status_cycles),
+    .status_retrained    (status_retrained),
+    .status_end_phase    (status_end_phase),
     .host_rd_en          (decoder_rd_en),
     .host_rd_addr        (decoder_rd_addr),
     .host_rd_data        (host_rd_data),
@@ -266,6 +272,8 @@ module vardar_ddnp #(
   logic        retrain_busy;
   logic [15:0] retrain_corrections;
   logic        retrain_double_error;
+  logic        retrain_stop;
+  logic [15:0] retrain_remaining;
 
   // Give the working memory to the store during a retry and to the decoder between retries
   assign host_rd_en = retry_busy ? store_rd_en : decoder_rd_en;
@@ -277,6 +285,7 @@ module vardar_ddnp #(
     .rst          (rst),
     .scan_en      (scan_en),
     .start        (retrain_start),
+    .stop         (retrain_stop),
     .n            (retrain_n),
     .start_set    (retrain_start_set),
     .result_set   (retrain_result_set),
@@ -289,6 +298,7 @@ module vardar_ddnp #(
     /* verilator lint_off PINCONNECTEMPTY */
     .done         (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .remaining    (retrain_remaining),
     .smp_req      (sample_rd_req[0]),
     .smp_addr     (sample_rd_addr[13:0]),
     .smp_gnt      (sample_rd_gnt[0]),
@@ -368,11 +378,17 @@ module vardar_ddnp #(
   logic [LANES-1:0]    lane_llr_ready;
   logic [6*LANES-1:0]  lane_llr_value;
   logic [16*LANES-1:0] lane_llr_index;
+  logic                lane_clear;
+  logic                lane_reset;
+
+  // Clear the lanes with the reset, or for six cycles on an abort in detection. The OR
+  // opens the lanes' clock gates for the clear as the reset does.
+  assign lane_reset = rst | lane_clear;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     ddnp_lane u_lane (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (lane_reset),
       .scan_en          (scan_en),
       .start            (lane_start),
       .first_sample     (lane_first_sample[16*i +: 16]),
@@ -417,6 +433,7 @@ module vardar_ddnp #(
     .start_set            (retry_start_set),
     .result_set           (retry_result_set),
     .busy                 (retry_busy),
+    .abort                (retry_abort),
     .retrain_start        (retrain_start),
     .retrain_n            (retrain_n),
     .retrain_start_set    (retrain_start_set),
@@ -424,6 +441,8 @@ module vardar_ddnp #(
     .retrain_busy         (retrain_busy),
     .retrain_corrections  (retrain_corrections),
     .retrain_double_error (retrain_double_error),
+    .stop                 (retrain_stop),
+    .retrain_remaining    (retrain_remaining),
     .store_load           (store_load),
     .store_set            (store_set),
     .store_busy           (store_busy),
@@ -434,6 +453,7 @@ module vardar_ddnp #(
     .lane_end_bit         (lane_end_bit),
     .lane_flush           (lane_flush),
     .lane_busy            (lane_busy),
+    .lane_clear           (lane_clear),
     .llr_moved            (llr_moved),
     .llr_empty            (llr_empty),
     .rsp_valid            (retry_rsp_valid),
@@ -441,7 +461,9 @@ module vardar_ddnp #(
     .rsp_ack              (retry_rsp_ack),
     .status_corrections   (status_corrections),
     .status_double_error  (status_double_error),
-    .status_cycles        (status_cycles)
+    .status_cycles        (status_cycles),
+    .status_retrained     (status_retrained),
+    .status_end_phase     (status_end_phase)
   );
 
   ddnp_llr_output #(

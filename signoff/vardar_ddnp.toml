@@ -19,3 +19,10 @@ vars = { GRADE = "900mhz" }
 name = "shift"
 sdc = ["constraints/vardar_ddnp.sdc"]
 vars = { GRADE = "900mhz" }
+
+# Release 1.3 is a new layout of release 1.2's function, which integration
+# swaps in for release 1.2's block of the same grade
+[frozen]
+start = "build/900mhz/frozen_start/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the block replaces release 1.2's layout of the same grade in place, so its pins, pin order and outline stay as they were"

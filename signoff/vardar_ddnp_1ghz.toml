@@ -21,8 +21,9 @@ name = "shift"
 sdc = ["constraints/vardar_ddnp.sdc"]
 vars = { GRADE = "1ghz" }
 
-# The grade replaces the 900 MHz block in place: same outline, pins and pin order
+# Release 1.3 is a new layout of release 1.2's function, which integration
+# swaps in for release 1.2's block of the same grade
 [frozen]
-start = "build/900mhz/layout/final.def"
+start = "build/1ghz/frozen_start/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the 1.0 GHz grade is pin-compatible with the 900 MHz grade, so integration can swap one for the other"
+reason = "the block replaces release 1.2's layout of the same grade in place, so its pins, pin order and outline stay as they were"

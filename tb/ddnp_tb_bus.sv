@@ -3,6 +3,7 @@
 module ddnp_tb_bus (
   input  logic         fab_clk,
   input  logic         reset_request,
+  input  logic         hold_checks,
   input  int           mark_edge,
   output logic         fab_rst_n,
   output logic [287:0] bm_in,
@@ -18,6 +19,7 @@ module ddnp_tb_bus (
   logic         sync1;
   int           edges;
   int           reset_edges;
+  int           hold_edges;
 
   // Marked word of the last fabric reset
   logic [287:0] mark_word;
@@ -36,6 +38,7 @@ module ddnp_tb_bus (
     sync1 = 1'b0;
     edges = 0;
     reset_edges = 0;
+    hold_edges = 0;
     errors = 0;
     checked = 0;
     marks_checked = 0;
@@ -55,8 +58,13 @@ module ddnp_tb_bus (
   // Work between edges, so every value here belongs to exactly one edge
   always @(negedge fab_clk) begin
 
+    // In shift mode the netlist's stages take their scan inputs, so bm_out is judged again only
+    // once two edges have refilled both stages
+    if (hold_checks) hold_edges = 3;
+    else if (hold_edges > 0) hold_edges--;
+
     // Compare the output of the last edge
-    if (edges >= 3) begin
+    if (edges >= 3 && hold_edges == 0) begin
       if ($isunknown(bm_out)) begin
         fail("bm_out is unknown");
       end else if (bm_out !== stage2) begin

@@ -15,6 +15,7 @@ package ddnp_tb_pkg;
   localparam logic [3:0] OP_RETRY      = 4'd10;
   localparam logic [3:0] OP_STATUS     = 4'd11;
   localparam logic [3:0] OP_ECC_DIAG   = 4'd12;
+  localparam logic [3:0] OP_ABORT      = 4'd13;
 
   // Status codes
   localparam logic [3:0] ST_OK        = 4'd0;
@@ -23,6 +24,7 @@ package ddnp_tb_pkg;
   localparam logic [3:0] ST_BUSY      = 4'd4;
   localparam logic [3:0] ST_LENGTH    = 4'd5;
   localparam logic [3:0] ST_DECISIONS = 4'd6;
+  localparam logic [3:0] ST_ABORTED   = 4'd7;
 
   typedef enum int {
     NOISE_GAUSS,
@@ -120,6 +122,10 @@ package ddnp_tb_pkg;
     word[6:0] = 7'(sample_mask);
     word[13:7] = 7'(decision_mask);
     return word;
+  endfunction
+
+  function automatic logic [31:0] cmd_abort();
+    return {OP_ABORT, 28'd0};
   endfunction
 
   function automatic int sat8(int value);

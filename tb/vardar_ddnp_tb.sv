@@ -74,6 +74,7 @@ module vardar_ddnp_tb #(
 
   // Fabric side
   logic fab_reset_request;
+  logic shift_hold;
   int   bus_mark_edge;
   int   bus_errors;
   int   bus_checked;
@@ -82,6 +83,7 @@ module vardar_ddnp_tb #(
   ddnp_tb_bus bus (
     .fab_clk       (fab_clk),
     .reset_request (fab_reset_request),
+    .hold_checks   (shift_hold),
     .mark_edge     (bus_mark_edge),
     .fab_rst_n     (fab_rst_n),
     .bm_in         (bm_in),
@@ -121,7 +123,14 @@ module vardar_ddnp_tb #(
   bit          edge_dec_armed;
   logic [31:0] edge_dec;
   bit          edge_llr_armed;
+  bit          edge_rsp_armed;
+  bit          edge_eq_armed;
+  logic [31:0] edge_eq;
+  bit          edge_eq_start;
+  bit          edge_eq_end;
   bit          first_access_pending;
+  bit          held_access;
+  int          lost_responses;
 
   // Port drivers
   typedef struct {
@@ -171,6 +180,25 @@ module vardar_ddnp_tb #(
   logic [31:0] rsp_held;
   bit [1:0]    llr_waiting;
   logic [21:0] llr_held[2];
+  int          retry_first_llr_cycle;
+
+  // Abort. The expected end is -1 with no abort planned, 0 for a retry that must still end
+  // whole, else the phase that the ABORTED response must give.
+  string       case_label;
+  int          abort_expect_phase;
+  int          abort_bound;
+  bit          abort_llr_high;
+  int          abort_at_cycle;
+  int          abort_taken_cycle;
+  int          retry_load_cycle;
+  int          retry_end_status;
+  logic [31:0] retry_end_word;
+  bit          rsp_seen_valid;
+  bit          rsp_moved_last;
+  bit          llr_hold_last;
+  int          llr_release_cycle;
+  logic [23:0] last_status5;
+  int          status2_checked;
 
   // Current sector
   bit          sector_bits[];
@@ -213,7 +241,15 @@ module vardar_ddnp_tb #(
     edge_dec_armed = 1'b0;
     edge_dec = '0;
     edge_llr_armed = 1'b0;
+    edge_rsp_armed = 1'b0;
+    edge_eq_armed = 1'b0;
+    edge_eq = '0;
+    edge_eq_start = 1'b0;
+    edge_eq_end = 1'b0;
     first_access_pending = 1'b0;
+    held_access = 1'b0;
+    lost_responses = 0;
+    shift_hold = 1'b0;
     bus_mark_edge = 0;
     cmd_gap_percent = 0;
     dec_gap_percent = 0;
@@ -237,6 +273,22 @@ module vardar_ddnp_tb #(
     rsp_held = '0;
     llr_waiting = '0;
     llr_held = '{22'd0, 22'd0};
+    retry_first_llr_cycle = -1;
+    case_label = "";
+    abort_expect_phase = -1;
+    abort_bound = 0;
+    abort_llr_high = 1'b0;
+    abort_at_cycle = -1;
+    abort_taken_cycle = -1;
+    retry_load_cycle = -1;
+    retry_end_status = -1;
+    retry_end_word = '0;
+    rsp_seen_valid = 1'b0;
+    rsp_moved_last = 1'b0;
+    llr_hold_last = 1'b0;
+    llr_release_cycle = 0;
+    last_status5 = '0;
+    status2_checked = 0;
   end
 
   // Clocks
@@ -264,6 +316,7 @@ module vardar_ddnp_tb #(
   // Reporting
   function automatic void fail(string text);
     errors++;
+    if (case_label != "") text = {case_label, ": ", text};
     if (errors <= 25) $error("[%0d] %s", cycle, text);
     if (errors == 25) $display("ERROR further messages suppressed");
   endfunction
@@ -295,11 +348,28 @@ module vardar_ddnp_tb #(
     last_retry_cycles = 0;
     rsp_waiting = 1'b0;
     llr_waiting = '0;
+    abort_taken_cycle = -1;
+    abort_at_cycle = -1;
+    llr_hold_last = 1'b0;
   endfunction
 
   function automatic void issue_command(logic [31:0] word);
     logic [31:0] response;
     bit          immediate;
+
+    // The decoder holds a taken ABORT, and takes nothing else, until the retry has answered
+    if (retry_pending && abort_taken_cycle >= 0) begin
+      fail($sformatf("command %s taken %0d edges after an ABORT that still waits for the retry's response",
+                     hex(word), cycle - abort_taken_cycle));
+    end
+    if (retry_pending && word[31:28] == OP_ABORT && abort_taken_cycle < 0) begin
+      abort_taken_cycle = cycle;
+      $display("[%0d] ABORT taken %0d edges after the RETRY, %0d + %0d LLRs moved", cycle,
+               cycle - retry_accept_cycle, llrs_moved[0], llrs_moved[1]);
+    end
+    if (word[31:28] == OP_RETRY && !model.retry_samples_known) begin
+      fail("RETRY taken before K of the aborted retry was read, so the model cannot follow it");
+    end
     immediate = model.command(word, response);
     cmds_moved++;
     if (immediate) begin
@@ -308,6 +378,10 @@ module vardar_ddnp_tb #(
       retry_pending = 1'b1;
       retry_accept_cycle = cycle;
       retry_last_llr_cycle = cycle;
+      retry_first_llr_cycle = -1;
+      retry_load_cycle = -1;
+      retry_end_status = -1;
+      abort_taken_cycle = -1;
       llrs_moved = '{0, 0};
       $display("[%0d] retry accepted: N=%0d, set %0d to %0d, expecting %0d + %0d LLRs", cycle,
                word[15:0], word[17:16], word[19:18], model.llr[0].size(), model.llr[1].size());
@@ -321,6 +395,8 @@ module vardar_ddnp_tb #(
     int          measured;
     measured = retry_last_llr_cycle - retry_accept_cycle;
     expected = model.retry_response;
+    retry_end_status = ST_OK;
+    retry_end_word = data;
     if (model.llr[0].size() != 0 || model.llr[1].size() != 0) begin
       fail($sformatf("retry response with %0d + %0d LLRs still expected", model.llr[0].size(),
                      model.llr[1].size()));
@@ -361,6 +437,91 @@ module vardar_ddnp_tb #(
                      hex(expected), hex(entry.mask)));
     end
     if (entry.command[31:28] == OP_WRITEBACK && expected[27:24] == ST_OK) writeback_confirmed = 1'b1;
+
+    // K and the error count of a retry aborted in the copy or retrain phase come from the block,
+    // within the limits that the model sets
+    if (entry.command[31:28] == OP_STATUS && entry.command[2:0] == 3'd5 && data[27:24] == ST_OK) begin
+      last_status5 = data[23:0];
+      if (!model.retry_samples_known && !model.retry_running) begin
+        if (data[17:16] != 2'd1 || int'(data[15:0]) > model.retry_n) begin
+          fail($sformatf("status 5 reads %s after an abort in the copy or retrain phase: phase %0d, K = %0d of N = %0d",
+                         hex(data), data[17:16], data[15:0], model.retry_n));
+        end
+        model.set_abort_samples(int'(data[15:0]));
+      end
+    end
+    if (entry.command[31:28] == OP_STATUS && entry.command[2:0] == 3'd2 && data[27:24] == ST_OK &&
+        entry.mask != 32'hFFFF_FFFF && !model.retry_running && model.retry_end == ddnp_model_pkg::END_RETRAIN) begin
+      status2_checked++;
+      if (!model.retry_samples_known) begin
+        fail("status 2 answered before status 5 gave K");
+      end else if (!model.status2_fits(data[23:0])) begin
+        fail($sformatf("status 2 reads %0d single errors, double %0d, after an abort at K = %0d: expected %0d to %0d, double %0d to %0d",
+                       data[15:0], data[16], model.retry_samples, model.retry_singles_low, model.retry_singles_high,
+                       model.retry_double_low, model.retry_double_high));
+      end
+    end
+  endfunction
+
+  // A retry response has just been loaded into the response register. An ABORTED one ends the
+  // retry here, so that the model holds the aborted state before the next command is taken.
+  function automatic void retry_loaded(logic [31:0] data);
+    int   measured;
+    int   phase;
+    retry_load_cycle = cycle - 1;
+    if (data[27:24] == ST_OK) begin
+      if (abort_expect_phase > 0) begin
+        fail($sformatf("retry ended whole with %s, expected ABORTED in phase %0d (ABORT taken %0d edges after the RETRY)",
+                       hex(data), abort_expect_phase, abort_taken_cycle - retry_accept_cycle));
+      end
+      return;
+    end
+
+    // Phase, count and bound
+    measured = retry_load_cycle - 1 - retry_accept_cycle;
+    phase = int'(data[18:17]);
+    if (abort_taken_cycle < 0) fail($sformatf("retry answered %s with no ABORT taken", hex(data)));
+    if (abort_expect_phase == 0) begin
+      fail($sformatf("retry answered %s, expected OK with its full data for an ABORT taken at the edge of the last LLR or later",
+                     hex(data)));
+    end else if (abort_expect_phase > 0 && phase != abort_expect_phase) begin
+      fail($sformatf("ABORTED response %s gives phase %0d, expected %0d", hex(data), phase, abort_expect_phase));
+    end
+    if (data[23:19] != 5'd0) fail($sformatf("ABORTED response %s has bits 23:19 set", hex(data)));
+    if (int'(data[16:0]) != ((measured > 131071) ? 131071 : measured)) begin
+      fail($sformatf("ABORTED response reports %0d cycles, the testbench counts %0d edges from the RETRY to the edge before the load",
+                     data[16:0], measured));
+    end
+    if (abort_taken_cycle >= 0 && abort_bound > 0 && retry_load_cycle - abort_taken_cycle > abort_bound) begin
+      fail($sformatf("ABORTED response loaded %0d edges after the ABORT, limit %0d", retry_load_cycle - abort_taken_cycle,
+                     abort_bound));
+    end
+    $display("[%0d] retry aborted: phase %0d, %0d cycles, response loaded %0d edges after the ABORT, %0d + %0d LLRs moved",
+             cycle, phase, measured, retry_load_cycle - abort_taken_cycle, llrs_moved[0], llrs_moved[1]);
+
+    // LLRs: none before detection, and every one moved before the load
+    if (phase != 3 && llrs_moved[0] + llrs_moved[1] != 0) begin
+      fail($sformatf("%0d LLRs moved in a retry aborted in phase %0d", llrs_moved[0] + llrs_moved[1], phase));
+    end
+    if (llrs_moved[0] + llrs_moved[1] != 0 && retry_last_llr_cycle >= retry_load_cycle) begin
+      fail($sformatf("LLR moved at edge %0d, not before the response was loaded at edge %0d", retry_last_llr_cycle,
+                     retry_load_cycle));
+    end
+    if (llr_valid != 2'b00) fail($sformatf("LLRs still offered (llr_valid %b) when the ABORTED response was loaded", llr_valid));
+    if (abort_llr_high && abort_taken_cycle >= 0 && llrs_moved[0] + llrs_moved[1] != 0 &&
+        retry_last_llr_cycle > abort_taken_cycle + 4) begin
+      fail($sformatf("last LLR moved %0d edges after the ABORT with llr_ready high, limit 4", retry_last_llr_cycle - abort_taken_cycle));
+    end
+
+    // Model and scoreboard
+    if (phase < 1 || phase > 3) phase = (abort_expect_phase > 0) ? abort_expect_phase : 1;
+    last_retry_cycles = (measured > 131071) ? 131071 : measured;
+    model.retry_aborted(phase, int'(data[16:0]));
+    retries_done++;
+    retry_pending = 1'b0;
+    retry_end_status = ST_ABORTED;
+    retry_end_word = data;
+    rsp_expected.push_front('{command: {OP_RETRY, 28'd0}, response: data, mask: 32'hFFFF_FFFF});
   endfunction
 
   function automatic void check_llr(int slot);
@@ -376,10 +537,11 @@ module vardar_ddnp_tb #(
     end
     expected = model.llr[slot].pop_front();
     llrs_moved[slot]++;
+    if (retry_first_llr_cycle < 0) retry_first_llr_cycle = cycle;
     retry_last_llr_cycle = cycle;
     if (index != expected.index || value != expected.value) begin
-      fail($sformatf("slot %0d LLR %0d: index %0d value %0d, expected index %0d value %0d", slot,
-                     llrs_moved[slot] - 1, index, value, expected.index, expected.value));
+      fail($sformatf("slot %0d LLR %0d: index %0d value %0d, expected index %0d value %0d (the model gives %0d for index %0d)",
+                     slot, llrs_moved[slot] - 1, index, value, expected.index, expected.value, model.llr_at(index), index));
     end
   endfunction
 
@@ -432,7 +594,14 @@ module vardar_ddnp_tb #(
     reset_edge = !sync1;
     reset_window = reset_edge || previous_reset_edge;
     if (cycle >= 4) checks_on = 1'b1;
-    if (checks_on) check_outputs(reset_window);
+    if (checks_on && !shift_hold) check_outputs(reset_window);
+
+    // Note each retry response as it is loaded
+    if (checks_on && !shift_hold && !reset_window && retry_pending && seq_rsp_valid === 1'b1 &&
+        (!rsp_seen_valid || rsp_moved_last) && seq_rsp_data[31:28] == OP_RETRY &&
+        (seq_rsp_data[27:24] == ST_OK || seq_rsp_data[27:24] == ST_ABORTED)) begin
+      retry_loaded(seq_rsp_data);
+    end
 
     // Enter reset
     if (checks_on && reset_edge && !previous_reset_edge) begin
@@ -453,6 +622,13 @@ module vardar_ddnp_tb #(
     // reset then loses.
     reset_low_edges = rst_n ? 0 : reset_low_edges + 1;
     lost_edge = checks_on && (reset_low_edges == 1 || reset_low_edges == 2);
+
+    // A command held valid through the reset is the first access, at the same edge
+    if (normal_edges == 1 && held_access && seq_cmd_valid) begin
+      $display("[%0d] command %s held through the reset, first access after it", cycle, hex(seq_cmd_data));
+      first_access_pending = 1'b1;
+      held_access = 1'b0;
+    end
 
     // Send the queued access in the cycle after edge 3 of the release
     if (normal_edges == 1 && cmd_after_reset.size() != 0 && !seq_cmd_valid) begin
@@ -498,6 +674,19 @@ module vardar_ddnp_tb #(
     seq_rsp_ready = int'($urandom_range(99)) < rsp_ready_percent;
     llr_ready = int'($urandom_range(99)) < llr_ready_percent;
 
+    // ABORT at a chosen edge
+    if (abort_at_cycle == cycle) begin
+      if (seq_cmd_valid) fail($sformatf("sequencer busy with %s at the edge chosen for the ABORT", hex(seq_cmd_data)));
+      seq_cmd_data = cmd_abort();
+      seq_cmd_valid = 1'b1;
+    end
+
+    // Keep the retry's last LLRs in their slots until the chosen edge
+    if (llr_hold_last && cycle < llr_release_cycle && model.llr[0].size() + model.llr[1].size() > 0 &&
+        int'(llr_valid[0]) + int'(llr_valid[1]) >= model.llr[0].size() + model.llr[1].size()) begin
+      llr_ready = 1'b0;
+    end
+
     // Offer the armed transfers at the chosen edge of the reset, and hold the LLRs until then
     if (edge_offer != 0 && reset_low_edges == edge_offer) begin
       if (edge_cmd_armed) begin
@@ -513,9 +702,31 @@ module vardar_ddnp_tb #(
       end
     end
     if (edge_llr_armed) llr_ready = (edge_offer != 0 && reset_low_edges == edge_offer);
+    if (edge_rsp_armed) begin
+      seq_rsp_ready = (reset_low_edges == edge_offer);
+      if (reset_low_edges > edge_offer) edge_rsp_armed = 1'b0;
+    end
+    if (edge_eq_armed && edge_offer != 0 && reset_low_edges == edge_offer) begin
+      eq_sample = edge_eq;
+      eq_valid = 1'b1;
+      eq_sector_start = edge_eq_start;
+      eq_sector_end = edge_eq_end;
+      edge_eq_armed = 1'b0;
+      $display("[%0d] equalizer word %s (start %0d, end %0d) at edge %0d of the reset", cycle, hex(edge_eq),
+               edge_eq_start, edge_eq_end, reset_low_edges);
+    end
+
+    // In shift mode the netlist's outputs follow the chains, so no transfer may happen
+    if (shift_hold) begin
+      seq_rsp_ready = 1'b0;
+      llr_ready = 1'b0;
+      scan_in = 16'($urandom());
+    end else begin
+      scan_in = '0;
+    end
 
     // Transfers at the next edge
-    if (!reset_edge && checks_on) begin
+    if (!reset_edge && checks_on && !shift_hold) begin
       if (first_access_pending) begin
         if (!(seq_cmd_valid && seq_cmd_ready)) fail("first command after the reset not taken at the first edge allowed");
         first_access_pending = 1'b0;
@@ -539,6 +750,10 @@ module vardar_ddnp_tb #(
                    reset_low_edges);
           lost_llrs += int'(llr_valid[0]) + int'(llr_valid[1]);
         end
+        if (seq_rsp_valid && seq_rsp_ready) begin
+          $display("[%0d] response %s moved at edge %0d of the reset", cycle, hex(seq_rsp_data), reset_low_edges);
+          lost_responses++;
+        end
       end else begin
         if (eq_valid) model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
         if (dec_valid && dec_ready) begin
@@ -551,10 +766,16 @@ module vardar_ddnp_tb #(
           cmd_moved = 1'b1;
         end
       end
+      if (abort_at_cycle == cycle) begin
+        if (!(seq_cmd_valid && seq_cmd_ready)) fail($sformatf("ABORT not taken at the chosen edge %0d", cycle));
+        abort_at_cycle = -1;
+      end
       if (llr_valid[0] && llr_ready) check_llr(0);
       if (llr_valid[1] && llr_ready) check_llr(1);
       if (seq_rsp_valid && seq_rsp_ready) check_response(seq_rsp_data);
     end
+    rsp_seen_valid = seq_rsp_valid === 1'b1 && !reset_window;
+    rsp_moved_last = seq_rsp_valid === 1'b1 && seq_rsp_ready;
     rsp_waiting = seq_rsp_valid && !seq_rsp_ready && !reset_edge;
     rsp_held = seq_rsp_data;
     llr_waiting[0] = llr_valid[0] && !llr_ready && !reset_edge;
@@ -620,9 +841,13 @@ module vardar_ddnp_tb #(
     settle(4);
   endtask
 
+  // A pulse shorter than the synchronizer leaves sync1 high at first, so wait for the reset to
+  // be counted before waiting for its end
   task automatic compute_reset(int cycles);
+    int resets_before;
+    resets_before = reset_count;
     reset_request = cycles;
-    while (reset_request != 0 || !sync1 || normal_edges < 3) @(posedge clk);
+    while (reset_request != 0 || reset_count == resets_before || !sync1 || normal_edges < 3) @(posedge clk);
   endtask
 
   task automatic fabric_reset(int cycles);
@@ -986,7 +1211,7 @@ module vardar_ddnp_tb #(
 
     step("unknown opcodes");
     send_expect(32'h0123_4567, ST_UNKNOWN);
-    send_expect(32'hD000_0000, ST_UNKNOWN);
+    send_expect(32'hE000_0000, ST_UNKNOWN);
     send_expect(32'hE5A5_A5A5, ST_UNKNOWN);
     send_expect(32'hFFFF_FFFF, ST_UNKNOWN);
 
@@ -1003,7 +1228,8 @@ module vardar_ddnp_tb #(
     send_expect(cmd_param_var(31, 65535), ST_OK);
     send_expect(cmd_param_read(31, 2), ST_OK);
     send_expect(cmd_param_read(4, 3), ST_RANGE);
-    send_expect(cmd_status(5), ST_RANGE);
+    send_expect(cmd_status(5), ST_OK);
+    send_expect(cmd_status(6), ST_RANGE);
     send_expect(cmd_status(7), ST_RANGE);
     send_expect(cmd_writeback(0), ST_RANGE);
     send_expect(cmd_writeback(1281), ST_RANGE);
@@ -1564,8 +1790,652 @@ module vardar_ddnp_tb #(
     check_convergence(2, 12, 4, 4, 75, 18, 38);
   endtask
 
-  // Run
+  // Abort cases
+
+  int abort_k[$];
+  int abort_offset[$];
+
+  function automatic int llrs_total_retry();
+    return llrs_moved[0] + llrs_moved[1];
+  endfunction
+
+  function automatic int llrs_left();
+    return model.llr[0].size() + model.llr[1].size();
+  endfunction
+
+  task automatic wait_abort_taken(int limit);
+    int waited;
+    waited = 0;
+    while (abort_taken_cycle < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (abort_taken_cycle < 0) fail($sformatf("ABORT not taken within %0d edges", limit));
+  endtask
+
+  task automatic wait_retry_end(int limit);
+    int waited;
+    waited = 0;
+    while (retry_pending && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (retry_pending) fail($sformatf("no response to the RETRY within %0d edges", limit));
+  endtask
+
+  // Read every part of every working-memory word and compare it with the model
+  task automatic read_back_memory();
+    int errors_before;
+    errors_before = errors;
+    for (int word = 0; word < 32; word++) begin
+      for (int part = 0; part < 3; part++) cmd_queue.push_back(cmd_param_read(word, part));
+    end
+    wait_commands();
+    $display("[%0d] working memory read back: %0d mismatches", cycle, errors - errors_before);
+  endtask
+
+  task automatic begin_case(string label);
+    case_label = "";
+    step(label);
+    case_label = label;
+  endtask
+
+  // ABORT with no retry running, with capture armed, during a capture and during a write-back.
+  // Statuses 0 to 5 must read the same before and after it.
+  task automatic abort_without_retry();
+    string       labels[4];
+    logic [31:0] status_before[6];
+    labels = '{"ABORT with no retry running", "ABORT with capture armed", "ABORT during a capture",
+               "ABORT during a write-back"};
+    new_sector(512, NOISE_GAUSS, 7);
+    for (int index = 0; index < 4; index++) begin
+      case (index)
+        1: begin
+          send_expect(cmd_ecc_diag(7'h08, 7'h40), ST_OK);
+          send_expect(cmd_arm(), ST_OK);
+        end
+        2: begin
+          push_words(0, 199, 0, 1'b1, 1'b0);
+          wait_eq();
+          settle(8);
+        end
+        3: begin
+          push_words(200, 511, 5, 1'b0, 1'b1);
+          wait_eq();
+          settle();
+          send_expect(cmd_writeback(64), ST_OK);
+          push_decisions(2048, 10, 2, 0, 30);
+          wait_dec();
+          settle(8);
+        end
+        default: ;
+      endcase
+      begin_case(labels[index]);
+      for (int r = 0; r < 6; r++) begin
+        send(cmd_status(r));
+        status_before[r] = last_response;
+      end
+      send(cmd_abort());
+      if (last_response !== {OP_ABORT, ST_OK, 24'd0}) fail($sformatf("ABORT answered %s, expected %s", hex(last_response), hex({OP_ABORT, ST_OK, 24'd0})));
+      for (int r = 0; r < 6; r++) begin
+        send(cmd_status(r));
+        if (last_response !== status_before[r]) begin
+          fail($sformatf("status %0d reads %s after the ABORT, %s before it", r, hex(last_response), hex(status_before[r])));
+        end
+      end
+      case_label = "";
+    end
+
+    // Finish the write-back
+    push_decisions(2048, 0, 0, 30, 34);
+    wait_dec();
+    settle();
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    read_status();
+  endtask
+
+  // Each case runs a RETRY of n bits from one set to another and places an ABORT. The RETRY
+  // must get one response, and the ABORT OK after it. Statuses 5, 2, 3 and 0 and the next
+  // RETRY, from the aborted result set, queue behind the ABORT; the whole working memory is
+  // read back once that RETRY has ended.
+  task automatic abort_during_retry(int first_llr);
+    string labels[12];
+    int    phases[12];
+    int    bounds[12];
+    int    lengths[12];
+    int    start_sets[12];
+    int    result_sets[12];
+    int    next_sets[12];
+    int    n;
+    int    offset;
+    int    offered;
+    int    moved_before;
+    int    target;
+    int    stable;
+    int    outcome;
+    int    samples;
+    int    phase;
+    int    start_cycle;
+    bit [1:0] slot_offered;
+    int    slot_before[2];
+    labels = '{"ABORT in the copy phase", "ABORT in the copy phase, start set equal to result set",
+               "ABORT in the retrain phase, 300 edges in", "ABORT in the retrain phase, 760 edges in, in place",
+               "two ABORTs in a row, in the retrain phase", "ABORT in the store load",
+               "ABORT in detection, 200 LLRs in", "ABORT in detection with llr_ready held low",
+               "ABORT while the response register is full", "ABORT in the drain, three or four LLRs left",
+               "ABORT at the edge that moves the last LLR", "ABORT an edge before the last LLR moves"};
+    phases = '{1, 1, 1, 1, 1, 2, 3, 3, 3, 3, 0, 3};
+    bounds = '{32, 32, 32, 32, 32, 200, 32, 0, 32, 32, 0, 32};
+    lengths = '{1024, 1024, 1024, 1536, 1024, 1024, 2048, 1024, 1024, 1024, 1024, 1024};
+    start_sets = '{1, 3, 0, 2, 1, 3, 2, 1, 2, 0, 3, 3};
+    result_sets = '{2, 3, 3, 2, 0, 1, 0, 3, 1, 2, 0, 0};
+    next_sets = '{3, 0, 2, 1, 3, 2, 1, 2, 0, 3, 1, 1};
+
+    for (int index = 0; index < 12; index++) begin
+      begin_case(labels[index]);
+      abort_expect_phase = phases[index];
+      abort_bound = bounds[index];
+      abort_llr_high = (index != 7);
+      n = lengths[index];
+      llr_hold_last = (index >= 10);
+      llr_release_cycle = 1 << 30;
+
+      // Start the retry, with the ABORT straight behind it in the copy cases
+      start_cycle = cycle;
+      cmd_queue.push_back(cmd_retry(n, start_sets[index], result_sets[index]));
+      if (index <= 1) cmd_queue.push_back(cmd_abort());
+      while (!retry_pending && (cmd_queue.size() != 0 || seq_cmd_valid || rsp_expected.size() != 0)) @(posedge clk);
+      if (retry_accept_cycle <= start_cycle) fail($sformatf("RETRY refused: %s", hex(last_response)));
+
+      // Place the ABORT
+      case (index)
+        0, 1: begin
+          wait_abort_taken(100);
+          if (abort_taken_cycle - retry_accept_cycle > 4) begin
+            fail($sformatf("ABORT taken %0d edges after the RETRY, too late to be sure of the copy phase",
+                           abort_taken_cycle - retry_accept_cycle));
+          end
+        end
+        2: abort_at_cycle = retry_accept_cycle + 300;
+        3: abort_at_cycle = retry_accept_cycle + 760;
+        4: begin
+          while (cycle < retry_accept_cycle + 500) @(posedge clk);
+          cmd_queue.push_back(cmd_abort());
+          cmd_queue.push_back(cmd_abort());
+        end
+
+        // Store load: halfway between the earliest end of the retrain and the latest start of
+        // detection that the reference retry allows
+        5: begin
+          offset = (n + 8 + first_llr - 32) / 2;
+          $display("[%0d] ABORT placed %0d edges after the RETRY, first LLR of the reference retry after %0d", cycle,
+                   offset, first_llr);
+          abort_at_cycle = retry_accept_cycle + offset;
+        end
+        6: begin
+          while (retry_pending && llrs_total_retry() < 200) @(posedge clk);
+          abort_at_cycle = cycle + 1;
+        end
+
+        // The offered LLR of each slot and at most one behind it move once llr_ready rises
+        7: begin
+          while (retry_pending && llrs_total_retry() < 300) @(posedge clk);
+          llr_ready_percent = 0;
+          settle(20);
+          offered = int'(llr_valid[0]) + int'(llr_valid[1]);
+          if (offered != ((LANES == 1) ? 1 : 2)) fail($sformatf("only %0d LLRs offered with llr_ready low", offered));
+          slot_offered = llr_valid;
+          slot_before = llrs_moved;
+          moved_before = llrs_total;
+          abort_at_cycle = cycle + 1;
+          settle(80);
+          if (retry_end_status >= 0 || seq_rsp_valid) fail("retry answered while its offered LLRs could not move");
+          if (llrs_total != moved_before) fail("LLRs moved with llr_ready low");
+          llr_ready_percent = 100;
+          wait_retry_end(100);
+          for (int slot = 0; slot < 2; slot++) begin
+            $display("[%0d] slot %0d: %0d LLRs moved after llr_ready rose, %0d offered at the ABORT", cycle, slot,
+                     llrs_moved[slot] - slot_before[slot], slot_offered[slot]);
+            if (llrs_moved[slot] - slot_before[slot] < int'(slot_offered[slot]) || llrs_moved[slot] - slot_before[slot] > 2) begin
+              fail($sformatf("slot %0d moved %0d LLRs after llr_ready rose, expected the one offered and at most one behind it",
+                             slot, llrs_moved[slot] - slot_before[slot]));
+            end
+          end
+        end
+
+        // The ABORT waits at the port while the retry goes on
+        8: begin
+          while (retry_pending && llrs_total_retry() < 300) @(posedge clk);
+          rsp_ready_percent = 0;
+          cmd_queue.push_back(cmd_status(0));
+          while (!seq_rsp_valid) @(posedge clk);
+          cmd_queue.push_back(cmd_abort());
+          moved_before = llrs_total;
+          settle(40);
+          if (abort_taken_cycle >= 0) fail("ABORT taken while the response register was full");
+          if (llrs_total - moved_before < 20) begin
+            fail($sformatf("only %0d LLRs moved while the ABORT waited at the port", llrs_total - moved_before));
+          end
+          rsp_ready_percent = 100;
+        end
+
+        // At most two LLRs move an edge, so three or four left leave at least one after the ABORT
+        9: begin
+          while (retry_pending && (retry_first_llr_cycle < 0 || llrs_left() > 4)) @(posedge clk);
+          $display("[%0d] %0d LLRs left", cycle, llrs_left());
+          abort_at_cycle = cycle + 1;
+        end
+
+        // The last LLRs wait in their slots until the chosen edge
+        default: begin
+          stable = 0;
+          while (retry_pending && stable < 12) begin
+            @(posedge clk);
+            if (llrs_left() > 0 && int'(llr_valid[0]) + int'(llr_valid[1]) == llrs_left()) stable++;
+            else stable = 0;
+          end
+          target = cycle + 3;
+          llr_release_cycle = target;
+          abort_at_cycle = (index == 10) ? target : target - 1;
+          $display("[%0d] last %0d LLRs held until edge %0d, ABORT at edge %0d", cycle, llrs_left(), target, abort_at_cycle);
+          wait_abort_taken(10);
+          wait_retry_end(100);
+          if (retry_last_llr_cycle != target) fail($sformatf("last LLR moved at edge %0d, expected %0d", retry_last_llr_cycle, target));
+          if (index == 10 && retry_end_status == ST_OK && int'(retry_end_word[16:0]) != target - retry_accept_cycle) begin
+            fail($sformatf("retry response reports %0d cycles, expected %0d", retry_end_word[16:0], target - retry_accept_cycle));
+          end
+        end
+      endcase
+
+      // Statuses and the next retry behind the ABORT
+      wait_abort_taken(4000);
+      offset = abort_taken_cycle - retry_accept_cycle;
+      status2_checked = 0;
+      cmd_queue.push_back(cmd_status(5));
+      cmd_queue.push_back(cmd_status(2));
+      cmd_queue.push_back(cmd_status(3));
+      cmd_queue.push_back(cmd_status(0));
+      cmd_queue.push_back(cmd_retry(1024, result_sets[index], next_sets[index]));
+      wait_retry_end(2000);
+      outcome = retry_end_status;
+      llr_hold_last = 1'b0;
+      wait_commands();
+      if (outcome < 0) fail("the RETRY was never answered");
+      if (last_status5 !== model.status_register(5)) begin
+        fail($sformatf("status 5 reads %h, expected %h", last_status5, model.status_register(5)));
+      end
+      if (!retry_pending) fail($sformatf("RETRY after the abort refused: %s", hex(last_response)));
+
+      // K and the end in status 5
+      samples = int'(last_status5[15:0]);
+      phase = int'(last_status5[17:16]);
+      $display("[%0d] status 5: K = %0d, phase %0d; ABORT %0d edges after the RETRY", cycle, samples, phase, offset);
+      if (index <= 1) begin
+        if (samples != 0 || phase != 1) fail($sformatf("status 5 gives K = %0d, phase %0d; an abort in the copy gives K = 0, phase 1", samples, phase));
+      end else if (index <= 4) begin
+        if (phase != 1 || samples <= 0 || samples >= n) fail($sformatf("status 5 gives K = %0d, phase %0d; expected 0 < K < %0d, phase 1", samples, phase, n));
+        if (samples > offset) fail($sformatf("status 5 gives K = %0d, more samples than the %0d edges from the RETRY to the ABORT", samples, offset));
+        if (status2_checked != 1) fail("status 2 after the abort was not judged against K");
+        abort_k.push_back(samples);
+        abort_offset.push_back(offset);
+      end else begin
+        if (samples != n || phase != phases[index]) begin
+          fail($sformatf("status 5 gives K = %0d, phase %0d; expected K = N = %0d, phase %0d", samples, phase, n, phases[index]));
+        end
+      end
+
+      // The retry after the abort, then every word of the working memory
+      abort_expect_phase = -1;
+      wait_retry_end(4000);
+      settle(4);
+      read_back_memory();
+      case_label = "";
+    end
+
+    // One sample a cycle: K moves with the edge of the ABORT
+    for (int i = 1; i < abort_k.size(); i++) begin
+      if (abort_k[i] - abort_k[0] != abort_offset[i] - abort_offset[0]) begin
+        fail($sformatf("retrain aborts at %0d and %0d edges give K = %0d and %0d: one sample a cycle needs a difference of %0d",
+                       abort_offset[0], abort_offset[i], abort_k[0], abort_k[i], abort_offset[i] - abort_offset[0]));
+      end
+    end
+  endtask
+
+  // ABORT at edge 1, 2 or 3 of a compute reset in mid-retrain, and as the first access after one
+  task automatic abort_at_reset();
+    int    lost_before;
+    int    retries_before;
+    int    llrs_before;
+    int    edge_number;
+    for (int index = 0; index < 4; index++) begin
+      edge_number = (index + 1) % 4;
+      new_sector(256);
+      capture(256);
+      write_back(1024, 5);
+      begin_case((edge_number == 0) ? "ABORT in the first cycle after a compute reset" :
+                 $sformatf("ABORT at edge %0d of a compute reset", edge_number));
+      send(cmd_retry(1024, 1, 2));
+      if (!retry_pending) fail($sformatf("RETRY refused: %s", hex(last_response)));
+      settle(200);
+      lost_before = lost_commands;
+      retries_before = retries_done;
+      if (edge_number == 0) begin
+        cmd_after_reset.push_back(cmd_abort());
+      end else begin
+        edge_cmd = cmd_abort();
+        edge_cmd_armed = 1'b1;
+        edge_offer = edge_number;
+        if (edge_number == 3) held_access = 1'b1;
+        else cmd_after_reset.push_back(cmd_status(0));
+      end
+      compute_reset(5);
+      wait_commands();
+      edge_offer = 0;
+      llrs_before = llrs_total;
+
+      // Edges 1 and 2 take the ABORT and lose it, and edge 3 finds the port closed
+      if (edge_number == 1 || edge_number == 2) begin
+        if (lost_commands != lost_before + 1) fail($sformatf("ABORT not taken at edge %0d", edge_number));
+        if (last_response[31:24] !== {OP_STATUS, ST_OK} || last_response[19] !== 1'b0) begin
+          fail($sformatf("first response after the reset is %s, expected a status 0 with no retry running", hex(last_response)));
+        end
+      end else begin
+        if (lost_commands != lost_before) fail($sformatf("ABORT taken at edge %0d, where seq_cmd_ready must be low", edge_number));
+        if (last_response !== {OP_ABORT, ST_OK, 24'd0}) begin
+          fail($sformatf("ABORT after the reset answered %s, expected %s", hex(last_response), hex({OP_ABORT, ST_OK, 24'd0})));
+        end
+      end
+
+      // Nothing of the lost retry may follow
+      settle(300);
+      if (retries_done != retries_before) fail("the retry ended by the reset gave a response");
+      if (llrs_total != llrs_before) fail($sformatf("%0d LLRs of the retry moved after the reset", llrs_total - llrs_before));
+      send(cmd_status(5));
+      if (last_response !== {OP_STATUS, ST_OK, 24'd0}) fail($sformatf("status 5 reads %s after the reset, expected 0", hex(last_response)));
+      read_back_memory();
+      case_label = "";
+    end
+  endtask
+
+  task automatic test_abort();
+    int first_llr;
+    watchdog_cycles = 150000;
+    init_set(0);
+    init_set(1, 12, -7, 3, 400);
+    init_set(2, -9, 4, -2, 180);
+    init_set(3, 30, 20, 6, 900);
+
+    // Sector of 512 words and 64 decision words, each with a single error
+    abort_without_retry();
+
+    begin_case("reference retry of 1024 bits");
+    retry(1024, 0, 1);
+    first_llr = retry_first_llr_cycle - retry_accept_cycle;
+    $display("[%0d] first LLR %0d edges after the RETRY, last %0d", cycle, first_llr, last_retry_cycles);
+    case_label = "";
+
+    abort_during_retry(first_llr);
+    abort_at_reset();
+
+    step("retry after the resets");
+    sector_retry(1024, 0, 6, NOISE_GAUSS, 6, 1, 3);
+    read_back_memory();
+    send(cmd_status(5));
+  endtask
+
+  // Reset edge cases
+
+  // Equalizer word with an end or a start mark at edge 1 or 2
+  task automatic reset_eq_words();
+    int    edge_number;
+    bit    end_mark;
+    string mark;
+    for (int index = 0; index < 4; index++) begin
+      edge_number = 1 + index / 2;
+      end_mark = (index % 2 == 0);
+      if (end_mark) mark = "end";
+      else mark = "start";
+      begin_case($sformatf("equalizer %s mark at edge %0d of a compute reset", mark, edge_number));
+      new_sector(200);
+      send_expect(cmd_arm(), ST_OK);
+      if (end_mark) begin
+        push_words(0, 149, 0, 1'b1, 1'b0);
+        wait_eq();
+        settle(4);
+        send(cmd_status(0));
+        if (last_response[15] !== 1'b1) fail($sformatf("capture not running before the reset: status 0 reads %s", hex(last_response)));
+      end
+      edge_eq = sector_words[150];
+      edge_eq_start = !end_mark;
+      edge_eq_end = end_mark;
+      edge_eq_armed = 1'b1;
+      edge_offer = edge_number;
+      cmd_after_reset.push_back(cmd_status(0));
+      compute_reset(4);
+      wait_commands();
+      edge_offer = 0;
+      if (edge_eq_armed) fail($sformatf("equalizer word not offered at edge %0d", edge_number));
+      if (last_response !== {OP_STATUS, ST_OK, 24'd0}) begin
+        fail($sformatf("first status 0 after the reset reads %s, expected no words, no arm, no capture and no valid sector",
+                       hex(last_response)));
+      end
+      send_expect(cmd_retry(256, 0, 1), ST_LENGTH);
+      case_label = "";
+    end
+  endtask
+
+  // Response held by seq_rsp_ready low that moves at edge 1 or 2
+  task automatic reset_response_edges();
+    int          responses_before;
+    logic [31:0] held;
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      begin_case($sformatf("held response moved at edge %0d of a compute reset", edge_number));
+      send_expect(cmd_ecc_diag(7'h15 + edge_number, 7'h2A), ST_OK);
+      rsp_ready_percent = 0;
+      cmd_queue.push_back(cmd_status(4));
+      while (!seq_rsp_valid) @(posedge clk);
+      settle(6);
+      held = seq_rsp_data;
+      responses_before = lost_responses;
+      rsp_ready_percent = 100;
+      edge_rsp_armed = 1'b1;
+      edge_offer = edge_number;
+      cmd_after_reset.push_back(cmd_status(4));
+      compute_reset(4);
+      wait_commands();
+      edge_offer = 0;
+      if (lost_responses != responses_before + 1) begin
+        fail($sformatf("%0d responses moved at edge %0d, expected the held one", lost_responses - responses_before, edge_number));
+      end
+      if (held !== {OP_STATUS, ST_OK, 10'd0, 7'h2A, 7'(7'h15 + edge_number)}) fail($sformatf("held response was %s", hex(held)));
+      if (last_response !== {OP_STATUS, ST_OK, 24'd0}) begin
+        fail($sformatf("first response after the reset is %s, expected %s with the masks cleared", hex(last_response),
+                       hex({OP_STATUS, ST_OK, 24'd0})));
+      end
+      case_label = "";
+    end
+  endtask
+
+  // Decision word at edge 1 or 2 into an open write-back, as word 5. A retry reads only words
+  // that the latest write-back wrote, so the lost word can only show if it lands after the
+  // reset, over the word 5 that the next write-back writes.
+  task automatic reset_decision_words();
+    logic [31:0] words[];
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      begin_case($sformatf("decision word at edge %0d of a compute reset", edge_number));
+      new_sector(64);
+      capture(64);
+      pack_decisions(sector_bits, 256, 0, words);
+      send_expect(cmd_writeback(8), ST_OK);
+      push_decisions(256, 0, 0, 0, 5);
+      wait_dec();
+      settle(8);
+      edge_dec = ~words[5];
+      edge_dec_armed = 1'b1;
+      edge_offer = edge_number;
+      cmd_after_reset.push_back(cmd_status(1));
+      compute_reset(4);
+      wait_commands();
+      edge_offer = 0;
+      if (edge_dec_armed) fail($sformatf("decision word not offered at edge %0d", edge_number));
+      if (last_response !== {OP_STATUS, ST_OK, 24'd0}) fail($sformatf("status 1 reads %s after the reset, expected 0", hex(last_response)));
+
+      // Same sector and decisions again, so that word 5 must hold the new value
+      capture(64);
+      write_back(256, 0);
+      retry(256, 0, 1);
+      for (int c = 0; c < 8; c++) for (int part = 0; part < 3; part++) send(cmd_param_read(8 + c, part));
+      case_label = "";
+    end
+  endtask
+
+  // Short pulses on fab_rst_n, each with a marked word at its edge 1
+  task automatic short_fabric_resets();
+    int    marks_before;
+    string labels[3];
+    labels = '{"fab_rst_n low for 1 cycle", "fab_rst_n low for 2 cycles", "fab_rst_n low for 3 cycles"};
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      begin_case(labels[cycles - 1]);
+      marks_before = bus_marks_checked;
+      bus_mark_edge = 1;
+      fabric_reset(cycles);
+      repeat (12) @(posedge fab_clk);
+      bus_mark_edge = 0;
+      if (bus_marks_checked != marks_before + 1) fail("marked bus word at edge 1 not checked");
+      case_label = "";
+    end
+  endtask
+
+  // A pulse between two rising edges, which no edge samples, in mid-retry
+  task automatic unsampled_pulse();
+    int resets_before;
+    begin_case("rst_n pulse between two edges");
+    new_sector(128);
+    capture(128);
+    write_back(512, 2);
+    send(cmd_retry(512, 0, 2));
+    settle(300);
+    resets_before = reset_count;
+    @(negedge clk);
+    #(period_ns / 8.0) rst_n = 1'b0;
+    #(period_ns / 8.0) rst_n = 1'b1;
+    wait_retry();
+    if (reset_count != resets_before) fail("the pulse was taken as a reset");
+    send(cmd_status(0));
+    case_label = "";
+  endtask
+
+  // Resets that must leave the block as a long reset does: rst_n low for one, two or three
+  // cycles, both resets at once, and a reset in shift mode. Each comes in mid-retry with the
+  // configuration changed, and is followed by the reset values and a retry with them.
+  task automatic resets_in_retry();
+    string labels[5];
+    int    retries_before;
+    int    llrs_before;
+    int    marks_before;
+    labels = '{"rst_n low for 1 cycle", "rst_n low for 2 cycles", "rst_n low for 3 cycles",
+               "compute and fabric reset together", "reset in shift mode"};
+    for (int index = 0; index < 5; index++) begin
+      begin_case(labels[index]);
+      send_expect(cmd_target(28 + index, 12, 5, 3), ST_OK);
+      send_expect(cmd_steps(15, 5, 7), ST_OK);
+      new_sector(256);
+      capture(256);
+      write_back(1024, 4);
+      send_expect(cmd_ecc_diag(7'h11, 7'h22), ST_OK);
+      send(cmd_retry(1024, 0, 1));
+      if (!retry_pending) fail("retry of 1024 refused");
+      settle(index <= 2 ? 1100 + 150 * index : 500);
+      if (index == 3) while (retry_pending && llrs_moved[0] + llrs_moved[1] < 100) @(posedge clk);
+      retries_before = retries_done;
+      marks_before = bus_marks_checked;
+      cmd_after_reset.push_back(cmd_status(0));
+      case (index)
+        3: begin
+          bus_mark_edge = 1;
+          fork
+            begin
+              fab_reset_request = 1'b1;
+              repeat (5) @(posedge fab_clk);
+              fab_reset_request = 1'b0;
+              repeat (12) @(posedge fab_clk);
+            end
+            compute_reset(5);
+          join
+          bus_mark_edge = 0;
+          if (bus_marks_checked != marks_before + 1) fail("marked bus word at edge 1 of the fabric reset not checked");
+        end
+
+        // Shift for 20 cycles with rst_n low, then four cycles with scan_en low. The outputs are
+        // judged again once the synchronizer, which also shifts, has taken the pin.
+        4: begin
+          @(posedge clk);
+          shift_hold = 1'b1;
+          scan_en = 1'b1;
+          reset_request = 1000;
+          repeat (20) @(posedge clk);
+          scan_en = 1'b0;
+          reset_request = 4;
+          repeat (3) @(posedge clk);
+          shift_hold = 1'b0;
+          while (reset_request != 0 || !sync1 || normal_edges < 3) @(posedge clk);
+        end
+        default: compute_reset(index + 1);
+      endcase
+      llrs_before = llrs_total;
+      wait_commands();
+      if (last_response !== {OP_STATUS, ST_OK, 24'd0}) begin
+        fail($sformatf("first status 0 after the reset reads %s, expected 0", hex(last_response)));
+      end
+      settle(200);
+      if (retries_done != retries_before || llrs_total != llrs_before) fail("the retry went on after the reset");
+
+      // Every status register at its reset value
+      for (int r = 0; r < 6; r++) begin
+        send(cmd_status(r));
+        if (last_response !== {OP_STATUS, ST_OK, 24'd0}) begin
+          fail($sformatf("status %0d reads %s after the reset, expected %s", r, hex(last_response), hex({OP_STATUS, ST_OK, 24'd0})));
+        end
+      end
+
+      // Shift mode may have written the working memory, so set 0 is loaded again
+      if (index == 4) begin
+        model.forget_working_memory();
+        init_set(0);
+      end
+
+      // TARGET and STEPS must be back at their reset values for this retry to match the model
+      new_sector(64);
+      capture(64);
+      write_back(256, 3);
+      retry(256, 0, 1);
+      for (int c = 0; c < 8; c++) for (int part = 0; part < 3; part++) send(cmd_param_read(8 + c, part));
+      case_label = "";
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    watchdog_cycles = 60000;
+    init_set(0);
+    reset_eq_words();
+    reset_response_edges();
+    reset_decision_words();
+    resets_in_retry();
+    unsampled_pulse();
+    short_fabric_resets();
+    step("capture and retry after every reset");
+    sector_retry(512, 0, 3);
+    read_status();
+  endtask
+
+  // Run. Each test runs in a process of its own, because the simulator builds every process
+  // as one function, and one function holding every test takes many minutes to compile.
+  bit test_started;
+  bit test_done;
+
   initial begin
+    test_started = 1'b0;
+    test_done = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -1578,28 +2448,116 @@ module vardar_ddnp_tb #(
     while (reset_request != 0 || normal_edges < 3) @(posedge clk);
     step("out of reset");
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "capture": test_capture();
-      "backpressure": test_backpressure();
-      "commands": test_commands();
-      "reset_compute": test_reset_compute();
-      "reset_fabric": test_reset_fabric();
-      "ecc": test_ecc();
-      "lengths": test_lengths();
-      "convergence": begin
-        test_convergence();
-        test_limits();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "idle", "capture", "backpressure", "commands", "reset_compute", "reset_fabric",
+                            "ecc", "lengths", "convergence", "abort", "reset_edges"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+    test_started = 1'b1;
+    wait (test_done);
 
     // Drain and confirm nothing is left
     wait_quiet();
     if (model.llr[0].size() != 0 || model.llr[1].size() != 0) fail("LLRs still expected at the end");
     if (rsp_expected.size() != 0) fail("responses still expected at the end");
     finish_run();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "capture") begin
+      test_capture();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "commands") begin
+      test_commands();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_compute") begin
+      test_reset_compute();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_fabric") begin
+      test_reset_fabric();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "lengths") begin
+      test_lengths();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "convergence") begin
+      test_convergence();
+      test_limits();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "abort") begin
+      test_abort();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
+      test_done = 1'b1;
+    end
   end
 
 endmodule

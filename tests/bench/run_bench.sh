@@ -27,6 +27,8 @@ runs=(
   "+test=ecc +seed=8"
   "+test=lengths +seed=9"
   "+test=convergence +seed=10"
+  "+test=abort +seed=11"
+  "+test=reset_edges +seed=12"
 )
 
 # Pick some tests, or each of them over many seeds

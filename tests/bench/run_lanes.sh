@@ -1,5 +1,5 @@
 #!/bin/bash
-# Workload and commands at one and three lanes
+# Workload, commands and abort at one and three lanes
 #
 # Usage: tests/bench/run_lanes.sh
 # Each lane count is built in its own folder under LANES_BUILD (default build/lanes).
@@ -16,7 +16,7 @@ for lanes in 1 3; do
   mkdir -p "$root"
 
   # Build and run both tests at this count
-  BENCH_LANES=$lanes BENCH_BUILD="$root/lanes_$lanes" tests/bench/run_bench.sh workload,commands | tee "$log"
+  BENCH_LANES=$lanes BENCH_BUILD="$root/lanes_$lanes" tests/bench/run_bench.sh workload,commands,abort | tee "$log"
   status=${PIPESTATUS[0]}
 
   # Report the workload's retry cycles, which a failed run may not have printed

@@ -471,7 +471,11 @@ module ddnp_model_selftest;
     check(status_of(model, {4'd2, 13'd0, 5'd6, 5'd6, 5'd16}) == ST_OK, "steps restored");
     check(status_of(model, {4'd5, 7'd0, 16'd0, 5'd3}) == ST_RANGE, "variance 0 refused");
     check(status_of(model, {4'd6, 21'd0, 2'd3, 5'd3}) == ST_RANGE, "part 3 refused");
-    check(status_of(model, 32'hB000_0005) == ST_RANGE, "status register 5 refused");
+    check(status_of(model, 32'hB000_0005) == ST_OK, "status register 5 read");
+    check(data_of(model, 32'hB000_0005) == 24'd0, "status 5 is 0 after reset");
+    check(status_of(model, 32'hB000_0006) == ST_RANGE, "status register 6 refused");
+    check(status_of(model, 32'hD000_0000) == ST_OK, "abort with no retry");
+    check(status_of(model, 32'hE000_0000) == ST_UNKNOWN, "opcode 14 unknown");
     check(status_of(model, writeback_word(0)) == ST_RANGE, "write-back of 0 refused");
     check(status_of(model, writeback_word(1281)) == ST_RANGE, "write-back of 1281 refused");
     check(status_of(model, retry_word(256, 0, 1)) == ST_LENGTH, "retry without a sector");
@@ -589,6 +593,127 @@ module ddnp_model_selftest;
     check(data_of(model, 32'hB000_0000) == 24'd0, "reset clears status 0");
   endtask
 
+  // -------------------------------------------------------------------
+  // Abort
+  // -------------------------------------------------------------------
+
+  // Model with set 0 loaded, a sector of n noisy samples captured under a single-error sample
+  // mask and its decisions written back
+  function automatic ddnp_model abort_model(int n, bit b[], int y[]);
+    ddnp_model model;
+    logic [31:0] response;
+    model = new(2);
+    for (int c = 0; c < 8; c++) begin
+      void'(model.command({4'd3, 3'd0, 10'(20 - 5 * c), 10'(c * 9), 5'(c)}, response));
+      void'(model.command({4'd4, 13'd0, 10'(c - 3), 5'(c)}, response));
+      void'(model.command({4'd5, 7'd0, 16'(200 + 30 * c), 5'(c)}, response));
+    end
+    void'(model.command(32'hC000_0008, response));
+    void'(model.command(ARM, response));
+    send_sector(model, y);
+    void'(model.command(32'hC000_0000, response));
+    void'(model.command(writeback_word((n + 31) / 32), response));
+    send_decisions(model, b, (n + 31) / 32);
+    return model;
+  endfunction
+
+  function automatic bit set_equal(ddnp_model a, int set_a, ddnp_model b, int set_b);
+    for (int c = 0; c < 8; c++) if (a.work_mem[8 * set_a + c] !== b.work_mem[8 * set_b + c]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_abort();
+    ddnp_model aborted;
+    ddnp_model shorter;
+    ddnp_model whole;
+    cfg_t cfg;
+    bit b[];
+    int y[];
+    int n;
+    int cut;
+    int index_errors;
+    logic [31:0] response;
+    logic [23:0] value;
+    $display("abort: retrain cut at K against a retry of length K, sets kept, status 2, 3 and 5, LLR index");
+    cfg = reset_cfg();
+    n = 1200;
+    cut = 300;
+    b = new[n];
+    foreach (b[k]) b[k] = next_random(2) == 1;
+    noiseless(b, cfg, y);
+    foreach (y[k]) y[k] = y[k] + next_random(13) - 6;
+
+    // Abort in the retrain phase at K = 300 matches a retry of 300 bits in every word
+    aborted = abort_model(n, b, y);
+    shorter = abort_model(n, b, y);
+    whole = abort_model(n, b, y);
+    check(!aborted.command(retry_word(n, 0, 1), response), "retry of 1200 accepted");
+    check(aborted.command(32'hD000_0000, response) && response == 32'hD000_0000, "abort during a retry answers OK");
+    check(aborted.abort_requested, "abort recorded");
+    aborted.retry_aborted(END_RETRAIN, 777);
+    check(aborted.command(32'hB000_0005, response) && aborted.response_mask == 32'hFF00_0000,
+          "K not predicted before it is read");
+    aborted.set_abort_samples(cut);
+    check(!shorter.command(retry_word(cut, 0, 1), response), "retry of 300 accepted");
+    shorter.retry_finished(10);
+    check(set_equal(aborted, 1, shorter, 1), "set 1 after an abort at K = 300 equals a retry of 300 bits");
+    check(set_equal(aborted, 0, whole, 0) && set_equal(aborted, 2, whole, 2) && set_equal(aborted, 3, whole, 3),
+          "start set and other sets kept");
+    check(!set_equal(aborted, 1, aborted, 0), "retrained set differs from the start set");
+    check(data_of(aborted, 32'hB000_0005) == {6'd0, 2'd1, 16'(cut)}, "status 5 gives K and phase 1");
+    check(data_of(aborted, 32'hB000_0003) == 24'd777, "status 3 gives the aborted count");
+    check(data_of(aborted, 32'hB000_0000) == (24'h01_0000 | 24'd300), "status 0: no retry running");
+
+    // Only sample words carry an error, so status 2 may count the 75 words of 300 samples and
+    // up to four words fetched ahead
+    check(aborted.status2_fits(24'd75), "75 single errors fit");
+    check(aborted.status2_fits(24'd79) == !inject_fault, "79 single errors fit");
+    check(!aborted.status2_fits(24'd74), "74 single errors refused");
+    check(!aborted.status2_fits(24'd80), "80 single errors refused");
+    check(!aborted.status2_fits(24'h01_004B), "a double error refused");
+
+    // K = 0 leaves the result set equal to the start set, in place too
+    aborted = abort_model(n, b, y);
+    check(!aborted.command(retry_word(n, 0, 2), response), "retry to set 2 accepted");
+    aborted.retry_aborted(END_RETRAIN, 20, 0);
+    check(set_equal(aborted, 2, whole, 0), "set 2 is the start set after an abort at K = 0");
+    check(set_equal(aborted, 1, whole, 1) && set_equal(aborted, 3, whole, 3), "sets 1 and 3 kept at K = 0");
+    check(aborted.status2_fits(24'd0) && aborted.status2_fits(24'd4), "status 2 from 0 to 4 at K = 0");
+    check(!aborted.status2_fits(24'd5), "status 2 of 5 refused at K = 0");
+    check(data_of(aborted, 32'hB000_0005) == 24'h01_0000, "status 5 at K = 0");
+    aborted = abort_model(n, b, y);
+    check(!aborted.command(retry_word(n, 0, 0), response), "retry in place accepted");
+    aborted.retry_aborted(END_RETRAIN, 20, 0);
+    check(set_equal(aborted, 0, whole, 0), "set 0 kept by an abort in place at K = 0");
+
+    // Store load and detection keep the whole retrain and drop the LLRs not yet sent
+    aborted = abort_model(n, b, y);
+    check(!whole.command(retry_word(n, 0, 3), response), "whole retry accepted");
+    check(!aborted.command(retry_word(n, 0, 3), response), "retry to set 3 accepted");
+    index_errors = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      foreach (aborted.llr[slot][i]) if (aborted.llr_at(aborted.llr[slot][i].index) != aborted.llr[slot][i].value) index_errors++;
+    end
+    check(index_errors == 0 && aborted.llr_by_index.size() == n, "every queued LLR found by its index");
+    check(aborted.llr_at(n) == 99 && aborted.llr_at(-1) == 99, "no LLR outside the sector");
+    aborted.retry_aborted(END_DETECTION, 4000);
+    check(aborted.llr[0].size() == 0 && aborted.llr[1].size() == 0, "LLRs dropped by the abort");
+    check(set_equal(aborted, 3, whole, 3), "set 3 retrained over the whole sector after an abort in detection");
+    check(data_of(aborted, 32'hB000_0005) == {6'd0, 2'd3, 16'(n)}, "status 5 after an abort in detection");
+    check(data_of(aborted, 32'hB000_0002) == 24'd300, "status 2 counts every word after an abort in detection");
+    check(aborted.aborted_response(END_STORE, 1500) == {4'd10, 4'd7, 5'd0, 2'd2, 17'd1500}, "ABORTED response fields");
+    check(aborted.aborted_response(END_RETRAIN, 200000) == {4'd10, 4'd7, 5'd0, 2'd1, 17'h1FFFF}, "ABORTED count saturates");
+    whole.retry_finished(5000);
+    check(data_of(whole, 32'hB000_0005) == {8'd0, 16'(n)}, "status 5 after a whole retry");
+
+    // A second abort finds no retry, and a reset clears register 5
+    value = data_of(aborted, 32'hB000_0000);
+    check(status_of(aborted, 32'hD000_0000) == ST_OK && !aborted.abort_requested, "abort with no retry after an abort");
+    check(data_of(aborted, 32'hB000_0000) == value, "abort with no retry changes nothing");
+    aborted.reset();
+    check(data_of(aborted, 32'hB000_0005) == 24'd0, "reset clears status 5");
+  endtask
+
   initial begin
     checks = 0;
     failures = 0;
@@ -610,6 +735,7 @@ module ddnp_model_selftest;
     test_segments(256, 3);
     test_segments(256, 1);
     test_block();
+    test_abort();
 
     if (failures != 0) $fatal(1, "model self-test FAILED: %0d of %0d checks", failures, checks);
     $display("model self-test PASSED: %0d checks", checks);

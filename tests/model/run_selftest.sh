@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/model/selftest"
+build=${SELFTEST_BUILD:-$root/build/model/selftest}
 mkdir -p "$build"
 
 # Build with the simulator
