@@ -49,6 +49,23 @@ check-power:
 	set -o pipefail; python3 scripts/power_run.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  $(power_grade) --work $(POWER_WORK) | tee $(CHECK_DIR)/power.log
 
+# Re-detect power of the routed layout by unit and kind of cell
+POWER_BREAKDOWN := $(CHECK_DIR)/power_breakdown.rst
+
+$(POWER_BREAKDOWN): $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS) scripts/power_breakdown.py \
+    scripts/clock_gating_share.py constraints/vardar_ddnp.sdc constraints/grades.tcl
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/power_run.py --netlist $(FINAL_DIR)/final.v --spef $(FINAL_DIR)/final.spef \
+	  $(power_grade) --work $(POWER_WORK) --loads redetect --instances | tee $(CHECK_DIR)/power_breakdown.log
+	set -o pipefail; python3 scripts/power_breakdown.py --netlist $(POWER_WORK)/netlist.v \
+	  --instances $(POWER_WORK)/redetect.instances --fabric $(POWER_WORK)/fabric_cells.txt \
+	  --power $(POWER_WORK)/redetect.power -o $@.new | tee -a $(CHECK_DIR)/power_breakdown.log
+	mv $@.new $@
+
+power-breakdown: $(POWER_BREAKDOWN)
+
+.PHONY: power-breakdown
+
 # Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
 # ratios fail is left in $@.new, so that make does not take it for done.
 $(HANDOFF_DIR)/vardar_ddnp_power.rpt: $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS) \

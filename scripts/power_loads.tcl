@@ -104,3 +104,17 @@ foreach instance [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 }
 close $out
 puts "wrote $result"
+
+# Write each cell's power in mW, where the breakdown by unit and kind asks for it
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set out [open $::env(POWER_INSTANCES) w]
+  set count 0
+  foreach instance [get_cells -hierarchical *] {
+    set values [sta::instance_power $instance $corner]
+    puts $out [format "%s %s %.6g %.6g %.6g" [get_full_name $instance] [get_property $instance ref_name] \
+                 [expr {1e3 * [lindex $values 0]}] [expr {1e3 * [lindex $values 1]}] [expr {1e3 * [lindex $values 2]}]]
+    incr count
+  }
+  close $out
+  puts "wrote the power of $count cells to $::env(POWER_INSTANCES)"
+}

@@ -52,6 +52,7 @@ def parse_arguments():
     parser.add_argument("--limits", help="sign-off limits of the grade, whose SRAM power for IR drop the report adds")
     parser.add_argument("--jobs", type=int, default=3, help="compiler and timer processes")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="least share of annotated pins, percent")
+    parser.add_argument("--instances", action="store_true", help="also write each cell's power, LOAD.instances")
     return parser.parse_args()
 
 
@@ -249,10 +250,11 @@ def expand_saif(raw, saif, design, start_ps, end_ps):
         fail(f"{raw}: {missing} cell pins are on nets that the dump lacks, e.g. {example}")
 
 
-def power(work, netlist, spef, saif, load, grade, period_ps):
+def power(work, netlist, spef, saif, load, grade, period_ps, instances=False):
     env = dict(os.environ, POWER_NETLIST=netlist, POWER_SAIF=saif, POWER_SCOPE=SCOPE,
                POWER_EXCLUDE=f"{work}/fabric_cells.txt", POWER_RESULT=f"{work}/{load}.power",
-               POWER_SPEF=spef, POWER_PERIOD_PS=str(period_ps), GRADE=grade)
+               POWER_SPEF=spef, POWER_PERIOD_PS=str(period_ps), GRADE=grade,
+               POWER_INSTANCES=f"{work}/{load}.instances" if instances else "")
     result_path = os.path.join(ROOT, work, f"{load}.power")
     if os.path.exists(result_path):
         os.remove(result_path)
@@ -360,7 +362,8 @@ def main():
     # Run the timer on every load at once, one process each
     print(f"timing and power of {len(loads)} loads in parallel")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load, arguments.grade, period_ps)
+        futures = {load: pool.submit(power, work, netlist, arguments.spef, saifs[load], load, arguments.grade, period_ps,
+                                     arguments.instances)
                    for load in loads}
         results = {load: future.result() for load, future in futures.items()}
     for load, result in results.items():
