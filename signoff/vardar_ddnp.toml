@@ -3,10 +3,14 @@
 include = ["signoff/vardar_ddnp.limits.toml", "signoff/vardar_ddnp_common.toml"]
 design = "design.json"
 
+# The layout to judge; -D layout=FOLDER judges a trial layout built elsewhere
+[vars]
+layout = "build/900mhz/layout"
+
 [files]
 synth = "build/900mhz/synth/vardar_ddnp.v"
-def = "build/900mhz/layout/final.def"
-gds = "build/900mhz/layout/vardar_ddnp.gds"
+def = "$layout/final.def"
+gds = "$layout/vardar_ddnp.gds"
 
 # Function mode: scan_en held at 0
 [[mode]]

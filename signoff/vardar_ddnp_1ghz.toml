@@ -4,10 +4,14 @@ include = ["signoff/vardar_ddnp_1ghz.limits.toml", "signoff/vardar_ddnp_common.t
 # design.json with the grade's compute period, written by make design-json
 design = "build/1ghz/design.json"
 
+# The layout to judge; -D layout=FOLDER judges a trial layout built elsewhere
+[vars]
+layout = "build/1ghz/layout"
+
 [files]
 synth = "build/1ghz/synth/vardar_ddnp.v"
-def = "build/1ghz/layout/final.def"
-gds = "build/1ghz/layout/vardar_ddnp.gds"
+def = "$layout/final.def"
+gds = "$layout/vardar_ddnp.gds"
 
 # Function mode: scan_en held at 0
 [[mode]]
