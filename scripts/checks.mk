@@ -53,6 +53,7 @@ check-power:
 POWER_BREAKDOWN := $(CHECK_DIR)/power_breakdown.rst
 
 $(POWER_BREAKDOWN): $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS) scripts/power_breakdown.py \
+    scripts/power_quiet_registers.py \
     scripts/clock_gating_share.py constraints/vardar_ddnp.sdc constraints/grades.tcl
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/power_run.py --netlist $(FINAL_DIR)/final.v --spef $(FINAL_DIR)/final.spef \
@@ -60,6 +61,8 @@ $(POWER_BREAKDOWN): $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS
 	set -o pipefail; python3 scripts/power_breakdown.py --netlist $(POWER_WORK)/netlist.v \
 	  --instances $(POWER_WORK)/redetect.instances --fabric $(POWER_WORK)/fabric_cells.txt \
 	  --power $(POWER_WORK)/redetect.power -o $@.new | tee -a $(CHECK_DIR)/power_breakdown.log
+	set -o pipefail; python3 scripts/power_quiet_registers.py --saif $(POWER_WORK)/redetect.saif \
+	  --instances $(POWER_WORK)/redetect.instances | tee -a $(CHECK_DIR)/power_breakdown.log
 	mv $@.new $@
 
 power-breakdown: $(POWER_BREAKDOWN)
