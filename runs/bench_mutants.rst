@@ -80,3 +80,106 @@ two, a command accepted at the first two edges of a reset, and a reset while a
 response waits in the response register. The last three are covered since by
 ``make bench-lanes`` (``runs/bench_lanes.rst``) and by the reset runs
 (``runs/bench_reset_edges.rst``).
+
+Mutant 17 between runs
+----------------------
+
+Mutant 17 sets ``~write_q`` to 1 in ``assign rd_gnt = rd_req & ~write_q`` of
+``ddnp_decision_memory``, so a read is granted in the cycle in which a
+registered write holds the SRAM. Every bench run passes with it in, so only a
+proof of equivalence can take it out of the survivors. The mutant check was
+run alone on the committed sources of ``52d7074`` (its ``report.json`` gives
+the same hashes), on the 15-core build machine with no other run beside it:
+
+.. code-block:: text
+
+   signoff run signoff/vardar_ddnp.toml --only mutants -j 4 --out build/900mhz/signoff/mutants_m17 -v
+   PASS  mutants      2 of 2 items passed, 342 s
+     pass all: 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+     pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The command proves a mutant in up to three ABC runs, each under a CPU-time
+limit of its own choosing (``prlimit --cpu=20`` for the first and
+``--cpu=21`` for the others, in ``mutants/proofs/*.log.cmd``). For mutant 17
+the first is a combinational check, which left it open. The next two run
+property-directed reachability on a relaxed model and then on a strict one,
+and both proved it. Mutant 97, which the command set aside by rule, passes
+the relaxed proof and fails the strict one, so the strict proof is the one
+that counts as equivalence.
+
+.. code-block:: text
+
+   proof17.log:          SATISFIABLE    Time =     0.02 sec
+   spread17.log:         Property proved.  Time =    11.16 sec
+   spread17_strict.log:  Property proved.  Time =     7.70 sec
+
+The verdict thus rests on a limit that the command sets, and not on the
+design. The relaxed proof took about 13 s from its command file to its last
+log line, against a limit of 21 s of CPU time. A core about 1.6 times slower,
+or one that is shared with the other checks of a whole run, ends it
+undecided, and an undecided mutant counts as a survivor. The sign-off of the
+ABORT ECO, which listed mutant 17 as a survivor, was two whole runs side by
+side with 8 and 7 cores on the machine before. The four runs of release 1.2,
+which proved it, were loaded the same way (8 and 7 cores, then 6 and 5) on a
+machine of 15 cores, so the machine differed and the load did not. The
+900 MHz record run of release 1.1 set the mutant aside by rule, which fits a
+relaxed proof that finished and a strict one that was cut off. The proof logs
+of those earlier runs were not read for this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Cores
+     - Mutant 17
+     - Whole draw
+     - Control draw
+   * - Sign-off of the ABORT ECO (``runs/signoff_05_abort_eco.rst``)
+     - 8 and 7, whole runs side by side
+     - survivor
+     - 27 of 30
+     - 19 of 20
+   * - Release 1.2 (``runs/release_1_2.rst``)
+     - 8 and 7, then 6 and 5, whole runs side by side
+     - proved equivalent
+     - 28 of 30
+     - 19 of 20
+   * - Mutant check alone on ``52d7074``
+     - 4
+     - proved equivalent (11.16 s and 7.70 s)
+     - 28 of 30
+     - 19 of 20
+
+The same limit decides two of the three survivors of this run. Mutant 18
+(``rtl/ddnp_sample_memory.sv:51``, the bank select ``wr_addr[13:11] ==
+3'(s)`` stuck at 1 in ``write_hit``) has a counterexample, so it survives on
+its merits. Mutant 29 (``rtl/ddnp_lane_sova.sv:58``, ``level2_tag[1]``
+inverted in ``track``) and mutant 106 (``rtl/ddnp_sample_memory.sv:129``,
+``route_read`` not cleared by reset) were cut off by the limit with no
+verdict, and their logs end on a progress line:
+
+.. code-block:: text
+
+   spread18.log:  Output 0 of miter "spread" was asserted in frame 8.  Time =     2.00 sec
+   spread29.log:   17 : 0 1 2 1 17 17 1 1 1 1 1 1 1 1 2 2 11 3873                          12   171     17.92 sec
+   spread106.log:   2 : 0 300 242                                                           4   483     16.59 sec
+
+A time-out is not a proof, so the reasons for 29 and 106 in the table above
+still rest on reading the RTL. A faster machine can still prove either of
+them equivalent and move the figures again. When you compare mutant figures
+between runs, read the survivors' proof logs first: one that ends without
+``Property proved`` or ``asserted`` was cut off, not disproved.
+
+Both bars pass whichever way these mutants fall (27 or 28 of 30 against 26,
+19 of 20 against 14), so the moved verdict changes ``mutants_percent`` but
+not the outcome of the check. The fault belongs to the sign-off command and
+is not on the open-items list. The command reads one list only, and with a
+``signoff/pending`` beside ``tb/pending`` every run stops at once with
+``SIGNOFF ERROR: there are two lists of open items``. Its rules also allow no
+row under a check that passes.
+
+Only the mutant check of the 900 MHz configuration was run, once, in 342 s
+(5 min 44 s of wall time). The draw does not depend on the grade, so the
+1.0 GHz configuration was not run. No repeat on this or a slower machine was
+made, and the proofs were not run alone under other limits, because their
+model files are not kept in the run's folder.
