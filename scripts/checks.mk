@@ -110,3 +110,9 @@ check-own-bad: $(SCAN_DESCRIPTION)
 	  --grade $(GRADE) --period-ps $$(( 2 * $(CLK_PERIOD_PS) )) --saif tests/cases/power_sparse.saif)
 	$(call expect_failure,power_unreadable,POWER FAIL .* cannot read the number,\
 	  python3 scripts/power_report.py tests/cases/power_unreadable.power)
+	$(call expect_failure,power_breakdown,cells of the netlist have no power,\
+	  python3 scripts/power_breakdown.py --netlist tests/cases/clock_gating_ungated.v \
+	  --instances tests/cases/power_instances_short.txt --fabric /dev/null)
+	$(call expect_failure,power_quiet_registers,QUIET REGISTERS FAIL .* no scan flop,\
+	  python3 scripts/power_quiet_registers.py --saif tests/cases/power_sparse.saif \
+	  --instances tests/cases/power_instances_short.txt)
