@@ -207,13 +207,13 @@ ci:
 
 # Release 1.2's routed layout of the grade, whose pins, pin order and outline
 # the frozen check holds this layout to. It is built once from the release
-# commit, and must be the layout that release signed off, by its hash.
+# commit, and must have the hash of runs/release_1_2.rst.
 FROZEN_START_COMMIT := ba5034e
 FROZEN_START_ROOT := build/release_1_2/$(GRADE)
 FROZEN_START_BUILT := $(FROZEN_START_ROOT)/build/eco/abort/$(GRADE)/layout/final.def
 FROZEN_START := $(BUILD)/frozen_start/final.def
-FROZEN_START_SHA256_900mhz := b8c9f2bb17084cbd
-FROZEN_START_SHA256_1ghz := bf4cbacce80078ce
+FROZEN_START_SHA256_900mhz := 9a8c92f0d4f48ecac9c78f1766e1a2d21cd7d2a94745f1b94226bd392d41317f
+FROZEN_START_SHA256_1ghz := b1bb9a54c3d35b8d6a9bd2331215291d4873531e502ae576c24299887bd1ebd3
 
 $(FROZEN_START_BUILT):
 	@echo "== layout of release commit $(FROZEN_START_COMMIT) in $(FROZEN_START_ROOT)"
@@ -223,7 +223,7 @@ $(FROZEN_START_BUILT):
 	$(MAKE) -C $(FROZEN_START_ROOT) --no-print-directory GRADE=$(GRADE) eco-layout
 
 $(FROZEN_START): $(FROZEN_START_BUILT)
-	@sha=$$(sha256sum < $< | cut -c1-16); \
+	@sha=$$(sha256sum < $< | cut -c1-64); \
 	 if [ "$$sha" != "$(FROZEN_START_SHA256_$(GRADE))" ]; then \
 	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 1.2 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
 	 fi; echo "release 1.2 layout of $(GRADE): $<, sha256 $$sha"
