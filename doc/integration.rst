@@ -15,10 +15,9 @@ Views
 -----
 
 ``make handoff`` builds every view from the routed layout into
-``build/eco/abort/900mhz/handoff`` and checks them against the netlist and
-against sign-off. ``make handoff GRADE=1ghz`` builds the 1.0 GHz grade's
-views into ``build/eco/abort/1ghz/handoff``, under the same file names. With
-``ECO=`` the views of release 1.1 go to ``build/GRADE/handoff``.
+``build/900mhz/handoff`` and checks them against the netlist and against
+sign-off. ``make handoff GRADE=1ghz`` builds the 1.0 GHz grade's views into
+``build/1ghz/handoff``, under the same file names.
 
 .. list-table::
    :header-rows: 1

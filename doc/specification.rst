@@ -848,23 +848,27 @@ routing commands of their own.
 Functional ECOs
 ~~~~~~~~~~~~~~~
 
-A functional ECO starts from the routed layout of release 1.1 (commit
-``4f3a51c``). The frozen sources and scripts rebuild it in ``build/GRADE``
-(``make eco-start``), and ``make eco-start-check`` also builds the release
-commit itself in ``build/eco_start/GRADE`` and fails unless the synthesized
-netlist, ``9_detail_route.def`` and ``final.def`` are the same byte for byte.
-You put the RTL change as one or more patches in ``eco/NAME/`` and run, for
-each grade:
+A functional ECO starts from the routed layout of a release. You set
+``ECO_START_COMMIT`` to that release's commit. The current sources and scripts
+rebuild its layout in ``build/GRADE`` (``make eco-start``), and ``make
+eco-start-check`` also builds the release commit itself in
+``build/eco_start/GRADE`` and fails unless the synthesized netlist,
+``9_detail_route.def`` and ``final.def`` are the same byte for byte. You put
+the RTL change as one or more patches in ``eco/NAME/`` (``ECO_PATCH_DIR``
+names another folder) and run, for each grade:
 
 .. code-block:: sh
 
    make eco-synth eco-edits eco-layout eco-equiv eco-scan ECO=NAME GRADE=900mhz
 
-Release 1.2 is the ECO ``abort``, which the Makefile selects by default, so
-``make signoff``, ``make handoff`` and ``make check-own`` judge the ECO's
-layout with ``signoff/vardar_ddnp_abort.toml`` or
-``signoff/vardar_ddnp_1ghz_abort.toml``. ``ECO=`` selects the frozen design of
-release 1.1 and its configurations.
+With ``ECO=NAME`` set, ``make signoff``, ``make handoff`` and ``make
+check-own`` judge the ECO's layout with ``signoff/vardar_ddnp_NAME.toml`` or
+``signoff/vardar_ddnp_1ghz_NAME.toml``, which you write from the mainline
+configuration with the ECO's design description, layout and ``[frozen]``
+table (``make eco-frozen``). ``make eco_functional_test_case`` runs the chain
+on the mainline layout with the trial patch ``tests/cases/eco_trial.patch``,
+and ``make signoff`` runs it every time. Release 1.2's ``ABORT`` function was
+made this way and now stands in the mainline sources.
 
 .. list-table::
    :header-rows: 1
