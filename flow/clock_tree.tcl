@@ -102,6 +102,11 @@ foreach entry $detached {
 }
 detailed_placement
 
+# Order each scan chain by clock leaf, so that hold repair has few hops to pad
+log_step "order scan chains by leaf"
+source flow/scan_common.tcl
+source flow/scan_reorder.tcl
+
 # Time the tree with its port budgets
 log_step "propagated clocks"
 set ::clock_tree_built 1

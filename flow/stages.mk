@@ -12,7 +12,7 @@ layout_inputs_1_floorplan := flow/floorplan.tcl $(layout_helpers) $(SYNTH_NETLIS
 layout_inputs_2_scan_swap := flow/scan_swap.tcl $(layout_helpers) $(LAYOUT_DIR)/1_floorplan.odb
 layout_inputs_3_pdn := flow/pdn.tcl $(layout_helpers) $(LAYOUT_DIR)/2_scan_swap.odb
 layout_inputs_4_global_place := flow/global_place.tcl $(layout_helpers) $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC_INPUTS)
-layout_inputs_5_scan_stitch := flow/scan_stitch.tcl $(layout_helpers) $(LAYOUT_DIR)/4_global_place.odb
+layout_inputs_5_scan_stitch := flow/scan_stitch.tcl flow/scan_common.tcl $(layout_helpers) $(LAYOUT_DIR)/4_global_place.odb
 layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SDC_INPUTS)
 
 # A stage reruns only when the content of one of its inputs changes: the digest file is rewritten only then
@@ -72,7 +72,7 @@ check_floorplan_bad_case:
 # Clock tree, routing and the final views
 ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route 10_eco
 route_helpers := $(layout_helpers) flow/route_common.tcl scripts/clock_report.tcl tools/tools.mk
-layout_inputs_7_clock_tree := flow/clock_tree.tcl $(route_helpers) $(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_7_clock_tree := flow/clock_tree.tcl flow/scan_common.tcl flow/scan_reorder.tcl $(route_helpers) $(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_8_global_route := flow/global_route.tcl $(route_helpers) $(LAYOUT_DIR)/7_clock_tree.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_9_detail_route := flow/detail_route.tcl $(route_helpers) $(LAYOUT_DIR)/8_global_route.odb $(LAYOUT_SDC_INPUTS)
 # A later ECO names its edits in ECO_EDITS, a Tcl file that the ECO stage sources on the routed database
