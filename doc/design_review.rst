@@ -260,3 +260,56 @@ fixed in the specification. The ``abort`` and ``reset_edges`` runs are
      - low
      - Written as N - ``remaining``.
      - none needed
+
+Survivor gating of release 1.3
+------------------------------
+
+Release 1.3 holds the survivor units' reliability rows off their clock while
+they cannot change (:doc:`specification`, section Soft output). Three forms
+of the change were reviewed, each by a reviewer who had no part in it and who
+worked the retry phases, ``ABORT`` at each phase, the compute reset in
+mid-run and the first cycle after it, scan shift, the gates closing after a
+run and a low reliability shifting through. Each review proved the form equal
+to the unit before it with SymbiYosys, for every input sequence and every
+start content of the uncleared rows, with the reviewer's own model of the
+clock gate, and saw the proof fail on a planted fault. The first form gave
+each row a flag from the AND of its new contents, the second one count for
+all rows, and the third, which the RTL keeps, a count per row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flags of the first form add 2,135 cells at 1.0 GHz, most of them
+       a new mapping of the logic that feeds the rows. The floorplan check
+       then reads 52.56% against its bound of 52.5%, and cheaper flags from
+       the held rows (52.53%) or a count per row in that form (52.52%) still
+       fail it.
+     - high
+     - A count per row, written beside the unchanged survivor registers,
+       keeps the 1.0 GHz grade at 52.41% and the 900 MHz grade at 52.29%.
+     - ``make check-floorplan`` of each grade in CI
+   * - P2
+     - The enable of the second form's gate runs from ``flush_step`` through
+       the limit mux and an AND of the eight limits, and is the block's
+       worst clock-gate enable at 1.0 GHz (65.3 ps of slack), not a short
+       path as stated. It does not fill the period.
+     - medium
+     - None needed for the period. Taking ``flush_step`` in at the last gate
+       gave that form 172 ps; the third form's enables are timed by
+       sign-off.
+     - sign-off ``slack`` (gating checks) of each grade
+   * - P3
+     - Without the limit term in the gate, the second form holds a row that
+       must take a low reliability, and all twelve runs of the testbench
+       still pass.
+     - medium
+     - In the third form, the lane unit test fails on that fault and on a
+       gate that opens at a count of 28, at each of its seeds 1 to 3.
+     - ``tests/unit/run_lane.sh``
