@@ -33,13 +33,14 @@ set grade_period [grade_value clk_period]
 puts "grade $grade: clk period $grade_period ps in function mode, $clk_period ps in $mode mode"
 
 # Early and late clock arrival (ps) at each rising-edge register of a clock.
-# Macros and clock gates are left out, as no register tree ends on them.
+# Macros and clock gates are left out, as no register tree ends on them. The
+# memory views do not mark their cells as macros, so is_memory must drop them.
 proc register_arrivals {clock corner} {
   set head "($clock ^) r "
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
       continue
     }
     with_output_to_variable text {

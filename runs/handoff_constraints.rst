@@ -332,3 +332,140 @@ This paragraph first gave 27 figures. Every version of
 output setup and hold, the mean arrivals of ``clk`` and ``fab_clk``) and the
 two worst slacks of ``runs/signoff.csv``. The count in the text was wrong, not
 the comparison, and releases 1.0 and 1.1 compared the same figures.
+
+Read-back of the 1.0 GHz grade
+------------------------------
+
+Release 1.3's 1.0 GHz layout (``final.def`` sha256 ``cfcbdf24...``) was
+compared with sign-off's slack run of the same file::
+
+    make GRADE=1ghz handoff HANDOFF_SIGNOFF_RUN=build/1ghz/signoff/slack
+
+The comparison failed, but not on a difference. A slack run writes no
+``clock_arrival`` figures, so the eight mean-arrival rows had no sign-off
+figure, and ``runs/signoff.csv`` still holds release 1.2's 1.0 GHz figures
+from another layout (setup 24.622 ps, hold 9.390 ps). You can compare those
+ten rows by hand: the ``sink`` lines in each session's ``sta.tsv`` hold the
+arrivals that sign-off averaged, and ``report.json`` gives the run's worst
+setup and hold. Of the other 16 rows, the largest difference was the function-mode
+output setup at SS, -0.898 ps, and the shift-mode setup at SS differed by
++0.898 ps.
+
+The worst output path runs from ``u_rst_sync.stages[1]$_DFF_P_`` to
+``seq_rsp_valid``. Its data arrival is 601.913 ps in both timers, so the
+parasitics, the port load and the derates agree on it. The required time
+differs. The block constraints count the output delay from the clock pin of
+``g_lane[0].u_lane.u_sova.g_row[7].held[10][1]$_DFF_P_``, the register that
+``at_mean_arrival`` picks at SS, and the hand-off file subtracts the mean late
+arrival of all registers. An OpenROAD session that read the block constraints
+as sign-off does gave sign-off's slack to the femtosecond. The time column of
+the two reports::
+
+    block constraints
+      1.264794 ^ g_lane[0].u_lane.u_sova.g_row[7].held[10][1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      1.234794   clock uncertainty
+      0.734794   output external delay
+      0.132881   slack (MET)
+    hand-off constraints
+      1.000000   clock network delay (propagated)
+      0.970000   clock uncertainty
+      0.733896   output external delay
+      0.131983   slack (MET)
+
+That register's mid arrival (244.473 ps) is the mean of the 12,237 registers
+that sign-off averages, but its own early and late arrivals (224.152 and
+264.794 ps) lie 0.873 and 0.872 ps outside the means (225.025 and 263.922 ps),
+because its derated spread is 40.642 ps against a mean of 38.897 ps. The
+shift-mode setup is the same offset on the input ``dec_valid``, whose delay
+also counts from the late arrival. The output hold rows end at ``bm_out[284]``
+on ``fab_clk``, where sign-off's registers (``u_passthrough.stage2[113]`` at
+SS, ``stage2[126]`` at FF) have early arrivals 0.089 ps above and 0.088 ps
+below the written means. The 0.898 ps adds up as follows:
+
+- 0.872 ps from the spread of the register that sign-off picked.
+- 0.054 ps because the generator runs in the router's timer, whose late
+  arrivals at SS are 0.054 ps earlier on average than OpenROAD's (up to
+  0.146 ps at one register).
+- -0.028 ps from the seven memory clock pins, which the generator counted
+  as registers.
+
+The first part is not a fault. At SS, 215 registers have a mid arrival within
+0.05 ps of the mean, and their late arrivals range from 1.454 ps below the
+mean late arrival to 1.474 ps above it. Which one sign-off picks decides the
+difference, and the choice changes with every layout. The hand-off file
+writes the means, as described under Arrivals written, so it does not depend
+on that choice. To copy sign-off's register, the generator would have to pick
+it in the router's timer, whose arrivals differ from OpenROAD's by far more
+than the 0.0002 ps that separate the nearest candidates.
+
+The third part was a fault. The memory views do not mark their cells as
+macros, so ``is_macro`` kept their clock pins in the mean, and the generator
+reported 12,244 registers of ``clk`` where sign-off has 12,237.
+``flow/handoff_constraints.tcl`` now also leaves out cells with
+``is_memory``. The filter has not changed since the file was first written,
+so the register counts under Arrivals written include the seven memory clock
+pins as well. Because the memories had hidden part of the timer offset, the
+fix moves the largest difference 0.028 ps further from sign-off. It does not
+bring the read-back closer.
+
+.. list-table:: Read-back against sign-off's slack run, difference in ps
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Before
+     - After
+   * - func SS output setup
+     - 132.881 ps
+     - -0.898
+     - -0.926
+   * - shift SS setup
+     - 4,568.730 ps
+     - +0.898
+     - +0.926
+   * - func SS output hold
+     - 123.147 ps
+     - +0.089
+     - +0.089
+   * - func FF setup and output setup
+     - 273.029 ps
+     - +0.058
+     - +0.042
+   * - func FF hold
+     - 13.335 ps
+     - +0.003
+     - -0.012
+   * - func FF output hold
+     - 56.104 ps
+     - -0.088
+     - -0.088
+   * - ``clk`` mean arrival, SS
+     - 244.473 ps
+     - -0.012
+     - -0.040
+   * - ``clk`` mean arrival, FF
+     - 156.756 ps
+     - +0.030
+     - +0.014
+   * - ``fab_clk`` mean arrival, SS
+     - 201.825 ps
+     - +0.050
+     - +0.050
+
+The shift-mode rows not listed equal their function-mode rows, apart from
+the setup at FF (-0.057 ps before, -0.041 ps after) and the output setup at SS
+(+0.191 ps both times, on ``fab_clk``). The worst setup of the run agreed to
+the femtosecond before and after. ``make GRADE=1ghz check_handoff_constraints_bad_case``
+with the fix rejected the missing figure (``shift FF hold: no read-back
+figure``) and the wrong LLR budget (func SS output setup -76.085 ps against
+132.881 ps), each for its own reason. Because the comparison fails on the
+good views of a slack run as well, that target passes here only through its
+check of the reason lines.
+
+The power report of ``make handoff`` was not reached, because the comparison
+failed first. Release 1.2's 1.17 ps was not traced again, and the 900 MHz
+grade was not read back with the fix. Why the
+router's timer reads the clock arrivals earlier was not traced. The same
+arrivals came out in OpenROAD with and without the run-time library copies.
+The scratch sessions that gave the path reports and the register arrivals
+were not kept.
