@@ -270,9 +270,9 @@ of the change were reviewed, each by a reviewer who had no part in it and who
 worked the retry phases, ``ABORT`` at each phase, the compute reset in
 mid-run and the first cycle after it, scan shift, the gates closing after a
 run and a low reliability shifting through. Each review proved the form equal
-to the unit before it with SymbiYosys, for every input sequence and every
-start content of the uncleared rows, with the reviewer's own model of the
-clock gate, and saw the proof fail on a planted fault. The first form gave
+to the unit before it with SymbiYosys (k-induction or PDR), for every input
+sequence and every start content of the uncleared rows, with the reviewer's
+own model of the clock gate, and saw the proof fail on a planted fault. The first form gave
 each row a flag from the AND of its new contents, the second one count for
 all rows, and the third, which the RTL keeps, a count per row.
 
@@ -313,3 +313,22 @@ all rows, and the third, which the RTL keeps, a count per row.
      - In the third form, the lane unit test fails on that fault and on a
        gate that opens at a count of 28, at each of its seeds 1 to 3.
      - ``tests/unit/run_lane.sh``
+   * - P4
+     - The third form's row enables run from ``flush_bit`` through the
+       ``flush_step`` compare and the limit and survivor select, and are 11
+       of the block's 12 worst clock-gate enables: 119.4 ps of slack at
+       1.0 GHz and 139.5 ps at 900 MHz, against 234.5 ps for the survivor
+       gate of release 1.2. They do not fill the period.
+     - low
+     - None needed. Taking ``flush_step`` in at the last gate would shorten
+       them if a later change needs the time.
+     - sign-off ``slack`` (gating checks) of each grade
+   * - P5
+     - The specification's first text of the counts said that a ``delta``
+       below 31 clears a count in every step. In a flush step the RTL takes
+       the limit as 31 and the survivor from the tracked state, so a model
+       written from the text would clear a count that the RTL keeps. The
+       results agree either way.
+     - low
+     - The text names the limit of a flush step and its survivor.
+     - none needed
