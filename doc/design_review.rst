@@ -318,7 +318,7 @@ all rows, and the third, which the RTL keeps, a count per row.
        ``flush_step`` compare and the limit and survivor select, and are 11
        of the block's 12 worst clock-gate enables: 119.4 ps of slack at
        1.0 GHz and 139.5 ps at 900 MHz, against 234.5 ps for the survivor
-       gate of release 1.2. They do not fill the period.
+       gate before the change. They do not fill the period.
      - low
      - None needed. Taking ``flush_step`` in at the last gate would shorten
        them if a later change needs the time.
