@@ -6,10 +6,9 @@ channel of the SoC. You can place it, connect it, time it and test it from the
 views below and this page, without this project's tools. Ports and commands
 are in :doc:`interface`. The block comes in two speed grades, 900 MHz and
 1.0 GHz, which you can swap without changing the chip's floorplan or wiring.
-The figures on this page are those of the 900 MHz grade, from release 1.0
-(``runs/release_1_0.rst``), unless a row names another run. The section
-`Speed grades`_ gives what differs in the 1.0 GHz grade, from release 1.1
-(``runs/release_1_1.rst``).
+The figures on this page are those of the 900 MHz grade, from release 1.3
+(``runs/release_1_3.rst``), unless a row names another run. The section
+`Speed grades`_ gives what differs in the 1.0 GHz grade.
 
 Views
 -----
@@ -158,7 +157,7 @@ south from y = 2.151 to 215.739 um. They are its supply pins.
 Meet every strap with the chip's own M9 straps of the same net, at the same x
 and at least as wide, or with bump vias onto each strap. Sign-off computes the
 block's static drop with every strap fed along its whole length. With the
-workload's power (53.7 mW at TT with the memories' Liberty power, and the requirement's
+workload's power (52.3 mW at TT with the memories' Liberty power, and the requirement's
 18.5 mW allowance for the memories on top), the block drops 1.96% (13.7 mV) on VDD
 and 1.55% (10.9 mV) on VSS, of its 3% for each rail. Drops add across the levels, so
 the chip's grid must deliver the M9 straps within the chip's budget less
@@ -172,17 +171,17 @@ those figures.
      - Current (mA)
      - With the memory allowance (mA)
    * - re-detect
-     - 53.6
-     - 76.6
-     - 103.0
+     - 49.1
+     - 70.2
+     - 96.6
    * - no sector activity
-     - 25.1
-     - 35.8
-     - 62.2
+     - 24.9
+     - 35.5
+     - 62.0
    * - capture alone
-     - 25.8
-     - 36.9
-     - 63.3
+     - 25.6
+     - 36.6
+     - 63.0
 
 The three loads are those of ``vardar_ddnp_power.rpt``: re-detect (a retry
 with both lanes running), no sector activity, and capture alone. Memory power
@@ -209,20 +208,20 @@ derate in the early and late figures:
      - Arrival, early / mean / late (ps)
    * - ``clk``
      - SS
-     - 12,138
-     - 330.6 / 358.5 / 386.4
+     - 12,237
+     - 236.3 / 255.7 / 275.2
    * - ``clk``
      - FF
-     - 12,138
-     - 186.1 / 201.1 / 216.1
+     - 12,237
+     - 151.7 / 163.4 / 175.2
    * - ``fab_clk``
      - SS
      - 578
-     - 331.8 / 356.9 / 381.9
+     - 187.0 / 204.5 / 222.1
    * - ``fab_clk``
      - FF
      - 578
-     - 189.0 / 202.8 / 216.7
+     - 133.3 / 145.5 / 157.6
 
 Balance your clock tree so that the block's clock pin is reached that much
 earlier than your registers that talk to it, or take the latency into your
@@ -286,10 +285,10 @@ the memory derate are in the arcs.
      - Largest clock-to-output
    * - ``vardar_ddnp_ss.lib``
      - SS, 0.63 V, 100 C
-     - 1,031 ps (``clk``), 1,012 ps (``fab_clk``)
+     - 866 ps (``clk``), 864 ps (``fab_clk``)
    * - ``vardar_ddnp_ff.lib``
      - FF, 0.77 V, 0 C
-     - 519 ps (``clk``), 503 ps (``fab_clk``)
+     - 477 ps (``clk``), 446 ps (``fab_clk``)
 
 ``make handoff`` reads both constraint files back with the hand-off netlist
 and parasitics, one timer session for each corner, and fails unless every
@@ -298,7 +297,11 @@ The comparison has 26 figures: for each of the two modes and two corners
 the worst setup and hold, the output setup and hold and the mean arrivals of
 both clocks, and the worst setup and hold of ``runs/signoff.csv``. In releases
 1.0 and 1.1 they agreed within 0.6 ps; in release 1.2 within 0.6 ps at
-900 MHz and 1.2 ps at 1.0 GHz (``runs/release_1_2.rst``).
+900 MHz and 1.2 ps at 1.0 GHz (``runs/release_1_2.rst``); in release 1.3
+within 0.7 ps at 900 MHz and 0.9 ps at 1.0 GHz. The largest difference
+comes from the register that sign-off refers the port budgets to, which
+the constraints replace by the mean arrival of all registers
+(``runs/handoff_constraints.rst``, section Read-back of the 1.0 GHz grade).
 
 Test
 ----
@@ -318,8 +321,9 @@ Speed grades
 The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
 900 MHz grade, with the constraints of its own period, so only the netlist's
 cell sizes and threshold voltages, the clock trees and the repairs differ.
-Sign-off's frozen check holds its pins, pin order and outline to the 900 MHz
-layout.
+Sign-off's frozen check holds the pins, pin order and outline of each grade
+to release 1.2's layout of the same grade, whose pins and outline are those of
+the 900 MHz layout of release 1.0.
 
 These are the same in both grades:
 
@@ -330,7 +334,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ (figures of the release 1.2 hand-off, ``runs/release_1_2.rst``):
+These differ (figures of the release 1.3 hand-off, ``runs/release_1_3.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -346,36 +350,35 @@ These differ (figures of the release 1.2 hand-off, ``runs/release_1_2.rst``):
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 361.4 / 203.0 ps
-     - 245.1 / 158.4 ps
+     - 255.7 / 163.4 ps
+     - 244.4 / 156.8 ps
    * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 357.2 / 203.1 ps
-     - 197.1 / 136.9 ps
+     - 204.5 / 145.5 ps
+     - 201.9 / 142.1 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 1,031 / 1,012 ps
-     - 845 / 767 ps
+     - 866 / 864 ps
+     - 815 / 826 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 519 / 503 ps
-     - 450 / 392 ps
+     - 477 / 446 ps
+     - 460 / 430 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 53.8 mW, 76.8 mA
-     - 58.4 mW, 83.4 mA
+     - 49.1 mW, 70.2 mA
+     - 55.1 mW, 78.7 mA
    * - re-detect current with the memory allowance
-     - 103.3 mA (3 mW and 0.5 mW a memory)
-     - 112.9 mA (3.34 mW and 0.56 mW a memory)
+     - 96.6 mA (3 mW and 0.5 mW a memory)
+     - 108.2 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 62.3 and 63.4 mA
-     - 68.4 and 69.6 mA
+     - 62.0 and 63.0 mA
+     - 68.5 and 69.7 mA
    * - static IR drop, VDD / VSS
      - 1.96% / 1.55%
-     - 2.17% / 1.72%
+     - 2.18% / 1.73%
 
-The 1.0 GHz grade's clock trees are shorter, so its registers see the clock
-pin about 116 ps sooner at SS. Take the arrivals of the grade that you place
-from its own hand-off constraints, which state them for each corner, and
-balance the chip's clock tree to them. Swapping the grades moves the arrival
-by 116 ps at SS and 45 ps at FF, so a chip's clock tree that was balanced to
-one grade must be balanced again for the other.
+Both grades now build their clock trees of the same SLVT cells, so their
+registers see the clock pin within 11.3 ps of each other at SS and 6.7 ps at
+FF. Take the arrivals of the grade that you place from its own hand-off
+constraints, which state them for each corner, and balance the chip's clock
+tree to them.
 
 Release 1.2: the ABORT command
 ------------------------------
@@ -449,6 +452,67 @@ grade, now at ``llr_valid[1]`` (450 ps, and 448 ps at ``llr_valid[0]``):
 check hold and setup at the chip's LLR inputs against the new view. The
 arrivals moved by up to 2.9 ps; balance the chip's clock tree to the
 release 1.2 constraints.
+
+Release 1.3: lower power
+------------------------
+
+Release 1.3 is a new layout of each grade from the mainline sources, which
+hold release 1.2's function. Firmware sees the block exactly as in release
+1.2: the same commands, responses, LLRs and cycle counts. The survivor units
+hold their reliability rows off the clock while the rows cannot change, the
+clock trees are built of SLVT cells, and the scan chains follow the clock
+tree's leaves. The re-detect load's standard-cell power at TT fell from
+30.49 to 25.93 mW at 900 MHz and from 33.03 to 29.59 mW at 1.0 GHz.
+
+The chip's floorplan needs nothing:
+
+- The abstract ``vardar_ddnp.lef`` is byte for byte that of release 1.2 at
+  both grades, so the outline, the pins (names, layers, edges, order and
+  places), the obstruction and the M9 supply straps are unchanged. Sign-off's
+  frozen check holds the pins, pin order and outline to release 1.2's layout
+  of the same grade, and the seven memories stand where they stood.
+- The scan chains keep their ports, clocks and order of ports. Their flops
+  and lengths change, and the scan description gives them.
+
+Take every view from the release 1.3 hand-off. These figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure, release 1.2 to 1.3
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - mean ``clk`` arrival, SS / FF
+     - 361.4 to 255.7 / 203.0 to 163.4 ps
+     - 245.1 to 244.4 / 158.4 to 156.8 ps
+   * - mean ``fab_clk`` arrival, SS / FF
+     - 357.2 to 204.5 / 203.1 to 145.5 ps
+     - 197.1 to 201.9 / 136.9 to 142.1 ps
+   * - largest ``clk`` clock-to-output, SS / FF view
+     - 1,031 to 866 / 519 to 477 ps
+     - 845 to 815 / 450 to 460 ps
+   * - largest ``fab_clk`` clock-to-output, SS / FF view
+     - 1,012 to 864 / 503 to 446 ps
+     - 767 to 826 / 392 to 430 ps
+   * - re-detect power with the memories' Liberty power
+     - 53.8 to 49.1 mW
+     - 58.4 to 55.1 mW
+   * - re-detect current with the memory allowance
+     - 103.3 to 96.6 mA
+     - 112.9 to 108.2 mA
+   * - no sector activity and capture alone, with the allowance
+     - 62.3 to 62.0 and 63.4 to 63.0 mA
+     - 68.4 to 68.5 and 69.6 to 69.7 mA
+   * - static IR drop, VDD / VSS
+     - 1.96% / 1.55%, unchanged
+     - 2.17% to 2.18% / 1.72% to 1.73%
+
+The 900 MHz grade's clocks now reach its registers about 106 ps sooner at
+SS and 40 ps sooner at FF, so a chip's clock tree that was balanced to
+release 1.2 of that grade must be balanced again to the release 1.3
+constraints. Check hold and setup at the chip's inputs from the block
+against the new Liberty views, where the clock-to-output moved by up to
+165 ps at 900 MHz and 59 ps at 1.0 GHz.
 
 Estimates
 ---------
