@@ -176,6 +176,9 @@ Threshold voltage
 Leakage is 0.12 and 0.14 mW on the candidate layouts, so a change of
 threshold voltage could recover at most 0.5% of the figure. None was run.
 
+The rows ``power_*`` of ``runs/runs.csv`` carry each trial's setup and hold
+slack as the flow's final stage read them, not sign-off's.
+
 Not run
 -------
 

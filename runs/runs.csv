@@ -36,3 +36,20 @@ release_1_2_900mhz,10_eco,0.022,0.000,0.013,,0,
 release_1_2_1ghz,10_eco,0.030,0.000,0.013,,0,
 eco_abort_1ghz_old_order_seed1,10_eco,0.021,,0.012,,0,
 eco_abort_1ghz_old_order_seed2,10_eco,0.026,,0.013,,0,
+power_row_flags_900mhz,10_eco,0.045,0.000,0.013,,,
+power_row_flags_1ghz,10_eco,0.026,0.000,0.011,,,
+power_row_flags_slvt_900mhz,10_eco,0.029,0.000,0.007,,,
+power_row_flags_slvt_1ghz,10_eco,0.017,0.000,0.009,,,
+power_row_flags_slvt_scan_900mhz,10_eco,0.041,0.000,0.005,,,
+power_row_flags_slvt_scan_slew40_900mhz,10_eco,0.023,0.000,0.001,,,
+power_row_flags_slvt_scan_slew40_1ghz,10_eco,0.017,0.000,0.007,,,
+power_one_count_900mhz,10_eco,0.024,0.000,0.012,,,
+power_one_count_1ghz,10_eco,0.030,0.000,0.008,,,
+power_one_count_margins_900mhz,10_eco,0.011,0.000,0.010,,,
+power_one_count_margins_1ghz,10_eco,0.014,0.000,0.012,,,
+power_one_count_spend_slack_900mhz,10_eco,0.024,0.000,0.002,,,
+power_one_count_spend_slack_1ghz,10_eco,0.025,0.000,0.013,,,
+power_one_count_clock_price_900mhz,10_eco,0.024,0.000,0.010,,,
+power_one_count_clock_price_1ghz,10_eco,0.019,0.000,0.008,,,
+release_1_3_900mhz,10_eco,0.031,0.000,0.009,,0,
+release_1_3_1ghz,10_eco,0.035,0.000,0.013,,0,
