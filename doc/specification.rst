@@ -858,8 +858,8 @@ routing commands of their own.
 Functional ECOs
 ~~~~~~~~~~~~~~~
 
-A functional ECO starts from the routed layout of a release. You set
-``ECO_START_COMMIT`` to that release's commit. The current sources and scripts
+A functional ECO starts from the routed layout of a release, whose commit
+``ECO_START_COMMIT`` names (release 1.3's ``b5a8837`` unless you set it). The current sources and scripts
 rebuild its layout in ``build/GRADE`` (``make eco-start``), and ``make
 eco-start-check`` also builds the release commit itself in
 ``build/eco_start/GRADE`` and fails unless the synthesized netlist,
