@@ -183,3 +183,15 @@ Only the mutant check of the 900 MHz configuration was run, once, in 342 s
 1.0 GHz configuration was not run. No repeat on this or a slower machine was
 made, and the proofs were not run alone under other limits, because their
 model files are not kept in the run's folder.
+
+In the release runs of release 1.3 (``runs/release_1_3.rst``, 900 MHz) the
+draw caught 28 of 30 with 4 proved equivalent, and 19 of 20 control
+mutants. The proofs of the survivors ended as follows, so that only
+mutant 30 (the former 29, renumbered because the survivor unit's RTL
+changed) rests on the time limit there:
+
+.. code-block:: text
+
+   spread18.log:   Output 0 of miter "spread" was asserted in frame 8.  Time =     2.30 sec
+   spread30.log:   17 : ... 3106    18   123     15.59 sec   (no verdict)
+   spread106.log:  Output 0 of miter "spread" was asserted in frame 66.  Time =     9.48 sec
