@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/route_common.tcl
 
 # Inputs
 set database $::env(CORRELATION_DB)
@@ -57,31 +58,26 @@ proc library_path {path} {
   return $path
 }
 
-# Read the libraries and the layout. The flow's session holds both corners,
-# a sign-off session holds one.
+# Read the libraries and the layout. The flow's session reads them as the
+# flow's stages do, both corners at once; a sign-off session holds one corner.
 if {$session eq "flow"} {
-  log_step "read $database at the slow and fast corners"
-  define_corners slow fast
-  foreach lib $slow_libs {
-    read_liberty -corner slow [library_path $lib]
+  if {$liberty_dir ne ""} {
+    fail_stage "the flow's session reads the kit's libraries, not those of $liberty_dir"
   }
-  foreach lib $fast_libs {
-    read_liberty -corner fast [library_path $lib]
-  }
+  set layout_dir [file dirname $database]
+  read_corners [file rootname [file tail $database]]
 } else {
   log_step "read $database at the $session corner alone"
   set libs [expr {$session eq "slow" ? $slow_libs : $fast_libs}]
   foreach lib $libs {
     read_liberty [library_path $lib]
   }
-}
-read_db $database
-set ::clock_tree_built 1
+  read_db $database
 
-# Time the design once before the constraints are read. The fast XOR and XNOR
-# views lack some arcs, and the timer's notes on them would otherwise land in
-# the constraint check.
-report_checks -path_delay max -group_path_count 1 -format end
+  # Time the design once before the constraints are read, as read_corners does
+  report_checks -path_delay max -group_path_count 1 -format end
+}
+set ::clock_tree_built 1
 
 # Constrain and annotate as the flow's final stage does: flow constraints,
 # parasitics per corner, then the function mode read over them
