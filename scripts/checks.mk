@@ -67,6 +67,30 @@ $(POWER_BREAKDOWN): $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(POWER_SCRIPTS
 
 power-breakdown: $(POWER_BREAKDOWN)
 
+# Standard-cell area by unit and kind, of the synthesized and the routed netlist; the routed sum must
+# match sign-off's cell_area_um2 where a sign-off report of the layout is given
+AREA_REPORT ?= $(wildcard $(FINAL_BUILD)/signoff/$(CONFIG_NAME)/report.json)
+AREA_BREAKDOWN := $(CHECK_DIR)/area_breakdown.rst
+AREA_BREAKDOWN_SYNTH := $(CHECK_DIR)/area_breakdown_synth.rst
+
+$(AREA_BREAKDOWN_SYNTH): $(SYNTH_NETLIST) scripts/area_breakdown.py scripts/unit_attribution.py scripts/netlist_graph.py
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/area_breakdown.py --netlist $(SYNTH_NETLIST) --title "synthesized standard-cell area" \
+	  -o $@.new --json $(CHECK_DIR)/area_breakdown_synth.json | tee $(CHECK_DIR)/area_breakdown_synth.log
+	mv $@.new $@
+
+$(AREA_BREAKDOWN): $(FINAL_DIR)/final.v $(AREA_REPORT) scripts/area_breakdown.py scripts/unit_attribution.py \
+    scripts/netlist_graph.py
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/area_breakdown.py --netlist $(FINAL_DIR)/final.v --title "routed standard-cell area" \
+	  $(if $(AREA_REPORT),--report $(AREA_REPORT)) -o $@.new --json $(CHECK_DIR)/area_breakdown.json \
+	  | tee $(CHECK_DIR)/area_breakdown.log
+	mv $@.new $@
+
+area-breakdown: $(AREA_BREAKDOWN_SYNTH) $(AREA_BREAKDOWN)
+
+.PHONY: area-breakdown
+
 .PHONY: power-breakdown
 
 # Hand-off power report of the routed layout. It shares the check's simulations, and a report whose
@@ -113,6 +137,9 @@ check-own-bad: $(SCAN_DESCRIPTION)
 	$(call expect_failure,power_breakdown,cells of the netlist have no power,\
 	  python3 scripts/power_breakdown.py --netlist tests/cases/clock_gating_ungated.v \
 	  --instances tests/cases/power_instances_short.txt --fabric /dev/null)
+	$(call expect_failure,area_breakdown,the breakdown sums to .* cell_area_um2 is,\
+	  python3 scripts/area_breakdown.py --netlist tests/cases/clock_gating_ungated.v \
+	  --report tests/cases/area_report_wrong.json)
 	$(call expect_failure,power_quiet_registers,QUIET REGISTERS FAIL .* no scan flop,\
 	  python3 scripts/power_quiet_registers.py --saif tests/cases/power_sparse.saif \
 	  --instances tests/cases/power_instances_short.txt)

@@ -9,32 +9,8 @@ from collections import defaultdict
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 import netlist_graph as ng
 from clock_gating_share import FLOP, CLOCK_GATE, REPEATER
+from unit_attribution import (Attribution, HOLD, PORT_BUFFER, REPAIR, clock_nets, plain)
 
-# Units by the prefix of their registers' names, first match wins
-UNITS = [
-    (r"^g_lane\[(\d+)\]\.u_lane\.u_branch_metric\.", "lane {0} branch metrics"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.u_acs\.", "lane {0} add-compare-select"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.u_sova\.", "lane {0} survivors"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.u_llr_buffer\.", "lane {0} LLR buffer"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.u_fetch\.", "lane {0} sample fetch"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.", "lane {0} control"),
-    (r"^u_retrainer\.", "retrainer"),
-    (r"^u_store\.", "parameter store"),
-    (r"^u_(capture|samples)\.", "capture and sample memory"),
-    (r"^u_decisions\.", "decision memory"),
-    (r"^u_(decoder|retry)\.", "packet decoder and retry control"),
-    (r"^u_llr\.", "LLR output"),
-    (r"^u_passthrough\.", "pass-through"),
-    (r"^u_(fab_)?rst_sync\.", "reset synchronizers"),
-]
-PORT_UNITS = [
-    (r"^llr_", "LLR output"),
-    (r"^(seq_|dec_)", "packet decoder and retry control"),
-    (r"^bm_", "pass-through"),
-    (r"^scan_", "scan outputs"),
-]
-HOLD = re.compile(r"^hold\d")
-REPAIR = re.compile(r"^(rebuffer|split|load_slew|max_length|wire|input|output|remap|clone|gate_clone)\d")
 KINDS = ["flops", "clock tree", "hold, scan path", "hold, other", "repair buffers", "other logic"]
 
 
@@ -47,25 +23,6 @@ def parse_arguments():
     parser.add_argument("--title", default="re-detect")
     parser.add_argument("-o", "--output", help="write the tables as reStructuredText")
     return parser.parse_args()
-
-
-def plain(name):
-    return name.replace("\\", "")
-
-
-def unit_of_name(name):
-    for pattern, label in UNITS:
-        match = re.match(pattern, plain(name))
-        if match:
-            return label.format(*match.groups())
-    return None
-
-
-def unit_of_port(port):
-    for pattern, label in PORT_UNITS:
-        if re.match(pattern, port):
-            return label
-    return "other outputs"
 
 
 def read_instances(path):
@@ -82,24 +39,6 @@ def read_instances(path):
     if not cells:
         ng.fail(f"{path}: no cells")
     return cells
-
-
-def clock_nets(design, library, port):
-    """Nets of the clock network: from the port through repeaters and clock gates."""
-    nets = set()
-    stack = [design.port_nets[port]]
-    while stack:
-        net = stack.pop()
-        if net in nets:
-            continue
-        nets.add(net)
-        for instance, pin in design.loads.get(net, []):
-            cell, pins = design.instances[instance]
-            if REPEATER.match(cell) or (CLOCK_GATE.match(cell) and pin == "CLK"):
-                for out_pin, out_net in pins.items():
-                    if library.direction(cell, out_pin) == "OUTPUT" and out_net:
-                        stack.append(out_net)
-    return nets
 
 
 def main():
@@ -120,80 +59,7 @@ def main():
         ng.fail(f"{len(missing)} cells of the netlist have no power, such as {missing[:3]}")
     print(f"{len(instances)} cells, {len(fabric)} of them in the fabric domain")
 
-    # Outputs of each cell, and the port on each net
-    port_of_net = {net: port for port, net in design.port_nets.items()}
-    outputs = {}
-    for name, (cell, pins) in instances.items():
-        outputs[name] = [net for pin, net in pins.items() if library.direction(cell, pin) == "OUTPUT" and net]
-
-    # Share of each cell among the units that its loads serve, as the mean over its load pins
-    shares = {}
-
-    def endpoint(name):
-        cell = instances[name][0]
-        if FLOP.match(cell) or CLOCK_GATE.match(cell) or cell.startswith("fake"):
-            unit = unit_of_name(name)
-            return {unit or "unnamed registers": 1.0}
-        return None
-
-    def loads_of(name):
-        loads = []
-        for net in outputs[name]:
-            if net in port_of_net:
-                loads.append(("port", port_of_net[net]))
-            for load, _ in design.loads.get(net, []):
-                loads.append(("cell", plain(load)))
-        return loads
-
-    # Walk each cone depth first, without recursion; a loop's last cell counts as unattributed
-    visiting = set()
-
-    def share_of(start):
-        stack = [(start, False)]
-        while stack:
-            name, expanded = stack.pop()
-            if name in shares or (name in visiting and not expanded):
-                continue
-            loads = loads_of(name)
-            if not expanded:
-                visiting.add(name)
-                stack.append((name, True))
-                for kind, load in loads:
-                    if kind == "cell" and endpoint(load) is None and load not in shares:
-                        stack.append((load, False))
-                continue
-            total = defaultdict(float)
-            for kind, load in loads:
-                if kind == "port":
-                    part = {unit_of_port(load): 1.0}
-                else:
-                    part = endpoint(load) or shares.get(load, {"unattributed": 1.0})
-                for unit, value in part.items():
-                    total[unit] += value / len(loads)
-            shares[name] = dict(total) if loads else {"unattributed": 1.0}
-
-    for name in instances:
-        if endpoint(name) is None:
-            share_of(name)
-
-    # Hold buffers whose loads are all scan inputs, through other buffers
-    def feeds_scan_only(name, seen):
-        for net in outputs[name]:
-            if net in port_of_net:
-                return False
-            for load, pin in design.loads.get(net, []):
-                load = plain(load)
-                cell = instances[load][0]
-                if FLOP.match(cell):
-                    if pin != "SI":
-                        return False
-                elif REPEATER.match(cell) and load not in seen:
-                    seen.add(load)
-                    if not feeds_scan_only(load, seen):
-                        return False
-                else:
-                    return False
-        return True
+    attribution = Attribution(design, library)
 
     clock = clock_nets(design, library, "clk") | clock_nets(design, library, "fab_clk")
 
@@ -218,15 +84,15 @@ def main():
             kind = "flops"
             flop_parts[0] += internal
             flop_parts[1] += switching
-        elif CLOCK_GATE.match(cell) or (REPEATER.match(cell) and any(net in clock for net in outputs[name])):
+        elif CLOCK_GATE.match(cell) or (REPEATER.match(cell) and any(net in clock for net in attribution.outputs[name])):
             kind = "clock tree"
         elif HOLD.match(name):
-            kind = "hold, scan path" if feeds_scan_only(name, set()) else "hold, other"
-        elif REPAIR.match(name):
+            kind = "hold, scan path" if attribution.feeds_scan_only(name) else "hold, other"
+        elif REPAIR.match(name) or PORT_BUFFER.match(name):
             kind = "repair buffers"
         else:
             kind = "other logic"
-        split = endpoint(name) or shares[name]
+        split = attribution.split(name)
         for unit, part in split.items():
             table[unit][kind] += part * (internal + switching)
             leakage[unit] += part * leak
