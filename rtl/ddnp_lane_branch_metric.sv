@@ -100,80 +100,62 @@ module ddnp_lane_branch_metric (
     tag1 <= in_tag;
   end
 
-  // Predictor products
-  logic signed [15:0] p1_low_next [8];
-  logic signed [15:0] p1_high_next [8];
-  logic signed [15:0] p2_low_next [16];
-  logic signed [15:0] p2_high_next [16];
-  logic signed [14:0] p1_low [8];
-  logic signed [14:0] p1_high [8];
-  logic signed [14:0] p2_low [16];
-  logic signed [14:0] p2_high [16];
+  // Prediction
+  // Each context's first product serves both of its branches. The sum of a branch's two products
+  // is exact in 21 bits (each product lies within +/-2^18), and its bits 20:8 are the prediction.
+  logic signed [19:0] p1_product [8];
+  logic signed [19:0] p2_product [16];
+  logic signed [20:0] pred_sum [16];
+  logic signed [12:0] pred [16];
   logic signed [10:0] noise_bias [8];
 
-  // Split each noise value into a signed upper and an unsigned lower five bits, so that every
-  // product takes two stages
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      p1_low_next[c] = p1[c] * $signed({1'b0, noise_prev[c % 4][4:0]});
-      p1_high_next[c] = p1[c] * $signed(noise_prev[c % 4][9:5]);
-      for (int j = 0; j < 2; j++) begin
-        p2_low_next[2*c + j] = p2[c] * $signed({1'b0, noise_prev2[2*(c % 2) + j][4:0]});
-        p2_high_next[2*c + j] = p2[c] * $signed(noise_prev2[2*(c % 2) + j][9:5]);
-      end
+      p1_product[c] = p1[c] * noise_prev[c % 4];
+    end
+    for (int b = 0; b < 16; b++) begin
+      p2_product[b] = p2[b / 2] * noise_prev2[2*((b / 2) % 2) + b % 2];
+      pred_sum[b] = 21'(p1_product[b / 2]) + 21'(p2_product[b]);
     end
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    for (int c = 0; c < 8; c++) begin
-      p1_low[c] <= p1_low_next[c][14:0];
-      p1_high[c] <= p1_high_next[c][14:0];
-      noise_bias[c] <= 11'(noise_cur[c / 2]) - 11'(bias[c]);
-    end
     for (int b = 0; b < 16; b++) begin
-      p2_low[b] <= p2_low_next[b][14:0];
-      p2_high[b] <= p2_high_next[b][14:0];
+      pred[b] <= 13'(pred_sum[b] >>> 8);
+    end
+    for (int c = 0; c < 8; c++) begin
+      noise_bias[c] <= 11'(noise_cur[c / 2]) - 11'(bias[c]);
     end
     tag2 <= tag1;
   end
 
-  // Prediction
-  logic signed [20:0] pred_sum [16];
-  logic signed [12:0] pred [16];
-  logic signed [10:0] noise_bias_s3 [8];
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      pred_sum[b] = ((21'(p1_high[b / 2]) + 21'(p2_high[b])) <<< 5) + 21'(p1_low[b / 2]) + 21'(p2_low[b]);
-    end
-  end
-
-  always_ff @(posedge stage_clk[3]) begin
-    for (int b = 0; b < 16; b++) begin
-      pred[b] <= 13'(pred_sum[b] >>> 8);
-    end
-    noise_bias_s3 <= noise_bias;
-    tag3 <= tag2;
-  end
-
   // Prediction error
+  // Keep seven bits of the error and a flag, because any |e| of 64 or more clamps q to 1023
+  // with or without sat_10
   logic signed [13:0] error [16];
+  logic signed [6:0]  error_early [16];
+  logic [15:0]        error_large_early;
   logic signed [6:0]  error_small [16];
   logic [15:0]        error_large;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      error[b] = 14'(noise_bias_s3[b / 2]) - 14'(pred[b]);
+      error[b] = 14'(noise_bias[b / 2]) - 14'(pred[b]);
     end
   end
 
-  // Keep seven bits of the error and a flag, because any |e| of 64 or more clamps q to 1023
-  // with or without sat_10
-  always_ff @(posedge stage_clk[4]) begin
+  always_ff @(posedge stage_clk[3]) begin
     for (int b = 0; b < 16; b++) begin
-      error_small[b] <= error[b][6:0];
-      error_large[b] <= (error[b] > 14'sd63) || (error[b] < -14'sd63);
+      error_early[b] <= error[b][6:0];
+      error_large_early[b] <= (error[b] > 14'sd63) || (error[b] < -14'sd63);
     end
+    tag3 <= tag2;
+  end
+
+  // The error waits a stage here, where it is narrowest, so that the unit keeps its seven stages
+  always_ff @(posedge stage_clk[4]) begin
+    error_small <= error_early;
+    error_large <= error_large_early;
     tag4 <= tag3;
   end
 
@@ -194,26 +176,22 @@ module ddnp_lane_branch_metric (
     tag5 <= tag4;
   end
 
-  // Weight products in two halves
-  logic [14:0] weighted_low [16];
-  logic [14:0] weighted_high [16];
+  // Weight products, exact in 20 bits (at most 1023 * 1023)
+  logic [19:0] weighted [16];
 
   always_ff @(posedge stage_clk[6]) begin
     for (int b = 0; b < 16; b++) begin
-      weighted_low[b] <= q[b] * weight[b / 2][4:0];
-      weighted_high[b] <= q[b] * weight[b / 2][9:5];
+      weighted[b] <= q[b] * weight[b / 2];
     end
     tag6 <= tag5;
   end
 
   // Shift, log term and clamp
-  logic [19:0] weighted [16];
   logic [19:0] shifted [16];
   logic [20:0] metric_sum [16];
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      weighted[b] = (20'(weighted_high[b]) << 5) + 20'(weighted_low[b]);
       shifted[b] = weighted[b] >> par_metric_shift;
       metric_sum[b] = 21'(shifted[b]) + 21'(logvar[b / 2]);
     end
