@@ -9,6 +9,7 @@ read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+apply_repair_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -60,8 +61,10 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$clock_tree_args
 report_cts
 
-# Hang each memory on the tree one level above the nearest flop that shared its clock, through a buffer of its own
-# A memory pin put straight on a leaf or on the net above it slowed the flops there by up to 170 ps.
+# Hang each memory just below the root buffer of its flops' tree, through a buffer of its own
+# Clocked that early, the memory inputs meet their 50 ps hold without padding, and the writes into them have hundreds of
+# ps of setup to spare. A memory pin put straight on a tree net slowed the flops there by up to 170 ps. The walk up
+# stops at the first driver that is not a buffer, so that a memory never leaves its clock gate.
 log_step "attach memory clock pins"
 set index 0
 foreach entry $detached {
@@ -78,14 +81,22 @@ foreach entry $detached {
     }
   }
   set net [$best getNet]
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf [$driver getInst]
-      set input [$leaf findITerm A]
-      if {[regexp {^BUF} [[$leaf getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    set above ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set repeater [$driver getInst]
+        set input [$repeater findITerm A]
+        if {[regexp {^BUF} [[$repeater getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
+            && [llength [[$input getNet] getBTerms]] == 0} {
+          set above [$input getNet]
+        }
       }
     }
+    if {$above eq ""} {
+      break
+    }
+    set net $above
   }
   set load_pins {}
   foreach iterm $pins {
@@ -96,8 +107,8 @@ foreach entry $detached {
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
     -location [list [um [$box xMin]] [um [$box yMin]]] \
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index]
-  puts [format "%s on %s through %s, nearest flop %s %.1f um away" [$inst getName] [$net getName] \
-    [get_full_name $buffer] [[$best getInst] getName] [um $best_distance]]
+  puts [format "%s on %s, %d buffers above the flops, through %s, nearest flop %s %.1f um away" [$inst getName] \
+    [$net getName] $level [get_full_name $buffer] [[$best getInst] getName] [um $best_distance]]
   incr index
 }
 detailed_placement
