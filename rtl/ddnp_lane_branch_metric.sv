@@ -130,23 +130,25 @@ module ddnp_lane_branch_metric (
   end
 
   // Prediction error
-  // Keep seven bits of the error and a flag, because any |e| of 64 or more clamps q to 1023
-  // with or without sat_10
+  // Keep the error's magnitude in six bits and a flag, because any |e| of 64 or more clamps q to 1023
+  // with or without sat_10, and the square does not need the sign
   logic signed [13:0] error [16];
-  logic signed [6:0]  error_early [16];
+  logic [5:0]         magnitude [16];
+  logic [5:0]         magnitude_early [16];
   logic [15:0]        error_large_early;
-  logic signed [6:0]  error_small [16];
+  logic [5:0]         error_magnitude [16];
   logic [15:0]        error_large;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       error[b] = 14'(noise_bias[b / 2]) - 14'(pred[b]);
+      magnitude[b] = error[b][13] ? 6'(-error[b]) : error[b][5:0];
     end
   end
 
   always_ff @(posedge stage_clk[3]) begin
     for (int b = 0; b < 16; b++) begin
-      error_early[b] <= error[b][6:0];
+      magnitude_early[b] <= magnitude[b];
       error_large_early[b] <= (error[b] > 14'sd63) || (error[b] < -14'sd63);
     end
     tag3 <= tag2;
@@ -154,18 +156,18 @@ module ddnp_lane_branch_metric (
 
   // The error waits a stage here, where it is narrowest, so that the unit keeps its seven stages
   always_ff @(posedge stage_clk[4]) begin
-    error_small <= error_early;
+    error_magnitude <= magnitude_early;
     error_large <= error_large_early;
     tag4 <= tag3;
   end
 
   // Squared error
-  logic signed [13:0] square [16];
+  logic [11:0] square [16];
   logic [9:0]  q [16];
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      square[b] = error_small[b] * error_small[b];
+      square[b] = error_magnitude[b] * error_magnitude[b];
     end
   end
 
