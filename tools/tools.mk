@@ -33,3 +33,8 @@ EQUIV_SCRIPTS := tools/eqcheck.sh tools/write_netlist.tcl
 
 # Versions, for the record of each run
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Let the router give spare setup slack back for area: set_opt_config -spend_slack 1
+# took 10,699 to 10,576 um2 of standard cells at 900 MHz and 11,207 to 11,097 um2
+# at 1.0 GHz on one pair of trial layouts.
+export REPAIR_OPT_CONFIG := -spend_slack 1
