@@ -15,6 +15,14 @@ proc read_libraries {} {
   }
 }
 
+# Give repair the router's own settings from the tool settings, if any
+proc apply_repair_settings {} {
+  if {[info exists ::env(REPAIR_OPT_CONFIG)] && $::env(REPAIR_OPT_CONFIG) ne ""} {
+    puts "repair settings: $::env(REPAIR_OPT_CONFIG)"
+    set_opt_config {*}$::env(REPAIR_OPT_CONFIG)
+  }
+}
+
 proc read_stage {name} {
   log_step "read $name"
   read_libraries

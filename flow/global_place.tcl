@@ -7,6 +7,7 @@ read_stage 3_pdn
 read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+apply_repair_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Place for timing with the flow constraints

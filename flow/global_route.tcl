@@ -10,6 +10,7 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+apply_repair_settings
 
 # Route signals on M2 to M7 and the tree on M4 to M7
 log_step "global route"

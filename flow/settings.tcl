@@ -36,11 +36,9 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
-# The core of 791 rows by 5,166 sites is release 1.0's: 52% of it held that
-# grade's scan-swapped netlist at a width of 1.3 times the height. Every speed
-# grade keeps it, so that one grade can replace the other.
-set core_rows 791
-set core_sites 5166
+# Both grades share one outline, so that one grade can replace the other. Its
+# rows and sites come from both grades' synthesized netlists (make outline).
+source flow/outline.tcl
 set target_utilization 0.52
 set aspect_ratio 1.3
 set core_margin 2.16

@@ -6,14 +6,14 @@ FLOW_SDC ?= constraints/flow.sdc
 LAYOUT_SDC_INPUTS ?= constraints/vardar_ddnp.sdc constraints/grades.tcl constraints/flow.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
-layout_helpers := flow/settings.tcl flow/common.tcl
+layout_helpers := flow/settings.tcl flow/outline.tcl flow/common.tcl
 
 layout_inputs_1_floorplan := flow/floorplan.tcl $(layout_helpers) $(SYNTH_NETLIST)
 layout_inputs_2_scan_swap := flow/scan_swap.tcl $(layout_helpers) $(LAYOUT_DIR)/1_floorplan.odb
 layout_inputs_3_pdn := flow/pdn.tcl $(layout_helpers) $(LAYOUT_DIR)/2_scan_swap.odb
-layout_inputs_4_global_place := flow/global_place.tcl $(layout_helpers) $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_4_global_place := flow/global_place.tcl $(layout_helpers) tools/tools.mk $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_5_scan_stitch := flow/scan_stitch.tcl flow/scan_common.tcl $(layout_helpers) $(LAYOUT_DIR)/4_global_place.odb
-layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) tools/tools.mk $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SDC_INPUTS)
 
 # A stage reruns only when the content of one of its inputs changes: the digest file is rewritten only then
 define layout_stage
