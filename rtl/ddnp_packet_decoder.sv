@@ -144,9 +144,6 @@ module ddnp_packet_decoder (
 
   // Split the fields
   logic [4:0]  word_addr;
-  logic [9:0]  field_p1;
-  logic [9:0]  field_p2;
-  logic [9:0]  field_bias;
   logic [15:0] field_variance;
   logic [1:0]  field_part;
   logic [4:0]  field_k_p;
@@ -157,9 +154,6 @@ module ddnp_packet_decoder (
   logic [2:0]  field_register;
 
   assign word_addr = cmd_q[4:0];
-  assign field_p1 = cmd_q[14:5];
-  assign field_p2 = cmd_q[24:15];
-  assign field_bias = cmd_q[14:5];
   assign field_variance = cmd_q[20:5];
   assign field_part = cmd_q[6:5];
   assign field_k_p = cmd_q[4:0];
@@ -388,28 +382,29 @@ module ddnp_packet_decoder (
     .gated_clk (argument_clk)
   );
 
+  // Keep one word address, the argument bits 24:5 and the written group (taps, bias or variance), and spread
+  // them over the working memory's word, since every field of a write is a slice of those bits
+  logic [4:0]  host_addr;
+  logic [19:0] write_field;
+  logic [2:0]  write_group;
+
   always_ff @(posedge argument_clk) begin
     wb_count <= field_count;
     retry_n <= field_n;
     retry_start_set <= cmd_q[17:16];
     retry_result_set <= cmd_q[19:18];
-    host_rd_addr <= word_addr;
-    host_wr_addr <= word_addr;
-    case (opcode)
-      OP_PARAM_TAPS: begin
-        host_wr_data <= {26'd0, field_p2, field_p1};
-        host_wr_mask <= {26'd0, 20'hFFFFF};
-      end
-      OP_PARAM_BIAS: begin
-        host_wr_data <= {16'd0, field_bias, 20'd0};
-        host_wr_mask <= {16'd0, 10'h3FF, 20'd0};
-      end
-      default: begin
-        host_wr_data <= {field_variance, 30'd0};
-        host_wr_mask <= {16'hFFFF, 30'd0};
-      end
-    endcase
+    host_addr <= word_addr;
+    write_field <= cmd_q[24:5];
+    write_group[0] <= opcode == OP_PARAM_TAPS;
+    write_group[1] <= opcode == OP_PARAM_BIAS;
+    write_group[2] <= (opcode != OP_PARAM_TAPS) && (opcode != OP_PARAM_BIAS);
   end
+
+  assign host_rd_addr = host_addr;
+  assign host_wr_addr = host_addr;
+  assign host_wr_data = {{16{write_group[2]}} & write_field[15:0], {10{write_group[1]}} & write_field[9:0],
+                         {20{write_group[0]}} & write_field[19:0]};
+  assign host_wr_mask = {{16{write_group[2]}}, {10{write_group[1]}}, {20{write_group[0]}}};
 
   // Update the configuration
   logic config_clk;

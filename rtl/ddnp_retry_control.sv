@@ -285,17 +285,28 @@ module ddnp_retry_control #(
 
   assign last_sample = n_q - 16'd1;
 
+  // Each lane's segment starts where the lane before it ends, and the first lane's at 0
+  logic [16:0] segment_end [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_bound
+    always_ff @(posedge job_clk) begin
+      if (job_state == J_BASE) begin
+        segment_end[i] <= 17'(i + 1) * {1'b0, segment_length};
+      end
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_job
     logic [16:0] segment_first;
     logic [16:0] segment_next;
     logic [16:0] run_end;
 
-    always_ff @(posedge job_clk) begin
-      if (job_state == J_BASE) begin
-        segment_first <= 17'(i) * {1'b0, segment_length};
-        segment_next <= 17'(i + 1) * {1'b0, segment_length};
-      end
+    if (i == 0) begin : g_first
+      assign segment_first = 17'd0;
+    end else begin : g_later
+      assign segment_first = segment_end[i - 1];
     end
+    assign segment_next = segment_end[i];
 
     assign run_end = segment_next + 17'd30;
 
