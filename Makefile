@@ -111,24 +111,52 @@ $(BENCH_STAMP).done: $(BENCH_STAMP).hash
 bench: $(BENCH_STAMP).done
 
 # Synthesis
+# Both grades map to the 900 MHz grade's constraints. Synthesis times wires by fan-out alone and reads paths 110 to
+# 170 ps worse than the routed layout, so mapped to the 1.0 GHz period it built larger logic that repair did not need.
+SYNTH_GRADE := 900mhz
+
 $(STAMPS)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
+	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(SYNTH_GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@echo "synthesis: LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(LANES) $(SYNTH_THREADS) "$(SYNTH_VT)" $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	GRADE=$(SYNTH_GRADE) $(SYNTH_RUN) $(LANES) $(SYNTH_THREADS) "$(SYNTH_VT)" $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.rpt
 
 synth: $(SYNTH_NETLIST)
+
+# One outline for both grades, derived from both grades' synthesized netlists
+OUTLINE_NETLISTS := 900mhz=build/900mhz/synth/vardar_ddnp.v 1ghz=build/1ghz/synth/vardar_ddnp.v
+derive_outline = python3 scripts/derive_outline.py $(foreach netlist,$(OUTLINE_NETLISTS),--netlist $(netlist))
+
+.PHONY: outline check-outline check-outline-bad-case outline-netlists
+outline-netlists:
+	$(MAKE) --no-print-directory GRADE=900mhz synth
+	$(MAKE) --no-print-directory GRADE=1ghz synth
+
+outline: outline-netlists
+	$(derive_outline) -o flow/outline.tcl
+
+check-outline: outline-netlists
+	$(derive_outline) -o flow/outline.tcl --check
+
+check-outline-bad-case: outline-netlists
+	@if $(derive_outline) -o tests/cases/outline_stale.tcl --check > $(BUILD)/outline_bad.log 2>&1; then \
+	  cat $(BUILD)/outline_bad.log; echo "check-outline passed a stale outline"; exit 1; \
+	elif ! grep "OUTLINE FAIL" $(BUILD)/outline_bad.log; then \
+	  tail -5 $(BUILD)/outline_bad.log; echo "check-outline failed, but not on the outline"; exit 1; \
+	else \
+	  echo "check-outline rejected tests/cases/outline_stale.tcl as expected"; \
+	fi
 
 # Trial synthesis for one, two and three lanes
 lanes:
 	@for lanes in 1 2 3; do \
 	  dir=$(SYNTH_DIR)/lanes$$lanes; mkdir -p $$dir; \
 	  echo "synthesis: LANES=$$lanes in $$dir"; \
-	  $(SYNTH_RUN) $$lanes $(SYNTH_THREADS) "$(SYNTH_VT)" $$dir $(RTL) > $$dir/synth.log 2>&1 || exit 1; \
+	  GRADE=$(SYNTH_GRADE) $(SYNTH_RUN) $$lanes $(SYNTH_THREADS) "$(SYNTH_VT)" $$dir $(RTL) > $$dir/synth.log 2>&1 || exit 1; \
 	  grep -h -E "^(cells|area|worst slack)" $$dir/results.rpt; \
 	done
 
@@ -205,28 +233,28 @@ ci:
 	 if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then echo "== ci: FAILED"; exit 1; fi
 	@echo "== ci: passed"; cat build/ci/times.txt
 
-# Release 1.2's routed layout of the grade, whose pins, pin order and outline
-# the frozen check holds this layout to. It is built once from the release
-# commit, and must have the hash of runs/release_1_2.rst.
-FROZEN_START_COMMIT := ba5034e
-FROZEN_START_ROOT := build/release_1_2/$(GRADE)
-FROZEN_START_BUILT := $(FROZEN_START_ROOT)/build/eco/abort/$(GRADE)/layout/final.def
+# Release 1.3's routed layout of the grade, whose pin order (edge and order of
+# the ports) the frozen check holds this layout to. It is built once from the
+# release commit, and must have the hash of runs/release_1_3.rst.
+FROZEN_START_COMMIT := b5a8837
+FROZEN_START_ROOT := build/release_1_3/$(GRADE)
+FROZEN_START_BUILT := $(FROZEN_START_ROOT)/build/$(GRADE)/layout/final.def
 FROZEN_START := $(BUILD)/frozen_start/final.def
-FROZEN_START_SHA256_900mhz := 9a8c92f0d4f48ecac9c78f1766e1a2d21cd7d2a94745f1b94226bd392d41317f
-FROZEN_START_SHA256_1ghz := b1bb9a54c3d35b8d6a9bd2331215291d4873531e502ae576c24299887bd1ebd3
+FROZEN_START_SHA256_900mhz := f3e6405eedea9becd2088bfb929fd2b7bcc8cef871af60e351843c3d5b6bc81d
+FROZEN_START_SHA256_1ghz := cfcbdf24a09b6d0c65da1afb9fcd00f4f028050d6160dc23aa800a21c442e852
 
 $(FROZEN_START_BUILT):
 	@echo "== layout of release commit $(FROZEN_START_COMMIT) in $(FROZEN_START_ROOT)"
 	rm -rf $(FROZEN_START_ROOT)
 	mkdir -p $(FROZEN_START_ROOT)
 	git archive $(FROZEN_START_COMMIT) | tar -x -C $(FROZEN_START_ROOT)
-	$(MAKE) -C $(FROZEN_START_ROOT) --no-print-directory GRADE=$(GRADE) eco-layout
+	$(MAKE) -C $(FROZEN_START_ROOT) --no-print-directory GRADE=$(GRADE) build/$(GRADE)/layout/final.def
 
 $(FROZEN_START): $(FROZEN_START_BUILT)
 	@sha=$$(sha256sum < $< | cut -c1-64); \
 	 if [ "$$sha" != "$(FROZEN_START_SHA256_$(GRADE))" ]; then \
-	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 1.2 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
-	 fi; echo "release 1.2 layout of $(GRADE): $<, sha256 $$sha"
+	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 1.3 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
+	 fi; echo "release 1.3 layout of $(GRADE): $<, sha256 $$sha"
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -238,8 +266,8 @@ frozen-start: $(FROZEN_START)
 # the start layout is built and shown to be its release's, and the ECO is
 # applied to it and judged. The trial ECO shows the chain on a known change.
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
-SIGNOFF_STEPS_MAIN := design-json frozen-start bench xcheck synth layout_final eco_test_cases equiv \
-  check-floorplan eco_functional_test_case check-own
+SIGNOFF_STEPS_MAIN := design-json frozen-start bench xcheck synth check-outline check-outline-bad-case layout_final \
+  eco_test_cases equiv check-floorplan eco_functional_test_case check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
   eco_functional_test_case eco-edits-repeat eco-layout eco-equiv eco-frozen-check check-own
 SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_MAIN))

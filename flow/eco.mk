@@ -90,7 +90,7 @@ $(ECO_STAMPS)/synth.hash: $(ECO_STAMPS)/source.done FORCE
 $(ECO_SYNTH): $(ECO_STAMPS)/synth.hash
 	@echo "== synthesis of ECO $(ECO), log in $(ECO_SYNTH_DIR)/synth.log"
 	@mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH_RUN) $(LANES) $(SYNTH_THREADS) "$(SYNTH_VT)" $(ECO_SYNTH_DIR) $(eco_rtl) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	GRADE=$(SYNTH_GRADE) $(SYNTH_RUN) $(LANES) $(SYNTH_THREADS) "$(SYNTH_VT)" $(ECO_SYNTH_DIR) $(eco_rtl) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E "^(cells|registers|area|worst slack)" $(ECO_SYNTH_DIR)/results.rpt
 

@@ -25,9 +25,9 @@ name = "shift"
 sdc = ["constraints/vardar_ddnp.sdc"]
 vars = { GRADE = "1ghz" }
 
-# Release 1.3 is a new layout of release 1.2's function, which integration
-# swaps in for release 1.2's block of the same grade
+# Release 2.0 is a smaller block with a new outline, and keeps the ports of
+# release 1.3's layout of the same grade on their edges and in their order
 [frozen]
 start = "build/1ghz/frozen_start/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the block replaces release 1.2's layout of the same grade in place, so its pins, pin order and outline stay as they were"
+keep = ["pin_order"]
+reason = "the block replaces release 1.3's layout of the same grade, so every port stays on its edge and in its order, while the outline and the pin positions follow the smaller block"
