@@ -13,8 +13,9 @@ PNR_NETLIST_RUN = $(PNR) tools/write_netlist.tcl
 # Bound the tree builder's skew, which it otherwise spends on timing. Build the
 # tree of SLVT cells at both grades: left to choose, it took RVT cells at
 # 900 MHz (ten levels, 392 to 405 ps, 6.0 mW) and SLVT at 1.0 GHz. Aim the
-# leaves at 40 ps, since a flop's clock-pin energy is flat from 5 to 80 ps.
-export CTS_ARGS := -max_skew 30 -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 -max_slew 40
+# leaves at 60 ps: a flop's clock-pin energy is flat from 5 to 80 ps, and
+# against 40 ps the tree of the 1.0 GHz grade took 15 to 18 um2 less.
+export CTS_ARGS := -max_skew 30 -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 -max_slew 60
 
 # Let the ECO stage's repair spend area on setup. At the default price of area it
 # stopped 157 ps short on the cones that a functional ECO copies from synthesis.
