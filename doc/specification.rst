@@ -259,15 +259,8 @@ signed 16-bit differences, and the lowest index on a tie. Position 31 of the
 best state gives the decision and reliability r of bit k - 31, and its LLR is
 ``+r`` for a 1 and ``-r`` for a 0.
 
-Positions 0 to 2 of each state are constants and are not stored. The stored
-reliabilities of a state are clocked only in a step that can change them.
-Each step has a limit per state, its ``delta``, or 31 in a step of the flush,
-whose survivor follows the tracked state. A count per state, cleared by reset
-and by a step whose limit is below 31, gives how many positions from 3 up
-hold 31. A step with a limit of 31 gives the state its survivor's count plus
-one, up to 29. In such a step, a state whose count and whose survivor's count
-are both 29 would take in 31 at every position again, so its reliabilities
-keep their clock off. The results are the same as with every row clocked.
+Positions 0 to 2 of each state are constants and are not stored. Every stored
+hard bit and reliability is clocked in every step of a run and of the flush.
 
 Segments
 ~~~~~~~~

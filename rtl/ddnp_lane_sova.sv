@@ -130,45 +130,7 @@ module ddnp_lane_sova (
   // because the first own bit lies at least 31 samples after the first sample.
   always_ff @(posedge survivor_clk) begin
     hard_held <= hard_next;
-  end
-
-  // Count the positions from 3 up that hold 31 in each row
-  // A step whose limit is 31 moves 31 in at position 3 and the source row's positions up by one,
-  // so the row then holds 31 one position further than its source did. A lower limit may write
-  // any position, and the count starts again. A full row (29) whose source is full too would
-  // take in 31 again under a limit of 31, so its clock is held off for that step.
-  logic [4:0] clean [8];
-  logic [7:0] row_steady;
-
-  always_ff @(posedge survivor_clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (rst || limit[s] != 5'd31) begin
-        clean[s] <= 5'd0;
-      end else if (clean[survivor[s]] != 5'd29) begin
-        clean[s] <= clean[survivor[s]] + 5'd1;
-      end else begin
-        clean[s] <= 5'd29;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      row_steady[s] = (clean[s] == 5'd29) & (clean[survivor[s]] == 5'd29) & (limit[s] == 5'd31);
-    end
-  end
-
-  for (genvar s = 0; s < 8; s++) begin : g_row
-    logic       row_clk;
-    logic [4:0] held [3:31];
-
-    ddnp_clock_gate u_gate_row (.clk(clk), .enable((in_valid | flush_step) & ~row_steady[s]), .rst(rst), .scan_en(scan_en), .gated_clk(row_clk));
-
-    always_ff @(posedge row_clk) begin
-      held <= rel_next[s];
-    end
-
-    assign rel_held[s] = held;
+    rel_held <= rel_next;
   end
 
   // Best state, first level
