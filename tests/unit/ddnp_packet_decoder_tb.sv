@@ -294,13 +294,13 @@ module ddnp_packet_decoder_tb;
     command("status 2", {4'd11, 25'd0, 3'd2}, rsp(11, OK, {7'd0, 1'b1, 16'h1234}));
     command("status 3", {4'd11, 25'd0, 3'd3}, rsp(11, OK, {7'd0, 17'h1ABCD}));
     command("status 4 reset", {4'd11, 25'd0, 3'd4}, rsp(11, OK, 24'd0));
-    for (int r = 5; r < 8; r++) command("status out of range", {4'd11, 25'h1FFFFF8, 3'(r)}, rsp(11, RANGE, 24'd0));
+    for (int r = 6; r < 8; r++) command("status out of range", {4'd11, 25'h1FFFFF8, 3'(r)}, rsp(11, RANGE, 24'd0));
     clear_state();
 
     // Unknown opcodes
     $display("unknown opcodes");
     for (int op = 0; op < 16; op++) begin
-      if (op == 0 || op > 12) command("unknown opcode", {4'(op), 28'h5A5A5A5}, rsp(4'(op), UNKNOWN, 24'd0));
+      if (op == 0 || op > 13) command("unknown opcode", {4'(op), 28'h5A5A5A5}, rsp(4'(op), UNKNOWN, 24'd0));
     end
 
     // Configuration
