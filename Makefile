@@ -68,6 +68,9 @@ include scripts/checks.mk
 # Failing ends of a layout by class, at the grade's period
 include scripts/grade_paths.mk
 
+# Proofs that the sample memory's surviving mutants cannot be reached
+include tests/mutants.mk
+
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
@@ -207,7 +210,8 @@ ci-signoff: $(DESIGN_JSON)
 # Continuous integration, each step timed: sign-off's checks of the sources
 # and the flow through scan stitching for the 900 MHz grade, and beside them
 # the same early checks of the 1 GHz grade
-CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case eco-frozen-bad-case
+CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case eco-frozen-bad-case \
+  mutant-proofs mutant-proofs-bad-case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
 ci: export LAST_STAGE = 5_scan_stitch
 

@@ -195,3 +195,147 @@ changed) rests on the time limit there:
    spread18.log:   Output 0 of miter "spread" was asserted in frame 8.  Time =     2.30 sec
    spread30.log:   17 : ... 3106    18   123     15.59 sec   (no verdict)
    spread106.log:  Output 0 of miter "spread" was asserted in frame 66.  Time =     9.48 sec
+
+Survivors 18 and 106 by proof
+-----------------------------
+
+Mutants 18 and 106 change only the sample memory, and no testbench run
+catches either of them. The sign-off command's own proofs find a
+counterexample at the unit's ports, which the block never drives that way,
+or run out of time. Each mutant now has a proof of its own in
+``tests/mutants/``, which compares the RTL with a mutated copy of
+``ddnp_sample_memory`` by k-induction (SymbiYosys with the yices solver).
+The block is too large to prove whole, so each proof takes the sample memory
+with the units that drive or read the changed logic, and assumes a few rules
+of the units around them. Every SRAM is represented by a model that keeps one
+word at an address that the solver chooses freely and returns a free word,
+the same in both copies, at every other address, so every address is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Units in the proof
+     - Rules assumed
+     - Proved in every cycle after the first reset
+   * - 18, SRAM 4's bank select in ``write_hit`` stuck at 1
+       (``sample_write``)
+     - the capture and both copies of the sample memory, with every input
+       free and all three read clients free
+     - a client requests only words below the capture's word count
+     - grants and read-valids are equal, and read data and error flags are
+       equal whenever they are valid
+   * - 106, ``route_read`` of client 0 not cleared by reset
+       (``route_reset``)
+     - both copies of the sample memory, each with the retrainer's fetch unit
+       on client 0, and the lane clients free
+     - the retrainer takes a sample only when one is ready, and starts its
+       fetch unit only with no read of its own outstanding and not in the
+       first two cycles after a reset
+     - the lanes' grants, valids and data and the fetch unit's requests,
+       addresses, ``ready``, ``last`` and ``remaining`` are equal. ``sample``
+       and ``decision`` are equal whenever ``ready`` is high, and the error
+       count and double-error flag are equal from the fetch unit's first start
+       after a reset on
+
+The rules come from the interface and the units around the sample memory.
+For mutant 18, ``RETRY`` accepts N only up to four times the captured words
+and is refused while a capture is armed or running, as ``ARM`` is while a
+retry runs. The retrainer's fetch unit then reads words 0 to ceil(N / 4) - 1,
+and each lane reads from ``first_sample`` / 4 to ``last_sample`` / 4, with
+``last_sample`` at most N - 1. Reads beside a write need no rule of their
+own. A read of SRAM 4 below the word count means that the capture is past
+word 8,192, so the word being written lies in SRAM 4 too and holds off that
+read in both copies. For mutant 106, a compute reset clears the sector-valid
+flag, and ``RETRY`` answers ``LENGTH`` until a capture of at least 64 words
+has ended, so the fetch unit starts some 66 cycles after a reset at the
+earliest. The retrainer starts only from idle, nine drain cycles after its
+last take, and its ``take`` is ``fetch_ready`` gated by the walk state.
+
+``make mutant-proof-rules`` binds a monitor of these rules into the block and
+makes the twelve runs of the testbench. No run breaks a rule, and the nearest
+fetch start after a reset comes 121 cycles after it (``reset_edges``).
+
+Each proof has a failing case in ``tests/cases/``. Without the reader rule,
+lane 1 reads word 8,192 while word 0 is written, and the mutated copy holds
+off the grant (step 3). With a start allowed one cycle after a reset, the
+read that the reset left in ``route_read`` reaches the new fetch as its first
+word, and ``ready`` and the request differ (step 4). That is the whole effect
+of mutant 106: a read in flight when the reset asserts, or the power-up
+contents of ``route_read`` at the first reset, returns as one stale
+read-valid two cycles after the reset ends. CI runs ``mutant-proofs`` and
+``mutant-proofs-bad-case``.
+
+.. code-block:: text
+
+   make -j2 mutant-proofs                2 min 54 s
+     pass  route_reset: proved equal in 46 s
+     pass  sample_write: proved equal in 174 s
+   make mutant-proofs-bad-case           7 s
+     pass  sample_write_read_unwritten: counterexample as expected, in 2 s
+     pass  route_reset_early_start: counterexample as expected, in 4 s
+   make mutant-proof-rules               55 s, 12 runs, 0 rules broken
+   make mutant-proof-rules-bad-case      34 s
+     proof rule: client 0 reads word 9250 of a 9250-word capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.3
+     - Now
+   * - 18
+     - survivor, reason read from the RTL
+     - survivor to the command, proved unreachable from the capture and the
+       readers under the reader rule
+   * - 106
+     - survivor, reason read from the RTL
+     - survivor to the command, proved unreachable at the fetch unit's ports
+       under the start rules
+
+Not proved, and read from the RTL instead, are two points. The retrainer's
+error stage loads ``sample`` and ``decision`` while ``ready`` is low only
+into data registers whose valid bit is low (``a_valid <= take`` in
+``ddnp_retrainer_error``). Retry control copies the error count and flag into
+status register 2 only when a retrain pass ends, after a start. The rules
+themselves rest on the interface, the RTL named above and the testbench runs.
+Scan shift (``scan_en`` held at 0), lane counts other than two, and the
+sample memory's own assertion, which the proofs do not read, are not covered.
+The command still counts both mutants as survivors, so its figures do not
+change.
+
+Mutant check during release 2.0
+-------------------------------
+
+The mutant check was run once, with 4 jobs, on a copy of the work tree whose
+RTL is that of commit 39f2c8b (the first branch-metric change). The
+machine's load average was about 12 on 15 cores.
+
+.. code-block:: text
+
+   signoff run signoff/vardar_ddnp.toml --only mutants -j 4 --out DIR -v
+   PASS  mutants      2 of 2 items passed, 381 s
+     pass all: 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+     pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The changed branch-metric unit did not move the draw. The survivors are the
+three of release 1.3's release run: 18, 30 (``ddnp_lane_sova.sv:58``,
+``level2_tag[1]`` inverted in ``track`` of lane 0) and control mutant 106.
+Mutant 97 was set aside, and 1, 13, 17 and 26 were proved equivalent.
+Signoff 1.6d runs every ABC proof under ``prlimit --cpu=20``, in all 68
+command files, where the earlier record gave 21 for the second and third run.
+The limit still decides verdicts. Mutant 17's strict proof finished 2.5 s
+inside it (7.70 s in the earlier record), and 30 was cut off. The log of 106
+is empty, and the next proof started 20 s after it, which fits a run cut off
+by the limit before its first line.
+
+.. code-block:: text
+
+   spread17_strict.log:  Property proved.  Time =    17.46 sec
+   spread18.log:         Output 0 of miter "spread" was asserted in frame 8.  Time =     2.46 sec
+   spread30.log:          17 : ... 1700   137     15.86 sec   (no verdict)
+   spread106.log:        (empty)
+
+The later RTL changes of release 2.0 (the branch error as a magnitude, the
+packet decoder, retry control and the survivor unit) draw anew; the release
+runs in ``runs/release_2_0.rst`` give that draw.
