@@ -14,12 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 
 # Buffer every port that switches, so that no port meets logic directly
-# The bus ports meet their register stages at the pins, in the fenced strips, and get no buffer.
 log_step "buffer ports"
-set register_port_nets [get_nets -of_objects [get_ports $register_ports]]
-set_dont_touch $register_port_nets
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-unset_dont_touch $register_port_nets
 detailed_placement
 
 # Take the memory clock pins off their nets

@@ -134,7 +134,6 @@ lappend fast_libs \
 
 # Clock tree
 set port_buffer BUFx2_ASAP7_75t_R
-set register_ports {bm_in* bm_out*}
 # The platform's clock wire estimate (51 ohm/um) is far above M5's 19, where the trunks run
 set clock_wire_layer M5
 # Options of the tree builder beyond OpenROAD's own, such as a bound on skew, come from the tool settings
