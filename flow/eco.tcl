@@ -85,7 +85,7 @@ proc count_violations {label} {
   dict set eco_figures $label "capacitance" [sta::max_capacitance_violation_count]
   dict set eco_figures $label "fanout" [sta::max_fanout_violation_count]
   set figures [dict get $eco_figures $label]
-  return [expr {[dict get $figures "flow setup"] < 0 || [dict get $figures "flow hold"] < 0
+  return [expr {[dict get $figures "flow setup"] < 0 || [dict get $figures "flow hold"] < $::eco_hold_margin
                 || [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}]
 }
 
@@ -148,7 +148,7 @@ proc repair_violations {} {
   repair_design
   # Aim 10 ps past zero for the wires that routing changes again
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $::eco_hold_margin
 }
 
 # Signal nets of every cell that differs from a snapshot

@@ -163,3 +163,8 @@ foreach vt {R L SL} {
   }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ECO stage
+# Pad hold to 3 ps of the flow's slack: on a release 2.0 layout the flow read hold up to 2.0 ps better than sign-off
+# at the bus inputs (runs/timing_correlation.rst)
+set eco_hold_margin 3
