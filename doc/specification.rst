@@ -517,29 +517,31 @@ the synchronized reset sits at the root of the lanes' reset tree.
 Size
 ----
 
-Synthesis of the two-lane design gives 66,002 cells with 12,709 flops. Each
-lane holds about 27,000 cells, of which the branch metrics take 16,000 and the
-survivor registers 7,800, against the plan's estimate of 19,000 to 28,000 a
-lane. Layout adds about 780 port buffers, about 5,800 hold buffers (most of
-them on the scan inputs), the clock trees and taps, and the routed block holds
-80,032 placed cells (run ``signoff_04_release``). The planned size of 51,000
-placed cells is therefore corrected to about 80,000, within the locked ceiling
-of 102,000.
-runs/synthesis_lanes.rst gives the counts for one, two and three lanes.
+Synthesis of the two-lane design gives 60,352 standard cells with 10,883
+flops. Each lane holds about 23,800 cells, of which the branch metrics take
+13,500 and the survivor registers 7,200, against the plan's estimate of
+19,000 to 28,000 a lane. Layout adds about 780 port buffers, about 1,000
+hold buffers, the clock trees, the router's repair buffers and the taps,
+and the routed block holds about 71,000 placed cells (``runs/release_2_0.rst``
+gives each grade's count). The planned size of 51,000 placed cells is
+therefore corrected to about 71,000, within the locked ceiling of 102,000.
+Release 2.0 took 10% of the standard-cell area out of release 1.3's
+implementation (``runs/area_02_recovery.rst``).
+runs/synthesis_lanes.rst gives the counts for one, two and three lanes of an
+earlier release.
 
 Floorplan
 ---------
 
-The core was sized from an earlier scan-swapped netlist of the 900 MHz grade.
-With 10,584 um2 of standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um
-SRAMs and one 6.08 x 16.8 um register file), 52% utilization needs
-59,630 um2. A width of 1.3 times the height then gives a core of
-278.96 x 213.57 um (791 rows of 5,166 sites) and, with a margin of 2.16 um, a
-die of 283.28 x 217.89 um. The flow's settings fix these rows and sites, so
-every speed grade has the same outline. The 900 MHz grade's released netlist
-holds 10,577 um2 of standard cells, starts at 52.03% and its routed block ends
-at 54.6%. The 1.0 GHz netlist holds 10,740 um2 of
-standard cells and starts at 52.31%.
+The core is sized from the scan-swapped netlist, which both grades share
+(``make outline`` runs ``scripts/derive_outline.py``). With 9,618 um2 of
+standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
+6.08 x 16.8 um register file), 52% utilization needs 57,773 um2. A die width
+of 1.3 times its height then gives a core of 274.752 x 210.330 um (779 rows of
+5,088 sites) and, with a margin of 2.16 um, a die of 279.072 x 214.650 um
+(59,902.8 um2). ``flow/outline.tcl`` holds these rows and sites, so both
+grades have the same outline, and each starts at 51.99%. Releases 1.0 to 1.3
+had a die of 283.284 x 217.890 um.
 
 .. list-table::
    :header-rows: 1
@@ -554,12 +556,12 @@ standard cells and starts at 52.31%.
      - six columns from x = 12 um, mirrored so that the pins face east, with a
        10 um channel east of each column and a 1 um halo
      - the SRAMs' pins all lie on one edge, and the channels take the pin
-       wiring and the hold buffers
+       wiring
    * - decision SRAM
      - the easternmost column of the wall
      - nearest the retrainer
    * - logic
-     - the 84 um band east of the wall, and the bands above and below it
+     - the 83 um band east of the wall, and the bands above and below it
      - lanes, retrainer, store and control
    * - register file
      - in the logic band, a fifth of its width east of the wall, at mid height
@@ -568,7 +570,7 @@ standard cells and starts at 52.31%.
      - 6 um strip at the east edge
      - next to ``bm_out``
 
-The wall is 166.6 um tall in a core of 213.6 um, which leaves 23 um above and
+The wall is 166.6 um tall in a core of 210.3 um, which leaves 22 um above and
 below it for cells and for the north and south pins. The SRAMs' obstructions
 cover M1 to M4, so wires cross the wall on M5 to M7. The 288 bus wires enter
 on the west edge and leave on the east edge, spread over the whole height, and
@@ -639,6 +641,11 @@ are instantiated in the RTL through ``ddnp_clock_gate``, whose enable is the
 unit's enable OR the synchronized reset, and whose test enable is ``scan_en``.
 At least 90% of the compute-domain flops sit behind a clock gate; the
 pass-through stages are not counted.
+
+The seven SRAMs hang just below the root buffer of the compute clock's tree,
+each through a buffer of its own, so they are clocked before the registers
+that write into them. Their inputs then meet the 50 ps hold of their views
+without hold buffers, and their writes keep several hundred ps of setup.
 
 Speed grades
 ------------
