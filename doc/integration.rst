@@ -56,7 +56,7 @@ Each generated file says in its header which script wrote it.
 Placement
 ---------
 
-The macro is a rectangle of 283.284 x 217.890 um, with its origin at the lower
+The macro is a rectangle of 279.072 x 214.650 um, with its origin at the lower
 left corner. Its pins face the blocks they serve, so place it with the
 equalizer and the channel sequencer to the north, the LDPC decoder to the
 south, and the disk formatter's bus entering on the west edge and leaving on
@@ -73,38 +73,38 @@ the east edge.
      - M5
      - ``eq_sample``, ``eq_valid``, ``eq_sector_start``, ``eq_sector_end``
        (35 pins)
-     - x = 11.3 to 113.3
+     - x = 11.1 to 111.6
    * - north
      - M5
      - ``clk``, ``rst_n``
-     - x = 127.5 to 141.6
+     - x = 125.6 to 139.5
    * - north
      - M5
      - ``seq_`` (68 pins)
-     - x = 153.0 to 272.0
+     - x = 150.7 to 267.9
    * - south
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
-     - x = 11.3 to 102.0
+     - x = 11.1 to 100.5
    * - south
      - M5
      - ``dec_`` (35 pins)
-     - x = 113.3 to 175.6
+     - x = 111.6 to 173.0
    * - south
      - M5
      - ``llr_`` (47 pins)
-     - x = 187.0 to 272.0
+     - x = 184.2 to 267.9
    * - west
      - M4
      - ``fab_clk``, ``fab_rst_n``, ``bm_in`` (290 pins)
-     - y = 4.4 to 213.5
+     - y = 4.3 to 210.3
    * - east
      - M4
      - ``bm_out`` (288 pins)
-     - y = 4.4 to 213.5
+     - y = 4.3 to 210.3
 
-``bm_in[i]`` and ``bm_out[i]`` sit at the same height, so the formatter's bus
-can pass straight through. The abstract's obstruction covers M1 to M8 over the
+``bm_in[i]`` and ``bm_out[i]`` sit within 1.5 um of the same height, so the
+formatter's bus can pass straight through. The abstract's obstruction covers M1 to M8 over the
 whole outline, because M8 holds the block's own straps. Route no chip signal
 across the block.
 

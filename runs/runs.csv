@@ -53,3 +53,24 @@ power_one_count_clock_price_900mhz,10_eco,0.024,0.000,0.010,,,
 power_one_count_clock_price_1ghz,10_eco,0.019,0.000,0.008,,,
 release_1_3_900mhz,10_eco,0.031,0.000,0.009,,0,
 release_1_3_1ghz,10_eco,0.035,0.000,0.013,,0,
+area_bm_900mhz,10_eco,0.035,0.000,0.013,,,31441
+area_bm_1ghz,10_eco,0.025,0.000,0.009,,,31592
+area_hm3s_900mhz,10_eco,0.024,0.000,0.006,,,31000
+area_hm3s_1ghz,10_eco,0.024,0.000,0.013,,,31521
+area_smax_1ghz,10_eco,0.014,0.000,0.003,,,31236
+area_v2r_900mhz,10_eco,0.022,0.000,0.001,,,31049
+area_v2r_1ghz,10_eco,0.024,0.000,0.009,,,31186
+area_v3_900mhz,10_eco,0.025,0.000,0.004,,,30954
+area_v3_1ghz,10_eco,0.024,0.000,0.012,,,31196
+area_v3s_1ghz,10_eco,0.013,0.000,0.010,,,31028
+area_v4_900mhz,10_eco,0.025,0.000,0.011,,,30905
+area_v4_1ghz,10_eco,0.010,0.000,0.004,,,31052
+area_v5a_900mhz,10_eco,0.034,0.000,0.003,,,30868
+area_v5a_1ghz,10_eco,0.025,0.000,0.005,,,30923
+area_v6_900mhz,10_eco,0.022,0.000,0.007,,,30847
+area_v6_1ghz,10_eco,0.020,0.000,0.005,,,31224
+area_slew_seed1_1ghz,10_eco,0.021,0.000,0.007,,,31057
+area_slew_seed2_1ghz,10_eco,0.024,0.000,0.005,,,31064
+area_slew_seed3_1ghz,10_eco,0.021,0.000,0.009,,,30909
+area_rg_900mhz,10_eco,0.025,0.000,0.010,,,30779
+area_rg_1ghz,10_eco,0.022,0.000,0.011,,,30859
