@@ -1,0 +1,96 @@
+Release 2.0
+===========
+
+Release 2.0 is a new layout of each grade in a smaller outline. Its
+standard-cell area is 11.3% (900 MHz) and 11.9% (1.0 GHz) below release
+1.3's, with the same function, the same ports on the same edges in the same
+order, and the locked testbench and reference model of release 1.2. Both
+grades were built and signed off from a fresh clone of commit ``b008c5a``,
+with ``build/`` linked to an empty folder under ``/var/cache``, on a machine of
+15 cores and 47 GB. The record runs wrote the figures into
+``runs/signoff.csv``, and the commit that holds them, with this record, is
+the release commit.
+
+Commands
+--------
+
+The two ``make signoff`` runs ran side by side with 8 and 7 cores for the
+sign-off command. Each built release 1.3's layout of its grade from commit
+``b5a8837`` for the frozen check and compared its ``final.def`` with the hash
+that ``runs/release_1_3.rst`` gives (``f3e6405e...`` and ``cfcbdf24...``)
+before the check ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Verdict
+   * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``
+     - ``b008c5a``
+     - 5,691 s
+     - SIGNOFF PASS, 29 passed (lock, frozen ``pin_order`` with 0 changes,
+       equiv, rtl, mutants, gatesim, slack, ir, drc and lvs among them);
+       own checks pass
+   * - ``make signoff GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7``
+     - ``b008c5a``
+     - 6,004 s
+     - SIGNOFF PASS, 29 passed; own checks pass
+
+Not applicable in both: antenna, rebuilt, levels, faults and record (the
+record check compares only in a release run).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1.0 GHz
+   * - ``cell_area_um2`` (release 1.3)
+     - 10,364.3 (11,685.7), 11.3% lower
+     - 10,385.6 (11,793.9), 11.9% lower
+   * - Die and core area, um2 (release 1.3)
+     - 59,902.8 and 57,788.6 (61,724.8 and 59,578.3)
+     - the same outline
+   * - Outline
+     - 279.072 x 214.650 um, 51.99% at the floorplan
+     - the same
+   * - Setup slack at SS, func
+     - +32.1 ps
+     - +19.1 ps
+   * - Hold slack (worst corner, FF)
+     - +12.4 ps
+     - +7.5 ps
+   * - Static IR drop, VDD and VSS
+     - 2.00%, 1.79%
+     - 2.22%, 1.99%
+   * - Clock slew at TT (limit 60 ps)
+     - 43.1 ps
+     - 41.0 ps
+   * - Synthesized cells, timed endpoints
+     - 60,352, 45,342
+     - 60,352, 45,342
+   * - Mutants, all and control
+     - 27 of 30 caught (3 proved equivalent), 19 of 20
+     - the same
+   * - Re-detect standard-cell power at TT (release 1.3, bound)
+     - 24.97 mW (25.93, at most 27.44)
+     - 28.23 mW (29.59, at most 29.73)
+   * - Idle and capture over re-detect power
+     - 6.26%, 8.92%
+     - 6.51%, 9.14%
+   * - SLVT share of cells
+     - 11.75%
+     - 18.91%
+   * - Retry of the workload
+     - 55,705 cycles
+     - 55,705 cycles
+
+Both grades are synthesized once, at the 900 MHz grade's constraints, so
+``synth_cells`` is the same. The layouts came out the same as those of the
+trial builds of ``runs/area_02_recovery.rst`` (same ``cell_area_um2``,
+slack and power figures).
