@@ -38,6 +38,15 @@ before the check ran.
      - 6,004 s
      - SIGNOFF PASS, 29 passed; own checks pass
 
+The clone was then brought to the release commit ``8e34f25``, whose change
+beside the record is this file. ``make handoff`` of both grades ran side by
+side in 871 s and ended with every view built and checked: the Liberty view
+agrees with the netlist, the SDC views with the grade, and the 26 read-back
+figures of each grade agree with sign-off within the check's 2 ps. The
+release runs of the sign-off command, ``signoff run signoff/vardar_ddnp.toml
+--release -j 7 --out build/900mhz/signoff/release`` and the 1.0 GHz
+configuration with ``-j 6``, started side by side after the hand-off.
+
 Not applicable in both: antenna, rebuilt, levels, faults and record (the
 record check compares only in a release run).
 
