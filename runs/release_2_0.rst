@@ -45,7 +45,9 @@ agrees with the netlist, the SDC views with the grade, and the 26 read-back
 figures of each grade agree with sign-off within the check's 2 ps. The
 release runs of the sign-off command, ``signoff run signoff/vardar_ddnp.toml
 --release -j 7 --out build/900mhz/signoff/release`` and the 1.0 GHz
-configuration with ``-j 6``, started side by side after the hand-off.
+configuration with ``-j 6``, ran side by side after the hand-off and
+both ended in SIGNOFF PASS, 30 checks each, the lock, frozen and record
+checks among them (3,638 s for the pair).
 
 Not applicable in both: antenna, rebuilt, levels, faults and record (the
 record check compares only in a release run).
