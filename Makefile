@@ -71,6 +71,9 @@ include scripts/grade_paths.mk
 # Proofs that the sample memory's surviving mutants cannot be reached
 include tests/mutants.mk
 
+# Unit equivalence with release 1.3
+include tests/formal/units.mk
+
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
