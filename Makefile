@@ -74,6 +74,9 @@ include tests/mutants.mk
 # Unit equivalence with release 1.3
 include tests/formal/units.mk
 
+# Comparison of the changed units with release 1.3
+include tests/review/review.mk
+
 # The last stage that a target judges: CI stops after scan stitching
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb

@@ -332,3 +332,164 @@ all rows, and the third, which the RTL keeps, a count per row.
      - low
      - The text names the limit of a flush step and its survivor.
      - none needed
+
+Area changes of release 2.0
+---------------------------
+
+Release 2.0 changes four units and the layout flow for area. The review had
+no part in the changes. Each changed unit was simulated beside release 1.3's
+unit (commit ``b5a8837``) on the same stimulus, from random register contents
+at power-on, and every output was compared at every edge. The stimulus works
+each retry phase, ``ABORT`` in each phase, the first sample of a run, the
+largest and smallest inputs and both saturations of the branch metrics, the
+power-on and compute resets with an access in the first cycle after each,
+the gates closing after a run, and ``scan_en`` raised in mid-run. No output
+differed, and each comparison failed on a fault planted in its unit. The flow
+changes were read and measured on the routed layouts of both grades of
+release 2.0 and of release 1.3. The ``review`` runs are targets of
+``tests/review/review.mk``, and the record is ``runs/review_release_2_0.rst``.
+
+The survivor units are release 1.2's again since ``e980109``, which clocks
+every reliability row in every step, so rows P1 to P5 above no longer apply
+to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The prediction register of the branch metrics now takes a whole
+       10 x 10 product and the 21-bit sum in one stage. At 1.0 GHz the path
+       from the parameter store's ``p2`` word to ``pred`` has +15.2 ps of the
+       flow's setup slack at SS (+27.7 ps into release 1.3's ``pred``), next
+       to the design's worst +13.0 ps.
+     - low
+     - None needed. The stage fits the period at both grades. A later change
+       that needs time there can register the products again.
+     - ``make review-layout GRADE=1ghz``
+   * - R2
+     - The branch error is kept as a six-bit magnitude and a flag. The
+       magnitude of an error of exactly -64 is 0, so the square is right only
+       while the flag takes -64 in. A bound of -63 in the flag's compare
+       passes every other error.
+     - medium
+     - None needed. The flag covers every error beyond +-63, and the
+       comparison drives errors of +-63 and +-64 at weights of 1 and 1023.
+     - ``make review-tests`` (branch metrics),
+       ``review-tests-bad-case``
+   * - R3
+     - The error now waits in other stage registers, none of which is reset.
+       A compute reset in mid-run, ``scan_en`` opening every stage gate, a gap
+       between samples or the first sample after a run could leave the two
+       forms a sample apart.
+     - low
+     - None needed. Every stage loads from the stage before it under the
+       same gate enable in both forms, and the outputs agree at every edge
+       once a sample has left the unit.
+     - ``make review-tests`` (branch metrics)
+   * - R4
+     - The decoder builds the working-memory write data and mask after the
+       register, from the argument bits 24:5 and three group flags. A write
+       of a variance of 32,768 or more, or of a bias or tap word with every
+       bit set, shows a wrong slice. An ``ABORT`` held in each phase of a
+       retry and a command offered in the first cycle after a reset change
+       when the argument register loads.
+     - low
+     - None needed. Every output agrees at every edge, on every opcode.
+     - ``make review-tests`` (packet decoder),
+       ``review-tests-bad-case``
+   * - R5
+     - Each lane's segment start is now the end of the lane before it. With
+       one or two lanes a start taken from the wrong lane goes unseen, because
+       lane 1's start is lane 0's end either way.
+     - low
+     - None needed. The comparison runs at one, two and three lanes, and a
+       third lane started at lane 0's end fails it.
+     - ``make review-tests`` (retry control),
+       ``review-tests-bad-case``
+   * - R6
+     - Without the row gating, a reliability row that release 1.3 held off its
+       clock now takes in its new contents. The results must agree where a
+       low limit follows a held row and in every flush step.
+     - low
+     - None needed. Release 1.3's rows were held in about 17,500 steps of each
+       run of the comparison and a low limit met a held row about 670 times,
+       and every emitted LLR agreed.
+     - ``make review-tests`` (survivors), ``review-tests-bad-case``
+   * - R7
+     - The memories are now clocked just below the root buffer, 150 to
+       200 ps before the flops that write and read them. The worst write
+       keeps +198.3 ps of setup at SS (1.0 GHz), and the memory input hold at
+       FF rises from +25.3 to +54.6 ps (900 MHz) and from +18.8 to +67.8 ps
+       (1.0 GHz). The hold of the read data at FF falls from +182.5 to
+       +84.9 ps and from +185.7 to +77.8 ps, and rests on the memories'
+       typical-only views (estimate).
+     - medium
+     - None needed for the period. Sign-off's FF corner must keep reading
+       the memories' outputs with the 10% instance derate.
+     - ``make review-layout`` of each grade
+   * - R8
+     - Each memory's clock buffer is placed at the nearest flop but is now
+       driven from the root net, so both its wires are long. The clock-pin
+       slew of sample memory 0 at SS rises from 73.0 to 114.8 ps (900 MHz)
+       and from 92.7 to 124.9 ps (1.0 GHz), and release 2.0's sign-off reads
+       99.7 ps at TT. Sign-off holds only register clock pins to the 60 ps
+       limit, so its clock check passes. The working memory's pins were at
+       112 ps in release 1.3 already.
+     - medium
+     - Place each memory's clock buffer at the memory's clock pin, and where
+       the root net is far, add a second buffer near the root. Not applied
+       in this review.
+     - ``make review-layout`` of each grade
+   * - R9
+     - Leaves aimed at 60 ps raise the worst register clock-pin slew at SS
+       from 41.4 to 60.2 ps (900 MHz) and to 59.1 ps (1.0 GHz). Sign-off's
+       limit is 60 ps at TT, where release 2.0 reads 43.1 and 41.0 ps.
+     - low
+     - None needed. The tree builder aims at the SS library, so TT stays
+       below the aim.
+     - ``make review-layout`` of each grade
+   * - R10
+     - The ECO stage now repairs hold to 3 ps of the flow's slack. The timing
+       correlation found the flow reading hold up to 4.9 ps above sign-off
+       (bus inputs, 900 MHz) and 3.4 ps (1.0 GHz), and proposed 5 ps. An end
+       that the stage leaves at +3.0 ps can read -1.9 ps at sign-off.
+     - medium
+     - Set ``eco_hold_margin`` to 5 ps at both grades. Not applied in this
+       review. The review's timing finds no hold end of either release 2.0
+       layout below 5 ps. The ECO stage's own log reads +4.7 ps at a scan
+       input at 1.0 GHz, where sign-off read +7.5 ps, so the release is not
+       affected.
+     - ``make review-layout`` of each grade (hold ends below 3 and 5 ps)
+   * - R11
+     - The stage's violation count now includes a flow hold below 3 ps. A
+       layout whose worst hold stays between 0 and 3 ps after three repair
+       rounds fails the stage with "violations are left after the ECO",
+       although neither the flow nor sign-off reads a violation.
+     - low
+     - Judge the end of the stage against 0 ps and keep the margin as the
+       repair's aim.
+     - ``make review-layout`` of each grade (hold ends below 3 ps)
+   * - R12
+     - Repair now gives spare setup slack back for area after placement, at
+       the clock tree and after global routing, and synthesis runs at its
+       highest effort. The flow's worst setup at SS is +24.9 ps (900 MHz)
+       and +13.0 ps (1.0 GHz), and the router's timer reads setup at least
+       5.7 ps below sign-off.
+     - low
+     - None needed.
+     - ``make review-layout`` of each grade
+   * - R13
+     - The units lose registers (the survivor counts, the decoder's write
+       data and mask, the retry control's segment starts), so every scan
+       chain is stitched anew, and a chain could break or change length
+       against the scan description.
+     - low
+     - None needed. All 16 chains of the 900 MHz layout shift through.
+     - ``scripts/scan_shift_sim.sh`` (``make check-scan-shift``) on the
+       900 MHz layout
