@@ -3,6 +3,8 @@
 HANDOFF_DIR ?= build/$(GRADE)/handoff
 HANDOFF_THREADS ?= 2
 handoff_design := vardar_ddnp
+# One of the views; its rule is in scripts/checks.mk, included later
+SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
 handoff_modes := func shift
 handoff_corners := ss ff
 handoff_sdcs := $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/$(handoff_design)_$(mode).sdc)

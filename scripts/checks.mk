@@ -13,7 +13,7 @@ POWER_SCRIPTS := scripts/power_run.py scripts/power_report.py scripts/power_load
   scripts/domain_cells.py scripts/netlist_graph.py tests/power/ddnp_power_window.sv
 
 # Scan description of the routed netlist, which the scan shift simulation reads
-SCAN_DESCRIPTION := $(HANDOFF_DIR)/vardar_ddnp_scan.rst
+# (SCAN_DESCRIPTION is set in flow/handoff.mk, whose handoff target needs it)
 SCAN_LAYOUT ?= $(FINAL_DIR)/final.def
 SCAN_CELLS := $(CHECK_DIR)/cells
 scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
