@@ -6,8 +6,10 @@ channel of the SoC. You can place it, connect it, time it and test it from the
 views below and this page, without this project's tools. Ports and commands
 are in :doc:`interface`. The block comes in two speed grades, 900 MHz and
 1.0 GHz, which you can swap without changing the chip's floorplan or wiring.
-The figures on this page are those of the 900 MHz grade, from release 1.3
-(``runs/release_1_3.rst``), unless a row names another run. The section
+The figures on this page are those of the 900 MHz grade, from release 2.0
+(``runs/release_2_0.rst``, and ``make handoff`` on a rebuild of its sources
+whose sign-off slacks matched the release's to 0.0 ps), unless a row names
+another run. The section
 `Speed grades`_ gives what differs in the 1.0 GHz grade.
 
 Views
@@ -135,14 +137,14 @@ compiler's layouts once merged.
      - MY
    * - ``u_retrainer.u_memory.u_macro``
      - ``fakeregfile_32x46``
-     - 210.816, 99.360
+     - 209.952, 97.200
      - MY
 
 Power
 -----
 
 The block takes VDD and VSS on straps of M9, 1.6 um wide, which run north to
-south from y = 2.151 to 215.739 um. They are its supply pins.
+south from y = 2.151 to 212.499 um. They are its supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +159,9 @@ south from y = 2.151 to 215.739 um. They are its supply pins.
 Meet every strap with the chip's own M9 straps of the same net, at the same x
 and at least as wide, or with bump vias onto each strap. Sign-off computes the
 block's static drop with every strap fed along its whole length. With the
-workload's power (52.3 mW at TT with the memories' Liberty power, and the requirement's
-18.5 mW allowance for the memories on top), the block drops 1.96% (13.7 mV) on VDD
-and 1.55% (10.9 mV) on VSS, of its 3% for each rail. Drops add across the levels, so
+workload's power (48.1 mW at TT with the memories' Liberty power, and the requirement's
+18.5 mW allowance for the memories in their place), the block drops 2.00% (14.0 mV) on VDD
+and 1.79% (12.5 mV) on VSS, of its 3% for each rail. Drops add across the levels, so
 the chip's grid must deliver the M9 straps within the chip's budget less
 those figures.
 
@@ -171,17 +173,17 @@ those figures.
      - Current (mA)
      - With the memory allowance (mA)
    * - re-detect
-     - 49.1
-     - 70.2
-     - 96.6
+     - 48.1
+     - 68.7
+     - 95.1
    * - no sector activity
-     - 24.9
-     - 35.5
-     - 62.0
+     - 24.7
+     - 35.3
+     - 61.7
    * - capture alone
-     - 25.6
-     - 36.6
-     - 63.0
+     - 25.3
+     - 36.2
+     - 62.6
 
 The three loads are those of ``vardar_ddnp_power.rpt``: re-detect (a retry
 with both lanes running), no sector activity, and capture alone. Memory power
@@ -208,20 +210,20 @@ derate in the early and late figures:
      - Arrival, early / mean / late (ps)
    * - ``clk``
      - SS
-     - 12,237
-     - 236.3 / 255.7 / 275.2
+     - 10,305
+     - 238.3 / 259.5 / 280.7
    * - ``clk``
      - FF
-     - 12,237
-     - 151.7 / 163.4 / 175.2
+     - 10,305
+     - 160.5 / 173.7 / 186.8
    * - ``fab_clk``
      - SS
      - 578
-     - 187.0 / 204.5 / 222.1
+     - 186.2 / 200.8 / 215.4
    * - ``fab_clk``
      - FF
      - 578
-     - 133.3 / 145.5 / 157.6
+     - 127.9 / 137.4 / 146.9
 
 Balance your clock tree so that the block's clock pin is reached that much
 earlier than your registers that talk to it, or take the latency into your
@@ -285,10 +287,10 @@ the memory derate are in the arcs.
      - Largest clock-to-output
    * - ``vardar_ddnp_ss.lib``
      - SS, 0.63 V, 100 C
-     - 866 ps (``clk``), 864 ps (``fab_clk``)
+     - 870 ps (``clk``), 884 ps (``fab_clk``)
    * - ``vardar_ddnp_ff.lib``
      - FF, 0.77 V, 0 C
-     - 477 ps (``clk``), 446 ps (``fab_clk``)
+     - 466 ps (``clk``), 442 ps (``fab_clk``)
 
 ``make handoff`` reads both constraint files back with the hand-off netlist
 and parasitics, one timer session for each corner, and fails unless every
@@ -298,7 +300,8 @@ the worst setup and hold, the output setup and hold and the mean arrivals of
 both clocks, and the worst setup and hold of ``runs/signoff.csv``. In releases
 1.0 and 1.1 they agreed within 0.6 ps; in release 1.2 within 0.6 ps at
 900 MHz and 1.2 ps at 1.0 GHz (``runs/release_1_2.rst``); in release 1.3
-within 0.7 ps at 900 MHz and 0.9 ps at 1.0 GHz. The largest difference
+within 0.7 ps at 900 MHz and 0.9 ps at 1.0 GHz; in release 2.0 within the
+check's 2 ps at both grades (``runs/release_2_0.rst``). The largest difference
 comes from the register that sign-off refers the port budgets to, which
 the constraints replace by the mean arrival of all registers
 (``runs/handoff_constraints.rst``, section Read-back of the 1.0 GHz grade).
@@ -321,9 +324,10 @@ Speed grades
 The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
 900 MHz grade, with the constraints of its own period, so only the netlist's
 cell sizes and threshold voltages, the clock trees and the repairs differ.
-Sign-off's frozen check holds the pins, pin order and outline of each grade
-to release 1.2's layout of the same grade, whose pins and outline are those of
-the 900 MHz layout of release 1.0.
+Release 2.0 gave both grades a new, smaller outline with new pin positions;
+sign-off's frozen check holds the edge and order of every pin (``pin_order``)
+of each grade to release 1.3's layout of the same grade, and both grades share
+the outline, pins and memory places.
 
 These are the same in both grades:
 
@@ -334,7 +338,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ (figures of the release 1.3 hand-off, ``runs/release_1_3.rst``):
+These differ (figures of the release 2.0 hand-off, ``runs/release_2_0.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -350,33 +354,33 @@ These differ (figures of the release 1.3 hand-off, ``runs/release_1_3.rst``):
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 255.7 / 163.4 ps
-     - 244.4 / 156.8 ps
+     - 259.5 / 173.7 ps
+     - 270.1 / 179.3 ps
    * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 204.5 / 145.5 ps
-     - 201.9 / 142.1 ps
+     - 200.8 / 137.4 ps
+     - 198.8 / 135.3 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 866 / 864 ps
-     - 815 / 826 ps
+     - 870 / 884 ps
+     - 879 / 877 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 477 / 446 ps
-     - 460 / 430 ps
+     - 466 / 442 ps
+     - 465 / 436 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 49.1 mW, 70.2 mA
-     - 55.1 mW, 78.7 mA
+     - 48.1 mW, 68.7 mA
+     - 53.5 mW, 76.5 mA
    * - re-detect current with the memory allowance
-     - 96.6 mA (3 mW and 0.5 mW a memory)
-     - 108.2 mA (3.34 mW and 0.56 mW a memory)
+     - 95.1 mA (3 mW and 0.5 mW a memory)
+     - 105.9 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 62.0 and 63.0 mA
-     - 68.5 and 69.7 mA
+     - 61.7 and 62.6 mA
+     - 68.2 and 69.2 mA
    * - static IR drop, VDD / VSS
-     - 1.96% / 1.55%
-     - 2.18% / 1.73%
+     - 2.00% / 1.79%
+     - 2.22% / 1.99%
 
 Both grades now build their clock trees of the same SLVT cells, so their
-registers see the clock pin within 11.3 ps of each other at SS and 6.7 ps at
-FF. Take the arrivals of the grade that you place from its own hand-off
+registers see the clock pin within 10.6 ps of each other at SS and 5.6 ps at
+FF (11.3 and 6.7 ps in release 1.3). Take the arrivals of the grade that you place from its own hand-off
 constraints, which state them for each corner, and balance the chip's clock
 tree to them.
 
@@ -513,6 +517,77 @@ release 1.2 of that grade must be balanced again to the release 1.3
 constraints. Check hold and setup at the chip's inputs from the block
 against the new Liberty views, where the clock-to-output moved by up to
 165 ps at 900 MHz and 59 ps at 1.0 GHz.
+
+Release 2.0: a smaller outline
+------------------------------
+
+Release 2.0 is a new layout of each grade with 11.3% (900 MHz) and 11.9%
+(1.0 GHz) less standard-cell area than release 1.3, in a smaller outline that
+both grades share. Firmware sees the block exactly as in release 1.3: the
+same commands, responses, LLRs and cycle counts. The chip's floorplan must
+take the new abstract:
+
+- The outline shrinks from 283.284 x 217.890 um to 279.072 x 214.650 um
+  (59,902.8 um2, against 61,724.8 um2). Update the macro's place and the
+  channels around it.
+- Every pin keeps its name, layer and edge, and the pins of each edge keep
+  their order; sign-off's frozen check holds ``pin_order`` of each grade to
+  release 1.3's layout of the same grade. The pin positions move with the
+  outline: the spans of each group are in `Placement`_. ``bm_in[i]`` and
+  ``bm_out[i]`` still sit at nearly the same height.
+- The M9 supply straps keep their pitch, width and x positions and now end at
+  y = 212.499 um. The register file moved to 209.952, 97.200 um; the six
+  SRAMs stand where they stood.
+- The views keep their file names (``vardar_ddnp.lef``, ``vardar_ddnp.gds``,
+  ``vardar_ddnp.v``, ``vardar_ddnp.spef``, ``vardar_ddnp_ss.lib``,
+  ``vardar_ddnp_ff.lib``, ``vardar_ddnp_func.sdc``, ``vardar_ddnp_shift.sdc``,
+  ``vardar_ddnp_power.rpt``, ``vardar_ddnp_scan.rst``), the Liberty cell name
+  and the clocks' and modes' names. The abstract is the same for both grades.
+- The scan chains keep their ports, clocks and order of ports; their flops
+  and lengths change, and the scan description gives them.
+
+Take every view from the release 2.0 hand-off. These figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure, release 1.3 to 2.0
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - registers on ``clk``
+     - 12,237 to 10,305
+     - 12,237 to 10,305
+   * - mean ``clk`` arrival, SS / FF
+     - 255.7 to 259.5 / 163.4 to 173.7 ps
+     - 244.4 to 270.1 / 156.8 to 179.3 ps
+   * - mean ``fab_clk`` arrival, SS / FF
+     - 204.5 to 200.8 / 145.5 to 137.4 ps
+     - 201.9 to 198.8 / 142.1 to 135.3 ps
+   * - largest ``clk`` clock-to-output, SS / FF view
+     - 866 to 870 / 477 to 466 ps
+     - 815 to 879 / 460 to 465 ps
+   * - largest ``fab_clk`` clock-to-output, SS / FF view
+     - 864 to 884 / 446 to 442 ps
+     - 826 to 877 / 430 to 436 ps
+   * - re-detect power with the memories' Liberty power
+     - 49.1 to 48.1 mW
+     - 55.1 to 53.5 mW
+   * - re-detect current with the memory allowance
+     - 96.6 to 95.1 mA
+     - 108.2 to 105.9 mA
+   * - no sector activity and capture alone, with the allowance
+     - 62.0 to 61.7 and 63.0 to 62.6 mA
+     - 68.5 to 68.2 and 69.7 to 69.2 mA
+   * - static IR drop, VDD / VSS
+     - 1.96% to 2.00% / 1.55% to 1.79%
+     - 2.18% to 2.22% / 1.73% to 1.99%
+
+The 1.0 GHz grade's ``clk`` now reaches its registers 25.7 ps later at SS
+and 22.5 ps later at FF than in release 1.3, and the 900 MHz grade's 3.8 and
+10.3 ps later: balance the chip's clock tree again to the release 2.0
+constraints of the grade that you place. Check hold and setup at the chip's
+inputs from the block against the new Liberty views, where the 1.0 GHz
+grade's slow clock-to-output rose by up to 64 ps.
 
 Estimates
 ---------
