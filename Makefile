@@ -74,6 +74,9 @@ include tests/mutants.mk
 # Unit equivalence with release 1.3
 include tests/formal/units.mk
 
+# Branch metric equivalence with release 1.3
+include tests/formal/branch_metric.mk
+
 # Comparison of the changed units with release 1.3
 include tests/review/review.mk
 

@@ -381,7 +381,7 @@ to the RTL.
      - None needed. The flag covers every error beyond +-63, and the
        comparison drives errors of +-63 and +-64 at weights of 1 and 1023.
      - ``make review-tests`` (branch metrics),
-       ``review-tests-bad-case``
+       ``review-tests-bad-case``, ``make branch-metric-proof``
    * - R3
      - The error now waits in other stage registers, none of which is reset.
        A compute reset in mid-run, ``scan_en`` opening every stage gate, a gap
@@ -391,7 +391,7 @@ to the RTL.
      - None needed. Every stage loads from the stage before it under the
        same gate enable in both forms, and the outputs agree at every edge
        once a sample has left the unit.
-     - ``make review-tests`` (branch metrics)
+     - ``make review-tests`` (branch metrics), ``make branch-metric-proof``
    * - R4
      - The decoder builds the working-memory write data and mask after the
        register, from the argument bits 24:5 and three group flags. A write
