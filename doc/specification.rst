@@ -859,7 +859,7 @@ Functional ECOs
 ~~~~~~~~~~~~~~~
 
 A functional ECO starts from the routed layout of a release, whose commit
-``ECO_START_COMMIT`` names (release 1.3's ``b5a8837`` unless you set it). The current sources and scripts
+``ECO_START_COMMIT`` names (release 2.0's ``8e34f25`` unless you set it). The current sources and scripts
 rebuild its layout in ``build/GRADE`` (``make eco-start``), and ``make
 eco-start-check`` also builds the release commit itself in
 ``build/eco_start/GRADE`` and fails unless the synthesized netlist,
