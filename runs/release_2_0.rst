@@ -105,3 +105,42 @@ Both grades are synthesized once, at the 900 MHz grade's constraints, so
 ``synth_cells`` is the same. The layouts came out the same as those of the
 trial builds of ``runs/area_02_recovery.rst`` (same ``cell_area_um2``,
 slack and power figures).
+
+Rebuilt after the release
+-------------------------
+
+On a new machine, a fresh clone of ``537329b`` (the release's RTL, flow and
+settings, with later proofs and documents) was built with ``build/`` linked
+to an empty folder, both grades side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+   * - ``make layout_final LAST_STAGE=10_eco`` of each grade
+     - about 6 minutes each; the 900 MHz ``make routed_picture`` matched
+       ``doc/layout_routed.png`` pixel for pixel
+   * - ``make handoff`` of each grade
+     - first failed on a fresh build at its file listing: the scan
+       description's path was set after the rule read it, so ``make
+       signoff`` had built it in the release runs and ``make handoff`` alone
+       did not (fixed in ``7e9d8f7``); then every view built and checked,
+       worst setup and hold within 0.02 ps of ``runs/signoff.csv`` (only
+       those two figures compare without a sign-off run in the build)
+   * - ``make power-breakdown`` of each grade
+     - re-detect 24.970 and 28.229 mW, the release's figures
+       (``runs/power_04_release_2_0_breakdown.rst``)
+   * - ``make frozen-start`` of each grade
+     - release 1.3's layouts from ``b5a8837`` with the recorded hashes
+   * - ``make eco-start-check`` of each grade on ``d8559bd``
+     - the release commit ``8e34f25`` built in ``build/eco_start/GRADE``
+       gave the mainline's synthesized netlist, ``9_detail_route.def`` and
+       ``final.def`` byte for byte (``final.def`` sha256 ``e0e3c1f8...`` at
+       900 MHz and ``5e3c9f10...`` at 1.0 GHz)
+   * - ``.ci/run`` (``make ci``) on a clean clone of ``73c54e0`` with an
+       empty HOME
+     - passed in 590 s, beside other runs; the sign-off mutant check in it
+       caught 28 of 30 (3 proved equivalent, 1 set aside) and 19 of 20
+       control mutants, against 27 of 30 in the release runs: the time limit
+       of ``tb/pending`` still moves verdicts
