@@ -417,3 +417,320 @@ scripts/timing_correlation.mk timing-correlation-bad-case`` ran, and both
 scripts rejected an endpoint that the layout lacks (``STAGE FAILED: no pin
 or port no_such_cell/D``). Paths into the memories rest on their
 typical-only views and are estimates.
+
+Release 2.0
+-----------
+
+The comparison was repeated on release 2.0's routed layouts of both grades
+(``runs/release_2_0.rst``), copied with their logs into ``build/900mhz`` and
+``build/1ghz`` of a separate checkout. The make include now also lists every
+cell arc of the compared paths in the router and in openroad, gives the
+delay calculation of the AO and OA cells among them, and times hold from the
+scan inputs in three orders of reading the constraints.
+
+What was run
+~~~~~~~~~~~~
+
+The runs below went one after the other, with 4 threads or fewer. To repeat
+them, you copy a layout folder (``final.odb``, ``final.def``, ``final.spef``,
+``final.v``, the GDS and ``logs/``) to ``build/GRADE/layout`` and the
+synthesized netlist to ``build/GRADE/synth``::
+
+    signoff run signoff/vardar_ddnp.toml --only slack -j 4 --out build/900mhz/signoff_slack         # 5 min 12 s
+    signoff run signoff/vardar_ddnp_1ghz.toml --only slack -j 4 --out build/1ghz/signoff_slack      # 5 min 19 s
+    make -f tools/tools.mk -f scripts/timing_correlation.mk timing-correlation GRADE=900mhz \
+      CORRELATION_ROOT=build/900mhz CORRELATION_DIR=build/900mhz/timing CORRELATION_THREADS=3 PNR_THREADS=3   # 11 min
+    make ... timing-correlation GRADE=1ghz CORRELATION_ROOT=build/1ghz CORRELATION_DIR=build/1ghz/timing ...  # 11 min
+    make ... timing-correlation-arcs timing-correlation-hold GRADE=900mhz ...                              # 6 min
+    make ... timing-correlation-arcs timing-correlation-hold GRADE=1ghz ...                                # 6 min
+    make ... timing-correlation-arcs GRADE=900mhz CORRELATION_COUNT=400 CORRELATION_DIR=build/900mhz/timing_400  # 4 min
+
+Both slack checks passed 36 of 36 items, with the release record's figures:
+setup +32.1 ps and hold +12.4 ps at 900 MHz, +19.1 ps and +7.5 ps at
+1.0 GHz. ``signoff_timer`` again matched sign-off at all 200 ends.
+
+Results
+~~~~~~~
+
+.. list-table:: Worst slack of the whole design (ps)
+   :header-rows: 1
+
+   * - Grade, check
+     - Flow's timer
+     - Sign-off
+   * - 900 MHz, setup SS
+     - +24.9, ``g_lane[0].u_lane.u_acs.delta[1]``
+     - +32.1, the same end
+   * - 900 MHz, hold FF
+     - +10.9, ``scan_in[9]`` to ``g_lane[1].u_lane.u_sova.rel_held[7][12][0]``
+     - +12.4, ``u_branch_metric.pred[0][8]`` to ``magnitude_early[0][2]``
+   * - 1.0 GHz, setup SS
+     - +13.0, ``g_lane[1].u_lane.u_acs.delta[30]``
+     - +19.1, the same end
+   * - 1.0 GHz, hold FF
+     - +4.7, ``scan_in[3]`` to ``u_llr.g_slot[0].out_data_q[8]``
+     - +7.5, the same end
+
+.. list-table:: Sign-off's slack less the flow's at sign-off's 50 worst ends of each check (ps)
+   :header-rows: 1
+
+   * - Part
+     - 900 MHz setup
+     - 900 MHz hold
+     - 1.0 GHz setup
+     - 1.0 GHz hold
+   * - difference, mean (min / max)
+     - +7.0 (+4.3 / +12.2)
+     - -0.6 (-2.7 / +2.4)
+     - +6.2 (+4.1 / +12.5)
+     - -0.5 (-7.4 / +5.3)
+   * - extraction
+     - +6.4 (+3.9 / +8.2)
+     - -0.6 (-2.6 / +2.6)
+     - +5.8 (+3.3 / +12.3)
+     - -0.6 (-7.4 / +5.3)
+   * - session set-up
+     - 0.0 (0.0 / 0.0)
+     - 0.0 (-0.5 / 0.0)
+     - 0.0 (0.0 / 0.0)
+     - 0.0 (-0.1 / 0.0)
+   * - timer
+     - +0.6 (0.0 / +4.0)
+     - 0.0 (-0.1 / +0.3)
+     - +0.4 (0.0 / +2.0)
+     - +0.1 (0.0 / +0.2)
+   * - derates
+     - +0.3 (-0.3 / +0.5)
+     - 0.0 (-0.5 / +0.1)
+     - +0.2 (-2.6 / +0.6)
+     - -0.2 (-0.6 / +0.1)
+
+At the flow's own 50 worst ends sign-off reads setup +8.1 ps above the flow
+on average (+5.0 / +15.7) at 900 MHz and +7.2 ps (+4.3 / +16.4) at 1.0 GHz,
+and hold -0.3 ps (-2.2 / +2.4) and -0.2 ps (-1.9 / +5.3). The residual is
+0.0 at every end. The extraction part of setup is 2 to 3 ps smaller than on
+release 1.3's layouts.
+
+Cell arcs of the two timers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``timing-correlation-arcs`` times sign-off's ends in the router and in
+openroad on sign-off's SPEF, one corner a session as sign-off does, and
+pairs the arcs of both paths (1,387 of 1,416 arcs at 900 MHz, 1,421 of 1,453
+at 1.0 GHz lie on both). The load agrees at every paired arc, and the input
+slew to 1.5 ps. The arcs whose delays differ by more than 2 ps are few at
+sign-off's 50 worst ends, and more appear when 400 ends are compared:
+
+.. list-table:: Arcs more than 2 ps slower in the router than in openroad
+   :header-rows: 1
+
+   * - Cell type
+     - 900 MHz, 50 ends
+     - 1.0 GHz, 50 ends
+     - 900 MHz, 400 ends
+     - Largest (ps)
+   * - OA332
+     - 0
+     - 0
+     - 5
+     - +9.2
+   * - OA331
+     - 0
+     - 0
+     - 4
+     - +8.5
+   * - AO222
+     - 0
+     - 0
+     - 1
+     - +6.9
+   * - AO332
+     - 0
+     - 0
+     - 1
+     - +5.2
+   * - AO33
+     - 0
+     - 0
+     - 1
+     - +4.9
+   * - AO221
+     - 1
+     - 0
+     - 1
+     - +3.6
+   * - AO331
+     - 0
+     - 0
+     - 1
+     - +3.0
+
+No arc is faster in the router by more than 0.1 ps. At the 50 ends the 16
+AO332 and OA332 cells on the paths at 900 MHz, and the 12 at 1.0 GHz, agree
+to 0.5 ps, so the release 1.3 case does not appear among them.
+
+Cause
+~~~~~
+
+The router times the inputs of one gate that carry the same signal as
+switching together, and openroad times each input alone against the
+library's tables. Of the 14 arcs above, 13 enter on a pin whose net also
+drives another input of the same cell (``A2`` with ``A3`` of an OA332,
+``A1`` with ``B1`` of the AO221, and so on). The one exception is an AO222x2
+``A1`` arc (+6.9 ps), which was not traced. The gate sees a different
+stimulus from the one the table was characterized with, because every
+``when`` condition of the arc holds the pin that shares the net at a fixed
+value: all 18 conditions of OA332's ``A2`` arc contain ``!A3``.
+
+The delay calculation rules out the other suspects. For each of the 14
+arcs both timers' ``report_dcalc`` gives the same arc sets (19 for OA332, 4
+for AO221), with the same input slew and effective load, and the hand
+lookup in the Liberty tables gives the same values to 0.03 ps. openroad's
+path delay is the largest set to 0.001 ps at all 14. The router's lies
+2.9 to 8.7 ps (underated) above its own largest set. No rise and fall are
+mixed up, and no input lies outside the table range except loads below
+0.72 fF, where 141 other low-load arcs agree to 1.1 ps. One case, from
+``build/900mhz/joint0/paths_trace.txt`` (flow session, router's SPEF)::
+
+    _079237_ (OA332x1_ASAP7_75t_L) A2 v -> Y v, setup at g_lane[0].u_lane.u_branch_metric.weighted[10][18]$_DFF_P_/D
+      input slew 62.743 ps, effective load 1.7235 fF, table range slew 5 to 320 ps, load 0.72 to 46.08 fF, inside
+      set  condition                                  router    hand lookup
+        8  (!A1 * !A3 * B1 * !B2 * !B3 * C1 * !C2)    54.459    54.467
+       18  (!A1 * !A3 * !B1 * !B2 * B3 * !C1 * C2)    60.518    60.518
+       19  (default)                                  60.518    60.518
+      router path delay 69.375 ps, 8.857 above its largest arc set (underated)
+
+A router session with this behaviour turned off (the router's own setting,
+run by hand and not part of the make include) confirms it. Its arcs then
+match openroad's to 0.4 ps at all 2,875 arcs of the compared paths of both
+grades, and its worst setup at 900 MHz reads +32.0 ps against sign-off's
++32.1 ps. The release 1.3 cells were not looked at again, because that
+layout was not at hand. Their pattern (slew and load equal, 5.5 and 9.4 ps
+slower, falling edges of AO332 and OA332) is the one measured here.
+
+Cells spent
+~~~~~~~~~~~
+
+Over the router's 3,000 worst setup ends of each final layout (flow
+session, router's SPEF), timing shared inputs together costs 0.35 ps on
+average at 900 MHz and 0.76 ps at 1.0 GHz. It costs more than 2 ps at 158 and
+374 ends, and up to 14.9 ps and 14.3 ps at one end. The repair stages time
+with the same setting, so an end below a repair target only because of it
+gets cells. ``scripts/cell_arc_trace.py spent`` counts those ends on the
+final layouts, with the cells on their paths that differ from the
+synthesized netlist:
+
+.. list-table:: Ends below a setup target only by the shared-input excess, final layouts
+   :header-rows: 1
+
+   * - Target (ps)
+     - 900 MHz ends
+     - 900 MHz cells added, resized or swapped
+     - 1.0 GHz ends
+     - 1.0 GHz cells added, resized or swapped
+   * - 10 (routing, ECO)
+     - 0
+     - none
+     - 0
+     - none
+   * - 20 (clock tree)
+     - 0
+     - none
+     - 2
+     - 4 added, 19 resized or swapped
+   * - 50 (placement)
+     - 14
+     - 9 added, 98 resized or swapped
+     - 4
+     - 3 added, 36 resized or swapped
+
+The ECO stage changed no cell at either grade (``changes by class: none`` in
+both ``logs/10_eco.log``). The cell counts are upper bounds, since a cell on
+such a path may also serve other ends, and most of the resized cells are
+threshold swaps. The stages repaired on placement and global-route
+estimates, whose slacks were not timed again with the setting off, so what
+the excess spent there is not measured. Measured on the final slacks, it
+spends cells at the clock tree of the 1.0 GHz grade (2 ends, 23 cells at
+most) and at placement's 50 ps aim at both grades, and it can reorder
+layouts whose worst setup lies a few picoseconds apart.
+
+Hold and the ECO stage's aim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan inputs' input delays count from the register nearest the mean
+clock arrival, which the constraints pick when they are read. The pick
+depends on the wires timed at that moment, so it moves with the order in
+which a session reads the constraints and the parasitics.
+``timing-correlation-hold`` times hold from every scan input in the ECO
+stage's order (flow constraints, the router's SPEF, the function mode read
+again), in the layout review's order (``tests/review/layout_review.tcl``,
+flow constraints alone, read before the SPEF) and as sign-off does:
+
+.. list-table:: 1.0 GHz, hold from the scan inputs at FF (ps)
+   :header-rows: 1
+
+   * - Port
+     - ECO order
+     - Review order
+     - Sign-off
+   * - ``scan_in[3]``
+     - +4.7
+     - +9.9
+     - +7.5
+   * - ``scan_in[15]``
+     - +8.6
+     - +8.9
+     - +9.1
+   * - ``scan_in[14]``
+     - +8.6
+     - +8.9
+     - +8.2
+   * - ``scan_in[7]``
+     - +8.9
+     - +14.1
+     - +14.3
+   * - Reference of ``clk``, clock arrival
+     - ``u_retrainer.u_error.s1_partial[15]``, 162.6
+     - ``u_retrainer.u_fetch.smp_words[0][0]``, 167.7
+     - ``g_lane[0].u_lane.u_branch_metric.q[11][0]``, 166.0
+
+The review read the constraints before the parasitics, picked a register
+5.2 ps later than the ECO stage did, and so moved every ``clk`` scan input
+5.2 ps later. ``scan_in[3]`` rose from +4.7 to +9.9 ps, and the fabric
+clock's ``scan_in[15]`` (+8.9 ps) became its worst end. The ``fab_clk``
+reference moved by 0.3 ps only. The +8.9 ps of the review is therefore an
+artefact of its session. Sign-off reads +7.5 ps at ``scan_in[3]``, the ECO
+stage's end. At 900 MHz the three picks lie within 3.4 ps of each other
+(157.4, 160.5 and 160.8 ps), and the worst scan end is ``scan_in[9]`` at
++10.9, +14.0 and +13.3 ps.
+
+The ECO stage aims hold at 3 ps on its own timer. On these layouts sign-off
+read hold at most 2.2 ps (900 MHz) and 1.9 ps (1.0 GHz) below the flow at
+the flow's 50 worst ends, and at most 1.4 ps and 0.4 ps below it at every
+compared end where the flow read less than 15 ps and 10 ps. A flow hold of
++3 ps would thus be at least +0.8 ps at sign-off at the ends measured, so
+3 ps covers the correlation measured here, with 0.8 ps to spare. The
+largest shortfall of all, 7.4 ps at 1.0 GHz from ``scan_in[5]`` into
+``g_lane[1].u_lane.flush_bit[5]``, lies at an end where the flow reads
++22.4 ps and sign-off +15.0 ps. It comes from extraction (-7.4 ps), of
+which -5.3 ps is the launch at the port. The aim is covered only while the
+ECO stage picks its reference after the parasitics, as it does now.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layouts were not at hand, so its two cells were not timed
+again. Their cause is inferred from the matching pattern. The router
+session with shared inputs timed one by one, the 3,000-end comparison, and
+the count of spent cells were run by hand with the make include's script
+and are not make targets, because the setting is the router's own. The
+repair stages were not rerun with that setting, so the cells that it would
+save are not measured. The 400-end arc comparison ran at 900 MHz only. The
+AO222x2 arc without a shared input (+6.9 ps) was not traced. Only the
+function mode at SS for setup and FF for hold was compared, as before, and
+hold from ports other than the scan inputs was not split by reference.
+``timing-correlation-bad-case`` ran, and each script rejected its bad input
+(``STAGE FAILED: no pin or port no_such_cell/D``, ``TIMING CORRELATION FAIL
+... lacks 1 endpoints``, and ``CELL ARC TRACE FAIL the two arc lists cover
+different endpoints``). Paths into the memories rest on their typical-only
+views and are estimates.

@@ -203,6 +203,37 @@ def compare(args):
             handle.write(text + "\n")
 
 
+def ports(args):
+    """Hold from each input port in several sessions, with the register its input delay counts from"""
+    runs = []
+    for item in args.run:
+        name, _, path = item.partition("=")
+        try:
+            with open(path) as handle:
+                rows = {row["port"]: row for row in csv.DictReader(handle, delimiter="\t")}
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        if not rows:
+            fail(f"no port in {path}")
+        runs.append((name, rows))
+    names = sorted(set.intersection(*(set(rows) for _, rows in runs)),
+                   key=lambda port: float(runs[0][1][port]["slack"]))
+    if not names:
+        fail("the sessions share no port")
+    lines = [f"{'port':14s} " + " ".join(f"{name:>16s}" for name, _ in runs)]
+    for port in names[: args.count]:
+        lines.append(f"{port:14s} " + " ".join(f"{float(rows[port]['slack']):+16.1f}" for _, rows in runs))
+    lines.append("reference registers of the input delays, clock arrival at the fast corner (ps):")
+    for name, rows in runs:
+        seen = sorted({(row["reference"], row["reference_arrival"]) for row in rows.values() if row["reference"]})
+        lines.append(f"  {name}: " + ", ".join(f"{pin} {arrival}" for pin, arrival in seen))
+    text = "\n".join(lines)
+    print(text)
+    if args.summary:
+        with open(args.summary, "w") as handle:
+            handle.write(text + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing correlation between the flow's timer and sign-off")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -217,9 +248,15 @@ def main():
     table.add_argument("--summary")
     table.add_argument("--flow-worst", help="the flow session's own worst ends")
     table.add_argument("--signoff", help="sign-off's --out folder, for --flow-worst")
+    held = commands.add_parser("ports", help="compare hold from the input ports across sessions")
+    held.add_argument("--run", action="append", required=True, help="NAME=FILE of one session's port list")
+    held.add_argument("--count", type=int, default=8, help="ports to show, worst first in the first session")
+    held.add_argument("--summary")
     args = parser.parse_args()
     if args.command == "ends":
         pick_ends(args)
+    elif args.command == "ports":
+        ports(args)
     else:
         compare(args)
 

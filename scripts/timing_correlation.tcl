@@ -89,11 +89,14 @@ if {$session eq "flow"} {
     log_step "read parasitics $parasitics for $corner"
     read_spef -corner $corner $parasitics
   }
-  set ::SIGNOFF_MODE func
-  with_output_to_variable messages {
-    read_sdc constraints/vardar_ddnp.sdc
+  # The layout review times the flow's constraints alone, as read before the parasitics
+  if {![info exists ::env(CORRELATION_FLOW_SDC_ONLY)]} {
+    set ::SIGNOFF_MODE func
+    with_output_to_variable messages {
+      read_sdc constraints/vardar_ddnp.sdc
+    }
+    set_propagated_clock [all_clocks]
   }
-  set_propagated_clock [all_clocks]
 }
 
 # Constrain and annotate as a sign-off session does: parasitics, the function
@@ -213,6 +216,131 @@ if {[info exists ::env(CORRELATION_WORST)]} {
     }
   }
   close $worst_out
+}
+
+# List the cell arcs of each endpoint's path, to compare timers arc by arc
+proc path_arcs {check pin_name text} {
+  set rows {}
+  set previous {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*([-0-9.\s]+?)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$} $line -> numbers edge pin cell]} {
+      continue
+    }
+    set numbers [regexp -all -inline {\S+} $numbers]
+    if {[llength $numbers] < 3} {
+      continue
+    }
+    lassign [lrange $numbers end-2 end] slew delay arrival
+    set load [expr {[llength $numbers] >= 4 ? [lindex $numbers end-3] : ""}]
+    set instance [file dirname $pin]
+    if {[llength $previous] && [lindex $previous 0] eq $instance && $load ne ""} {
+      lassign $previous - from_pin from_edge from_slew
+      lappend rows [list $check $pin_name $instance $cell [file tail $from_pin] [file tail $pin] \
+        $from_edge $edge $from_slew $slew $load $delay]
+    }
+    set previous [list $instance $pin $edge $slew]
+  }
+  return $rows
+}
+
+# openroad gives with_output_to_variable no report text, so reports go through a file
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+if {[info exists ::env(CORRELATION_ARCS)]} {
+  set scratch_file [file rootname $::env(CORRELATION_ARCS)]_scratch.txt
+  set dcalc_arcs [dict create]
+  log_step "list the cell arcs of each path in $::env(CORRELATION_ARCS)"
+  set arcs_out [open $::env(CORRELATION_ARCS) w]
+  puts $arcs_out [join {check endpoint instance cell from to from_edge to_edge input_slew output_slew load delay} \t]
+  foreach {check pin_name} $ends {
+    if {![judged $check]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports $pin_name]
+    }
+    report_checks -path_delay [dict get $side $check] {*}[dict get $corner_options $check] -to $pin \
+      -group_path_count 1 -fields {input_pin slew cap} -digits 3 > $scratch_file
+    set text [read_text $scratch_file]
+    foreach row [path_arcs $check $pin_name $text] {
+      puts $arcs_out [join $row \t]
+      lassign $row - - instance cell from_pin to_pin
+      if {[info exists ::env(CORRELATION_DCALC_CELLS)] && [regexp $::env(CORRELATION_DCALC_CELLS) $cell]} {
+        dict set dcalc_arcs [list $instance $from_pin $to_pin] $check
+      }
+    }
+  }
+  close $arcs_out
+
+  # Give the delay calculation of every arc set of the chosen cells, since these cells have
+  # several conditional arcs per input pin and the path shows only the one taken
+  if {[info exists ::env(CORRELATION_DCALC_CELLS)]} {
+    set dcalc_file [file rootname $::env(CORRELATION_ARCS)]_dcalc.txt
+    log_step "report the delay calculation of [dict size $dcalc_arcs] arcs in $dcalc_file"
+    set dcalc_out [open $dcalc_file w]
+    dict for {arc check} $dcalc_arcs {
+      lassign $arc instance from_pin to_pin
+      set from [get_pins -quiet $instance/$from_pin]
+      set to [get_pins -quiet $instance/$to_pin]
+      if {$from eq "" || $to eq ""} {
+        puts "no pins $from_pin and $to_pin of $instance to report"
+        continue
+      }
+      set side_option [expr {$check eq "setup" ? "-max" : "-min"}]
+      set scene_options {}
+      if {$session eq "flow"} {
+        set scene_options [list -scene [expr {$check eq "setup" ? "slow" : "fast"}]]
+      }
+      report_dcalc -from $from -to $to $side_option {*}$scene_options -digits 4 > $scratch_file
+      set text [read_text $scratch_file]
+      puts $dcalc_out "arc $instance $from_pin $to_pin $check\n$text"
+    }
+    close $dcalc_out
+  }
+  file delete $scratch_file
+}
+
+# Hold from each listed input port, with the register that its input delay counts from
+if {[info exists ::env(CORRELATION_PORTS)] && [judged hold]} {
+  set ports_file [file rootname $out_file]_ports.tsv
+  log_step "list hold from the ports $::env(CORRELATION_PORTS) in $ports_file"
+  set constraints_file [file rootname $out_file]_constraints.sdc
+  write_sdc $constraints_file
+  set references [dict create]
+  set sdc_file [open $constraints_file]
+  foreach line [split [read $sdc_file] \n] {
+    if {[regexp {^set_input_delay .*-min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} $line -> reference port]} {
+      dict set references $port $reference
+    }
+  }
+  close $sdc_file
+  set ports_out [open $ports_file w]
+  puts $ports_out [join {port endpoint slack reference reference_arrival} \t]
+  foreach port [get_ports $::env(CORRELATION_PORTS)] {
+    set name [get_full_name $port]
+    set path_end [lindex [find_timing_paths -path_delay min {*}[dict get $corner_options hold] -from $port \
+      -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set figures [list $name [get_full_name [$path_end pin]] [picoseconds [$path_end slack]]]
+
+    # Ask for the reference arrival after the path end, as the query can free it
+    set reference ""
+    set arrival ""
+    if {[dict exists $references $name]} {
+      set reference [dict get $references $name]
+      set arrival [format %.3f [get_property [get_pins $reference] arrival_min_rise]]
+    }
+    puts $ports_out [join [list {*}$figures $reference $arrival] \t]
+  }
+  close $ports_out
 }
 
 # Report the worst ends of the corner in full
