@@ -464,8 +464,13 @@ to the RTL.
        review. The review's timing finds no hold end of either release 2.0
        layout below 5 ps. The ECO stage's own log reads +4.7 ps at a scan
        input at 1.0 GHz, where sign-off read +7.5 ps, so the release is not
-       affected.
-     - ``make review-layout`` of each grade (hold ends below 3 and 5 ps)
+       affected. Measured on release 2.0's layouts since: sign-off reads hold
+       at most 2.2 ps (900 MHz) and 1.9 ps (1.0 GHz) below the flow at the
+       flow's 50 worst ends, so a flow hold of +3 ps is at least +0.8 ps at
+       sign-off there; the 3 ps aim stays (``runs/timing_correlation.rst``,
+       section Release 2.0). Closed.
+     - ``make review-layout`` of each grade (hold ends below 3 and 5 ps),
+       ``timing-correlation-hold`` of ``scripts/timing_correlation.mk``
    * - R11
      - The stage's violation count now includes a flow hold below 3 ps. A
        layout whose worst hold stays between 0 and 3 ps after three repair

@@ -158,8 +158,12 @@ views and are estimates.
 No hold end of any of the four layouts lies below 5 ps in this session. The
 ECO stage's log of the 1.0 GHz release 2.0 layout reads +4.7 ps at
 ``scan_in[3]``, where this session reads +8.9 ps at ``scan_in[15]``. The
-stage reads each sign-off mode's constraints before the flow's again, and the
-difference was not traced further. Both lie above the 3 ps aim, so the
+stage reads each sign-off mode's constraints before the flow's again. The
+difference was traced later (``runs/timing_correlation.rst``, section
+Release 2.0): this session reads the constraints before the parasitics, so
+the scan inputs' reference register is picked 5.2 ps later and every ``clk``
+scan input moves by that much; sign-off reads +7.5 ps at ``scan_in[3]``, the
+ECO stage's end. Both lie above the 3 ps aim, so the
 release took no extra repair round.
 
 Not checked
