@@ -138,6 +138,12 @@ to an empty folder, both grades side by side:
        gave the mainline's synthesized netlist, ``9_detail_route.def`` and
        ``final.def`` byte for byte (``final.def`` sha256 ``e0e3c1f8...`` at
        900 MHz and ``5e3c9f10...`` at 1.0 GHz)
+   * - ``make eco_functional_test_case`` of each grade on ``d8559bd``
+     - the trial patch (``tests/cases/eco_trial.patch``) applied to release
+       2.0's routed layout of each grade: 33 registers changed and 4 added,
+       58 and 56 cells removed, the ECO stage routed it, the patched netlist
+       proved equal to the patched RTL's synthesis, and all 16 scan chains
+       shift (about 4 minutes a grade, side by side)
    * - ``.ci/run`` (``make ci``) on a clean clone of ``73c54e0`` with an
        empty HOME
      - passed in 590 s, beside other runs; the sign-off mutant check in it
