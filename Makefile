@@ -71,6 +71,9 @@ include scripts/grade_paths.mk
 # Proofs that the sample memory's surviving mutants cannot be reached
 include tests/mutants.mk
 
+# Proof of the survivor unit's flush tracking mutant in lane 0
+include tests/mutants_sova.mk
+
 # Unit equivalence with release 1.3
 include tests/formal/units.mk
 

@@ -339,3 +339,143 @@ by the limit before its first line.
 The later RTL changes of release 2.0 (the branch error as a magnitude, the
 packet decoder, retry control and the survivor unit) draw anew; the release
 runs in ``runs/release_2_0.rst`` give that draw.
+
+Survivor 30 by proof
+--------------------
+
+Mutant 30 (29 in the earlier draw) inverts ``level2_tag[LAST]`` in
+``if (level2_valid && level2_tag[LAST])`` of ``rtl/ddnp_lane_sova.sv:58``,
+the condition that loads ``track`` with the best state. The command mutates
+one instance, ``g_lane[0].u_lane.u_sova``, so only lane 0 carries it. In
+the mutated unit, ``track`` takes the best state at every sample except the
+last, so a flush would walk the survivors from the best state of the sample
+before the last one.
+
+``track`` is read only while a flush runs. With ``flush_step`` low, every
+state follows its own ``decision``, and ``out_value`` takes the oldest bit of
+the best state, so ``track`` reaches no output. A lane raises ``flush_step``
+only after its ``out_last`` while its job's ``flush`` bit is set, and that bit
+is loaded with every ``start``. Retry control sets lane 0's bit only when
+``ceil(N / 2) + 30 >= N - 1``, which holds for N of 63 or less with two
+lanes and 47 or less with three. ``RETRY`` answers ``LENGTH`` for N below
+256, so lane 0 never flushes and the mutant never reaches the block's ports.
+From a reset to the first ``start`` the lane's pipeline is empty, so the
+unreset ``job_flush`` cannot start a flush either. Lane 1 flushes at the end
+of every retry, and there the same change would alter the last few hard
+decisions of the sector.
+
+The proof is in ``tests/mutants/sova_track_prove.sh``. Its harness
+(``sova_track_proof.sv``) holds lane 0 with its own survivor unit and a
+mutated copy of that unit (``sova_track_mutant.sed``), which takes the same
+inputs from the lane. ``sova_track_ties.ys`` cuts the add-compare-select
+outputs (path metrics, decisions and deltas) to free values that both
+survivor units share, which removes the branch-metric multipliers. Cutting
+only adds behaviour, so the proof still covers every value that the real
+units can produce. The harness assumes the following:
+
+- a reset in the first cycle, with both survivor units holding the same
+  power-up contents,
+- ``scan_en`` held low,
+- lane 0 is started only with ``flush`` low, outside reset.
+
+Every other lane input is free, including the sample memory's grants, valids
+and data, the parameters, the job fields and ``llr_ready``. SymbiYosys with
+yices proves by k-induction at depth 3 that ``out_valid``, ``out_emit``,
+``out_last`` and ``out_value`` of both units are equal in every cycle after
+the first. The lemmas are that the lane never flushes, that the units differ
+only in ``track``, and that the pipeline is empty until the first ``start``
+after a reset. The survivor unit's outputs are registered, and the rest of
+the lane sees the unit only through them, so equal outputs give equal lane
+ports.
+
+The start rule is checked by ``tests/mutants/sova_track_rules.sh`` in three
+ways. A simulation of retry control runs one retry of every N from 1 to
+65,535 at two and three lanes, and reads lane 0's flush bit at each lane
+start. The testbench's twelve runs are made with a monitor bound into the
+block, which breaks the rule when lane 0 starts with its flush bit set or
+takes a flush step. A lane simulation runs the same jobs on the lane and on
+a copy with the mutated unit, and compares their LLRs. The lane jobs use
+fixed parameters and samples of their own, not the reference model, because
+they only compare the two lanes.
+
+.. code-block:: text
+
+   make mutant-proof-sova-track            3 min 28 s
+     pass  sova_track: proved equal at the survivor unit's outputs in 208 s
+   make mutant-proof-sova-track-bad-case   37 s
+     sova_track_flush_allowed: failed: assert (!u_lane.job_flush);   (step 2)
+     pass  sova_track_flush_allowed: counterexample as expected, in 18 s
+     sova_track_emit_inverted: failed: assert (u_lane.u_sova.out_emit == mutant_emit);   (step 14)
+     pass  sova_track_emit_inverted: counterexample as expected, in 19 s
+   make sova-track-rules                   1 min 37 s
+     2 lanes: 65535 retries, lane 0 flushes for N up to 63, 0 flushing lengths from 256 to 40960
+     3 lanes: 65535 retries, lane 0 flushes for N up to 47, 0 flushing lengths from 256 to 40960
+     pass  test=abort,seed=11   20 lane starts, lane 0: 0 with the flush bit and 0 flush steps,
+                                lane 1: 20 with the flush bit and 527 flush steps, 0 broken
+     SOVA TRACK RULES PASS
+   make sova-track-rules-bad-case          1 min 6 s
+     2 lanes: 65535 retries, lane 0 flushes for N up to 65535, 40705 flushing lengths from 256 to 40960
+     proof rule: lane 0 started with its flush bit set
+     proof rule: lane 0 flushes
+
+The lane jobs show the mutant only where the lane flushes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Flush
+     - LLRs that differ
+   * - lane 0 of N 256, 1,001, 4,096 and 40,960
+     - no
+     - 0 of every job
+   * - lane 1 of N 256
+     - yes
+     - 0 of 128
+   * - lane 1 of N 1,001
+     - yes
+     - 5 of 500, from bit 993 on, each with its sign reversed
+   * - lane 1 of N 4,096
+     - yes
+     - 2 of 2,048 (bits 4,092 and 4,094)
+   * - lane 1 of N 40,960
+     - yes
+     - 2 of 20,480 (bits 40,956 and 40,957)
+   * - lane 0 of N 63, which ``RETRY`` refuses
+     - yes
+     - 0 of 32
+
+So a stimulus that shows the mutant would be a retry in which lane 0
+flushes, and the block accepts none. With one lane, lane 0 flushes at the
+end of every retry, and the mutant would reverse some of the last hard
+decisions of a sector.
+
+Each check has a failing case. Without the start rule
+(``tests/cases/sova_track_flush_allowed.sed``), the check from reset starts
+lane 0 with ``flush`` set and the lemma on ``job_flush`` fails at step 2. A
+mutant that reaches the outputs without a flush, the EMIT tag inverted in
+``out_emit`` (``tests/cases/sova_track_emit_inverted.sed``), fails at step 14,
+when its first sample leaves the unit. Retry control that sets every lane's
+flush bit (``tests/cases/sova_track_lane0_flush.sed``) breaks the rule in
+the sweep, at N of 256 and on, and in the workload run. A missing tool, a
+proof that reaches the time limit (``TIME_LIMIT``, 1,800 s by default) or a
+status that cannot be read fails the runner.
+
+The targets stand in ``tests/mutants_sova.mk``, which the Makefile does not
+include yet. The proof targets above were run with ``make -f
+tests/mutants_sova.mk`` and the rule checks as their script, each with its
+build folder outside the work tree, on two cores.
+
+Not shown are the following:
+
+- A bounded check that reaches a different ``out_value`` at the unit's
+  outputs once the start rule and its lemmas are dropped. With zero
+  power-up rows the difference needs about 46 steps from reset (one sample,
+  the pipeline and 29 flush steps), and abc's check found none in 24 steps
+  and then stopped at step 31 for 4 minutes. With equal but free power-up
+  rows, smtbmc reached step 10 in 30 minutes. The lane jobs above show the
+  difference instead, at the lane's ports with the real branch metrics.
+- Scan shift (``scan_en`` high), and one lane, where the mutant is
+  observable.
+- The sign-off command was not run again, so it still counts mutant 30 as a
+  survivor, and its figures do not change.
