@@ -74,3 +74,5 @@ area_slew_seed2_1ghz,10_eco,0.024,0.000,0.005,,,31064
 area_slew_seed3_1ghz,10_eco,0.021,0.000,0.009,,,30909
 area_rg_900mhz,10_eco,0.025,0.000,0.010,,,30779
 area_rg_1ghz,10_eco,0.022,0.000,0.011,,,30859
+release_2_0_rebuild_900mhz,10_eco,0.025,0.000,0.011,,,31108
+release_2_0_rebuild_1ghz,10_eco,0.013,0.000,0.005,,,31130
