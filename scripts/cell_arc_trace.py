@@ -12,6 +12,9 @@ import statistics
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(__file__))
+import netlist_graph as ng  # noqa: E402
+
 
 def fail(text):
     print(f"CELL ARC TRACE FAIL {text}")
@@ -274,13 +277,12 @@ def trace(args):
 
 
 def netlist_cells(path):
-    cells = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(", line)
-            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                cells[match.group(2).lstrip("\\")] = match.group(1)
-    return cells
+    """{instance: cell} of a netlist, read by the project's netlist reader"""
+    try:
+        design = ng.read_verilog(path, ng.Library())
+    except ng.ReadError as error:
+        fail(str(error))
+    return {name: cell for name, (cell, _) in design.instances.items()}
 
 
 def spent(args):
