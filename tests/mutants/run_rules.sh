@@ -33,48 +33,10 @@ if [ -n "$case_file" ]; then
   echo "case: $(basename "$case_file") on $case_target"
 fi
 
-# Build the testbench with the monitor bound into the block
-echo "building the testbench with the proof rules in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module vardar_ddnp_tb -Mdir "$build/obj" --build-jobs 4 -o vardar_ddnp_tb \
-    model/ddnp_model_pkg.sv "${rtl[@]}" models/*.sv "$kit_cells" \
-    tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv tb/vardar_ddnp_tb.sv tests/mutants/proof_rules_monitor.sv \
-    > "$build/build.log" 2>&1; then
-  tail -20 "$build/build.log"
-  echo "FAIL build"
-  exit 1
-fi
-
-# Run the testbench's own runs, or the workload alone for a case
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-if [ -n "$case_file" ]; then
-  runs=("+test=workload +seed=1")
-fi
-
+# Run the testbench with the monitor bound into the block
 failed=0
-broken_runs=0
-for entry in "${runs[@]}"; do
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$build/$(echo "$name" | tr '=,' '_-').log"
-  # Go on past a broken rule, so that the run still reaches its summary
-  timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns +verilator+error+limit+1000000 \
-    > "$log" 2>&1 || true
-  summary=$(grep -m1 '^PROOF RULES' "$log" || true)
-  broken=$(grep -c 'proof rule:' "$log" || true)
-  if [ -z "$summary" ]; then
-    printf "FAIL  %-28s no summary of the rules, see %s\n" "$name" "$log"
-    failed=1
-  elif [ "$broken" -ne 0 ]; then
-    printf "%-5s %-28s %s\n" "$([ -n "$case_file" ] && echo pass || echo FAIL)" "$name" "${summary#PROOF RULES }"
-    grep -m3 'proof rule:' "$log" | sed 's/^/      /'
-    broken_runs=$((broken_runs + 1))
-  elif [ -z "$case_file" ] && grep -qx 'BENCH PASS' "$log"; then
-    printf "pass  %-28s %s\n" "$name" "${summary#PROOF RULES }"
-  else
-    printf "FAIL  %-28s %s\n" "$name" "${summary#PROOF RULES }"
-    failed=1
-  fi
-done
+source tests/mutants/bench_rules.sh
+bench_rules tests/mutants/proof_rules_monitor.sv "PROOF RULES" 4 || exit 1
 
 # Expect a broken rule from a case and none from the RTL
 if [ -n "$case_file" ]; then

@@ -114,47 +114,12 @@ if [ -z "$case_file" ]; then
   fi
 fi
 
-# Build the testbench with the monitor bound into the block
-echo "building the testbench with the lane flush rule in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module vardar_ddnp_tb -Mdir "$build/obj" --build-jobs 2 -o vardar_ddnp_tb \
-    model/ddnp_model_pkg.sv "${rtl[@]}" models/*.sv "$kit_cells" \
-    tb/ddnp_tb_pkg.sv tb/ddnp_tb_bus.sv tb/vardar_ddnp_tb.sv "$here/sova_track_rules_monitor.sv" \
-    > "$build/build.log" 2>&1; then
-  tail -20 "$build/build.log"
-  echo "FAIL build"
+# Run the testbench with the monitor bound into the block
+source tests/mutants/bench_rules.sh
+if ! bench_rules "$here/sova_track_rules_monitor.sv" "SOVA TRACK RULES" 2; then
   echo "SOVA TRACK RULES FAIL"
   exit 1
 fi
-
-# Run the testbench's own runs, or the workload alone for a case
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-if [ -n "$case_file" ]; then
-  runs=("+test=workload +seed=1")
-fi
-
-broken_runs=0
-for entry in "${runs[@]}"; do
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$build/$(echo "$name" | tr '=,' '_-').log"
-  timeout 120 "$build/obj/vardar_ddnp_tb" $entry +period_ns=$period_ns +verilator+error+limit+1000000 \
-    > "$log" 2>&1 || true
-  summary=$(grep -m1 '^SOVA TRACK RULES' "$log" || true)
-  broken=$(grep -c 'proof rule:' "$log" || true)
-  if [ -z "$summary" ]; then
-    printf "FAIL  %-28s no summary of the rule, see %s\n" "$name" "$log"
-    failed=1
-  elif [ "$broken" -ne 0 ]; then
-    printf "%-5s %-28s %s\n" "$([ -n "$case_file" ] && echo pass || echo FAIL)" "$name" "${summary#SOVA TRACK RULES }"
-    grep -m2 'proof rule:' "$log" | sed 's/^/      /'
-    broken_runs=$((broken_runs + 1))
-  elif [ -z "$case_file" ] && grep -qx 'BENCH PASS' "$log"; then
-    printf "pass  %-28s %s\n" "$name" "${summary#SOVA TRACK RULES }"
-  else
-    printf "FAIL  %-28s %s\n" "$name" "${summary#SOVA TRACK RULES }"
-    failed=1
-  fi
-done
 
 # Expect the case to break the rule in the sweep and in the workload, and the RTL nowhere
 if [ -n "$case_file" ]; then
