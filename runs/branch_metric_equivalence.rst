@@ -38,7 +38,7 @@ inputs, with release 1.3's unit and clock gate taken from git under the names
 ``ddnp_lane_branch_metric_r13`` and ``ddnp_clock_gate_r13``. The unit has no
 parameters, so the proof runs at the widths that ``rtl/ddnp_lane.sv``
 instantiates. The clock gate cell is the latch model
-``tests/formal/icg_latch_model.sv``, and ``formalff -declockgate`` turns the
+``tests/formal/icg_cell_model.sv``, and ``formalff -declockgate`` turns the
 gated registers into enable flops. The preparation stops when a latch or a
 flop on a gated clock is left, and every flop is kept so that no two
 registers are merged. Each run checks one branch, and ``scan_en`` is free in

@@ -82,7 +82,7 @@ plant() {
   diff "$source" "$target" | sed -n 's/^> */  planted: /p'
 }
 
-cp "$root/rtl/ddnp_clock_gate.sv" "$here/branch_metric_miter.sv" "$here/icg_latch_model.sv" \
+cp "$root/rtl/ddnp_clock_gate.sv" "$here/branch_metric_miter.sv" "$here/icg_cell_model.sv" \
   "$here/branch_metric_prepare.ys" "$here/branch_metric_cut.ys" "$here/branch_metric_lemma.sv" \
   "$here/branch_metric_lemma.cc" "$work/"
 if [ -n "$case_file" ]; then

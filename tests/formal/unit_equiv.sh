@@ -110,7 +110,7 @@ run_unit() {
   else
     cp "$root/rtl/ddnp_$unit.sv" "$work/"
   fi
-  cp "$job" "$here/unit_${unit}_miter.sv" "$here/unit_icg_model.sv" "$here/unit_prepare.ys" "$work/"
+  cp "$job" "$here/unit_${unit}_miter.sv" "$here/icg_cell_model.sv" "$here/unit_prepare.ys" "$work/"
 
   # Run each task and read its verdict
   local failed=0 run start seconds verdict depth step

@@ -91,7 +91,7 @@ for proof in "$@"; do
       realpath "$rtl/$unit.sv"
     done
     realpath "$work/ddnp_sample_memory_mutant.sv" "$work/${proof}_proof.sv" "$here/${proof}_ties.ys" \
-      "$here/icg_cell_model.sv" "$here/sram_watch_model.sv"
+      tests/formal/icg_cell_model.sv "$here/sram_watch_model.sv"
   } > "$work/$proof.sby"
 
   # Run it, and read its verdict

@@ -108,7 +108,7 @@ fi
     realpath "$rtl/$unit.sv"
   done
   realpath "$work/ddnp_lane_sova_mutant.sv" "$work/sova_track_proof.sv" "$here/sova_track_ties.ys" \
-    "$here/icg_cell_model.sv"
+    tests/formal/icg_cell_model.sv
 } > "$work/$name.sby"
 
 # Run it under the time limit, and read its verdict

@@ -1,4 +1,4 @@
-// Clock gate cell for the proof
+// Clock gate cell for the proofs (unit, branch metric and mutant proofs)
 
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
@@ -12,7 +12,7 @@ module ICGx2_ASAP7_75t_R (
   // Latch the enable while the clock is low, as the cell does
   always_latch begin
     if (!CLK) begin
-      enable_held <= ENA | SE;
+      enable_held = ENA | SE;
     end
   end
 
