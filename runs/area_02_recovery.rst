@@ -232,3 +232,150 @@ Not run
 Each trial is one layout per grade, but for the three placements of v6 and
 slew at 1.0 GHz. The figures are the router's final database, which sign-off
 counts the same way; sign-off itself ran only on the release candidates.
+
+From the README
+---------------
+
+Release 2.0. The README gave the release's area by unit and kind in these
+groups, and the causes of the fall in one paragraph.
+
+The standard-cell area of release 1.3 and 2.0 by unit and by kind, from
+``scripts/area_breakdown.py`` on each grade's routed netlist (release 1.3's
+as ``make frozen-start`` rebuilds it; the sums match sign-off's
+``cell_area_um2``, which leaves out fillers, decaps, taps and memories):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, um2
+     - 1.3, 900 MHz
+     - 2.0, 900 MHz
+     - 1.3, 1.0 GHz
+     - 2.0, 1.0 GHz
+   * - branch metrics (both lanes)
+     - 4,966.3
+     - 4,107.7
+     - 4,991.5
+     - 4,132.4
+   * - add-compare-select
+     - 609.4
+     - 539.7
+     - 632.3
+     - 548.5
+   * - survivors
+     - 2,593.9
+     - 2,504.0
+     - 2,622.5
+     - 2,492.4
+   * - sample fetch and LLR buffers
+     - 372.4
+     - 368.9
+     - 378.1
+     - 374.4
+   * - lane control
+     - 146.4
+     - 143.7
+     - 148.2
+     - 145.3
+   * - retrainer
+     - 1,034.9
+     - 965.6
+     - 1,037.1
+     - 965.0
+   * - parameter store
+     - 287.4
+     - 282.1
+     - 285.6
+     - 280.5
+   * - capture and sample memory
+     - 570.4
+     - 438.2
+     - 597.4
+     - 443.7
+   * - packet decoder and retry control
+     - 425.0
+     - 368.5
+     - 429.7
+     - 367.1
+   * - pass-through
+     - 440.6
+     - 425.9
+     - 442.4
+     - 419.6
+   * - decision memory, LLR output, other
+     - 239.1
+     - 219.9
+     - 229.1
+     - 216.8
+   * - total
+     - 11,685.7
+     - 10,364.3
+     - 11,793.9
+     - 10,385.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, um2
+     - 1.3, 900 MHz
+     - 2.0, 900 MHz
+     - 1.3, 1.0 GHz
+     - 2.0, 1.0 GHz
+   * - flops
+     - 4,672.7
+     - 3,969.0
+     - 4,672.6
+     - 3,969.0
+   * - clock gates and tree
+     - 150.2
+     - 99.3
+     - 155.0
+     - 108.6
+   * - hold, scan path
+     - 17.3
+     - 12.5
+     - 20.7
+     - 9.0
+   * - hold, other
+     - 258.0
+     - 58.4
+     - 286.1
+     - 45.6
+   * - repair buffers
+     - 784.2
+     - 630.5
+     - 831.0
+     - 678.2
+   * - port buffers
+     - 58.1
+     - 59.2
+     - 58.7
+     - 57.8
+   * - tie cells
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+   * - other logic
+     - 5,745.1
+     - 5,535.3
+     - 5,769.6
+     - 5,517.1
+   * - total
+     - 11,685.7
+     - 10,364.3
+     - 11,793.9
+     - 10,385.6
+
+The area came from the branch metrics (a registered prediction in place of
+registered product halves, and a 6-bit error magnitude with a flag), hold
+buffers on the memories' clock (memories clocked just below the root buffer
+of their tree), synthesis at its highest effort with repair giving spare
+slack back, dropped repeated registers in the packet decoder and the retry
+control, the survivor units' reliability rows clocked in every step again
+(release 1.2's form) and a clock-tree leaf slew of 60 ps.
+``runs/area_01_release_1_3_breakdown.rst`` holds release 1.3's breakdown, and
+the trials above give each change with its measured effect, the dropped ones
+among them. Re-detect power fell by 0.96 and 1.36 mW; the
+survivors' rows are clocked in every step again, which gives back part of
+release 1.3's saving, and the smaller branch metrics more than pay for it.

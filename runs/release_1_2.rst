@@ -274,3 +274,10 @@ The frozen check's five items, in both runs, read ``placement``, ``pins``,
 ``pin_order`` and ``outline``, 0 changes each against release 1.1's layout
 of the same grade beyond the cells that ``[frozen]`` lists under ``except``,
 and ``listed``, 0 names under ``except`` that match no change.
+
+From the README
+---------------
+
+Release 1.2. ``doc/layout_eco_abort.png`` and ``doc/layout_eco_abort_1ghz.png``
+draw the ``ABORT`` ECO on release 1.1's layouts of the 900 MHz and 1.0 GHz
+grades.

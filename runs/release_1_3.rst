@@ -245,3 +245,254 @@ Not run
 The timing views were built at SS and FF only, and power at TT only. The
 hand-off's read-back used the whole sign-off runs of ``f7f04e0``, whose
 layout, netlist and parasitics ``b5a8837`` leaves as they are.
+
+From the README
+---------------
+
+Release 1.3. These targets, power tables and the list of what the release
+closed stood in the README while release 1.3 was the current release.
+
+Targets
+~~~~~~~
+
+The figures are those of release 1.3, from ``make signoff`` of each grade in
+a fresh clone of commit ``f7f04e0``, whose whole sign-off runs gave SIGNOFF
+PASS and recorded ``runs/signoff.csv`` (commit ``b5a8837``), and from the
+project's own checks in the same runs (``runs/release_1_3.rst``). Release
+1.2's figures are in ``runs/release_1_2.rst``. Where the two grades have
+different requirements, the table gives both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - 900 MHz grade
+     - 1.0 GHz grade
+     - Check
+   * - Compute clock, setup at SS with 5% OCV, 30 ps uncertainty
+     - 1.111 ns (900 MHz grade), 1.000 ns (1.0 GHz grade)
+     - +30.9 ps (SS), +347.4 ps (FF)
+     - +34.6 ps (SS), +273.0 ps (FF)
+     - sign-off, slack
+   * - Fabric clock
+     - 1.667 ns (600 MHz), 50 ps uncertainty
+     - met
+     - met
+     - sign-off, slack
+   * - Hold at SS and FF
+     - 8 ps uncertainty
+     - +9.2 ps (FF), +31.8 ps (SS)
+     - +13.3 ps (FF), +34.0 ps (SS)
+     - sign-off, slack
+   * - Port budgets (``eq_``, ``seq_``, ``dec_`` and ``llr_``, ``scan_``)
+     - 444, 556, 500, 556 ps (900 MHz); 400, 500, 450, 500 ps (1.0 GHz);
+       ``bm_`` 833 ps in both
+     - met
+     - met
+     - sign-off, sdc and slack
+   * - Retry of a 37,000-bit sector, two lanes
+     - at most 56,500 cycles
+     - 55,705 cycles (61.9 us)
+     - 55,705 cycles (55.7 us)
+     - bench ``test=workload``
+   * - Re-detect standard-cell power at TT, against release 1.2's 30.49 and
+       33.03 mW
+     - at least 10% lower: at most 27.44 mW (900 MHz), 29.73 mW (1.0 GHz)
+     - 25.93 mW, 15.0% lower
+     - 29.59 mW, 10.4% lower
+     - ``make check-own`` (power)
+   * - Size
+     - about 51,000 placed cells (at most 102,000), seven SRAMs
+     - 79,056 placed cells
+     - 79,945 placed cells
+     - sign-off, placement
+   * - Outline and pins
+     - width 1.3 times height, 52% starting utilization, die area at most
+       61,800 um2; the grades keep release 1.2's outline, pins and pin order
+     - 283.28 x 217.89 um, 52.29% at the floorplan, 61,725 um2; pins, pin
+       order and outline as in release 1.2 (frozen check passed)
+     - the same outline and pins, 52.41% at the floorplan (frozen check
+       passed)
+     - floorplan check, sign-off goals and frozen
+   * - Signal layers
+     - M1 to M7, M8 and M9 for power
+     - signals on M2 to M7, supply pins on M9
+     - the same
+     - sign-off, routing
+   * - SLVT share
+     - at most 28% of cells
+     - 8.83%
+     - 12.64%
+     - ``make check-own``
+   * - Static IR drop, per rail
+     - within 3%, SRAMs at 3 and 0.5 mW (900 MHz), 3.34 and 0.56 mW
+       (1.0 GHz)
+     - 1.96% VDD, 1.55% VSS
+     - 2.18% VDD, 1.73% VSS
+     - sign-off, ir
+   * - Idle power over re-detect power, TT, at the grade's clock
+     - at most 14%
+     - 6.46%
+     - 6.20%
+     - ``make check-own``
+   * - Capture power over re-detect power, TT, at the grade's clock
+     - at most 30%
+     - 9.39%
+     - 9.09%
+     - ``make check-own``
+   * - Compute flops behind clock gates
+     - at least 90%
+     - 96.04%
+     - 96.04%
+     - ``make check-own``
+   * - Scan
+     - 16 chains, shift at 100 MHz
+     - 16 chains, all shift
+     - 16 chains, all shift
+     - ``make check-own``
+   * - DRC and LVS
+     - clean
+     - no judged DRC marker, LVS clean (SRAMs as black boxes)
+     - the same
+     - sign-off, drc and lvs
+
+Power against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's power report (``make handoff``, ``vardar_ddnp_power.rpt``) at
+TT from the testbench's activity on the routed netlist with its SPEF, release
+1.2 against release 1.3, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load or part
+     - 900 MHz, 1.2
+     - 900 MHz, 1.3
+     - 1.0 GHz, 1.2
+     - 1.0 GHz, 1.3
+   * - re-detect, standard cells
+     - 30.49
+     - 25.93
+     - 33.03
+     - 29.59
+   * - no sector activity, standard cells
+     - 1.82
+     - 1.67
+     - 1.87
+     - 1.84
+   * - capture alone, standard cells
+     - 2.59
+     - 2.43
+     - 2.75
+     - 2.69
+   * - re-detect leakage
+     - 0.10
+     - 0.12
+     - 0.16
+     - 0.14
+   * - re-detect clock group (both clocks)
+     - 6.38
+     - 4.50
+     - 6.06
+     - 5.33
+   * - re-detect pass-through stages
+     - 3.00
+     - 2.92
+     - 2.94
+     - 3.08
+   * - memories, Liberty (every load)
+     - 20.28
+     - 20.28
+     - 22.44
+     - 22.44
+   * - re-detect total
+     - 53.77
+     - 49.13
+     - 58.41
+     - 55.11
+
+The re-detect standard-cell power by unit (``make power-breakdown``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 900 MHz, 1.2
+     - 900 MHz, 1.3
+     - 1.0 GHz, 1.2
+     - 1.0 GHz, 1.3
+   * - lanes' branch metrics
+     - 18.49
+     - 17.71
+     - 19.95
+     - 20.25
+   * - lanes' add-compare-select
+     - 2.38
+     - 2.31
+     - 2.76
+     - 2.75
+   * - lanes' survivors
+     - 7.04
+     - 3.70
+     - 7.69
+     - 4.17
+   * - lanes' sample fetch, control and LLR buffers
+     - 1.03
+     - 0.86
+     - 1.05
+     - 0.97
+   * - retrainer
+     - 0.32
+     - 0.28
+     - 0.33
+     - 0.33
+   * - parameter store
+     - 0.12
+     - 0.07
+     - 0.09
+     - 0.06
+   * - capture and sample memory
+     - 0.60
+     - 0.56
+     - 0.64
+     - 0.61
+   * - packet decoder and retry control
+     - 0.24
+     - 0.17
+     - 0.23
+     - 0.21
+   * - LLR output, decision memory and the rest
+     - 0.28
+     - 0.25
+     - 0.29
+     - 0.26
+
+By kind, at 900 MHz and 1.0 GHz, the flops fell by 2.43 and 2.55 mW (the
+survivors' reliability rows, now clocked only while they can change), the
+clock tree by 1.89 and 0.85 mW (SLVT cells and the rows' idle leaves), and
+the hold buffers on scan inputs by 0.29 and 0.26 mW (chains ordered by clock
+leaf); repair buffers rose by 0.03 and 0.40 mW. ``runs/power_02_recovery.rst``
+gives each trial, including those that were dropped: a flag per survivor row
+(29.08 mW at 1.0 GHz, but over the floorplan check's utilization bound), one
+count for all rows (29.67 mW), setup margins lowered by the measured
+correlation, and two router options for power, none of which moved the
+figures by more than the spread between layouts.
+
+Closed
+~~~~~~
+
+Closed in release 1.3: the ``ABORT`` function folded from release 1.2's
+patches into the mainline sources, with the locked testbench and model; the
+mainline sign-off configurations with frozen tables against release 1.2's
+layouts, which ``make frozen-start`` rebuilds from ``ba5034e`` and checks by
+hash; the functional-ECO flow with its start commit and patch folder as
+settings and its trial patch run on the new layouts; the re-detect power
+breakdown of release 1.2 (``runs/power_01_release_1_2_breakdown.rst``); the
+survivor rows' clock gating, reviewed three times with proofs of
+equivalence (``doc/design_review.rst``, P1 to P5); the clock tree of SLVT
+cells at both grades; the scan chains ordered by clock leaf; the timing
+correlation of the flow and sign-off (``runs/timing_correlation.rst``); the
+cause of mutant 17's moving verdict (``runs/bench_mutants.rst``); and the
+trace of the hand-off read-back (``runs/handoff_constraints.rst``).

@@ -150,3 +150,191 @@ to an empty folder, both grades side by side:
        caught 28 of 30 (3 proved equivalent, 1 set aside) and 19 of 20
        control mutants, against 27 of 30 in the release runs: the time limit
        of ``tb/pending`` still moves verdicts
+
+From the README
+---------------
+
+Release 2.0. These targets, lists and CI times stood in the README while
+release 2.0 was the current release. The figures come from the two ``make
+signoff`` runs above.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - Standard-cell area (sign-off ``cell_area_um2``)
+     - at least 10% below release 1.3: at most 10,517 um2 (900 MHz),
+       10,614 um2 (1.0 GHz)
+     - 10,364.3 um2 (release 1.3: 11,685.7), 11.3% lower
+     - 10,385.6 um2 (release 1.3: 11,793.9), 11.9% lower
+   * - Compute clock setup at SS (1.111 ns and 1.000 ns)
+     - at least 0
+     - +32.1 ps
+     - +19.1 ps
+   * - Hold, worst corner (FF)
+     - at least 0, 8 ps uncertainty
+     - +12.4 ps
+     - +7.5 ps
+   * - Retry of the workload
+     - at most 56,500 cycles
+     - 55,705
+     - 55,705
+   * - Re-detect standard-cell power at TT
+     - at most 27.44 mW (900 MHz), 29.73 mW (1.0 GHz)
+     - 24.97 mW (release 1.3: 25.93)
+     - 28.23 mW (release 1.3: 29.59)
+   * - Placed cells
+     - about 51,000 (at most 102,000)
+     - 70,232
+     - 70,051
+   * - Die area
+     - at most 61,800 um2, width 1.3 times height, 52% starting utilization
+     - 59,902.8 um2, 51.99%
+     - the same outline, 51.99%
+   * - SLVT share of cells
+     - at most 28%
+     - 11.75%
+     - 18.91%
+   * - Static IR drop, VDD and VSS
+     - within 3%
+     - 2.00%, 1.79%
+     - 2.22%, 1.99%
+   * - Idle and capture power over re-detect power
+     - at most 14% and 30%
+     - 6.26%, 8.92%
+     - 6.51%, 9.14%
+   * - Compute flops behind clock gates
+     - at least 90%
+     - 95.30%
+     - 95.30%
+   * - Clock slew at TT
+     - at most 60 ps
+     - 43.1 ps
+     - 41.0 ps
+   * - Mutants, all and control
+     - at least 85% and 70%
+     - 27 of 30 (3 proved equivalent), 19 of 20
+     - the same
+   * - Scan, DRC, LVS, signal layers
+     - 16 chains at 100 MHz, clean, M1 to M7
+     - 16 chains shift, clean, signals on M2 to M7
+     - the same
+
+Status
+~~~~~~
+
+Release 2.0 of both grades is **signed off**, and its release commit is
+``8e34f25``. From a fresh clone of ``b008c5a`` with ``build/`` linked to an
+empty folder, ``make signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS
+for each grade (29 checks, the frozen ``pin_order`` check against release
+1.3's layout of the same grade among them), with every project check
+passing, and ``8e34f25`` holds the figures that it recorded. ``make handoff``
+built and checked every view of each grade, and ``signoff run --release`` of
+``signoff/vardar_ddnp.toml`` and ``signoff/vardar_ddnp_1ghz.toml`` ended in
+SIGNOFF PASS for both, 30 checks each, the lock, frozen and record checks
+among them (``runs/release_2_0.rst``). The commits after ``8e34f25`` add
+proofs, records, documents and one make fix (``make handoff`` on a fresh
+build now builds the scan description it lists); none changes an input of
+the layout, and a rebuild of ``537329b`` read back the release's worst
+setup and hold to 0.02 ps and gave its re-detect power to the 0.01 mW of its
+record.
+
+Closed in release 2.0: the area breakdown of release 1.3
+(``runs/area_01_release_1_3_breakdown.rst``); 11.3% and 11.9% of the
+standard-cell area recovered, with each trial measured
+(``runs/area_02_recovery.rst``); the outline derived again from the area;
+proofs of equivalence with release 1.3 for the four restructured units
+(``runs/unit_equivalence.rst``, ``runs/branch_metric_equivalence.rst``);
+the design review of the changes (``doc/design_review.rst``, R1 to R13);
+proofs that survivors 18 and 106 cannot be reached from the ports
+(``runs/bench_mutants.rst``); the cause of the branch metrics' power rise
+at 1.0 GHz in release 1.3 (``runs/power_03_branch_metric_rise.rst``); the
+power breakdown of release 2.0 against 1.3
+(``runs/power_04_release_2_0_breakdown.rst``); and the integration notes
+of the new abstract (``doc/integration.rst``).
+
+Open items
+~~~~~~~~~~
+
+Open in release 2.0:
+
+- The four restructured units are proved equal to release 1.3's on the RTL
+  only, by k-induction from related start contents: the packet decoder,
+  retry control and survivor unit (``make unit-proofs``, 9 min,
+  ``runs/unit_equivalence.rst``) and the branch metrics, whose multipliers
+  are cut and related by a lemma swept over every operand pair (``make
+  branch-metric-proof``, 31 s, ``runs/branch_metric_equivalence.rst``). Each
+  fails on its planted faults. These proofs and the review comparisons read
+  release 1.3's commit from the history and are not part of CI.
+- The design review of the changes (``doc/design_review.rst``, R1 to R13)
+  leaves one medium risk without a fix: the memories' clock pins reach up
+  to 124.9 ps of slew at SS, because their clock buffers stay next to the
+  nearest flop (R8); a fix needs a new layout. R10, the ECO stage's 3 ps
+  hold aim, is closed by the correlation measured on release 2.0's layouts
+  (sign-off at most 2.2 ps below the flow at its worst ends).
+- The 1.0 GHz grade's layout moves by about 115 um2 of repair between
+  placement seeds, and its SLVT share rose to 18.91%.
+- The router's timer times two inputs of one gate on the same net as
+  switching together, where openroad and sign-off time each alone against
+  the tables: up to 9.2 ps slower on single AO/OA arcs, 14.9 ps at one end
+  (``runs/timing_correlation.rst``, section Release 2.0). On the final
+  layouts it spends at most 23 cells at the 1.0 GHz grade's clock-tree
+  repair and at most 107 and 39 resized or added cells against placement's
+  50 ps aim; what it spent on the placement estimates was not measured, and
+  the flow keeps the router's default. One AO222 arc (+6.9 ps) without a
+  shared net is untraced.
+
+Open, as the README's status listed it:
+
+- The 1.0 GHz grade's re-detect power is 28.23 mW against the bound of
+  29.73 mW (29.59 mW in release 1.3). The trials moved a grade's figure by
+  0.3 to 0.5 mW from one set of inputs to another: judge a later change with
+  ``make power-breakdown``.
+- The mutant check proves equivalence under a CPU-time limit of its own, so
+  the verdicts of mutants near the limit follow the machine's speed: a
+  ``tool:`` row in ``tb/pending`` (``runs/bench_mutants.rst``). The release
+  2.0 runs caught 27 of 30 with 3 proved equivalent, and 19 of 20 control
+  mutants. Survivors 18 and 106 have proofs of their own that no port
+  sequence allowed by the interface reaches them (``make mutant-proofs``),
+  and so has survivor 30, the survivor unit's flush tracking in lane 0,
+  which only a flushing lane 0 would show and which the two-lane block never
+  starts (``make mutant-proof-sova-track``, 3 min, with its start rule
+  checked by ``make sova-track-rules``); with one lane it would be seen.
+  Mutant 17 has no check of the project's own.
+- Memory timing and power rest on typical-only views and are estimates.
+  Power was computed at TT only and without glitches. Sign-off's own power
+  figure, over the whole workload with the memories, fell less (53.81 to
+  52.32 mW and 58.93 to 58.10 mW), because the retraining and capture phases
+  of the workload hardly change.
+- The flow reads setup 4 to 16 ps worse than sign-off on release 2.0's
+  layouts, mostly from its extraction, and hold at most 2.2 ps better at its
+  worst ends; the ECO stage repairs hold to 3 ps of its own figure
+  (``runs/timing_correlation.rst``).
+- The hand-off read-back differs from sign-off by up to 2 ps (0.9 ps in
+  release 1.3) because the constraints refer the port budgets to the mean
+  register arrival where sign-off takes one register.
+- CI runs the flow through scan stitching only. The hand-off parasitics and
+  read-back use OpenROAD (``tools/README.rst``).
+
+CI
+~~
+
+The test command of CI is ``make ci`` (``.ci/run`` installs the packages it
+uses and calls it). It runs sign-off's lock, design, bench, mutant and
+coverage checks on the sources of the 900 MHz grade, and the flow through
+scan stitching, its equivalence, the early sign-off checks and the floorplan
+check of both grades, and the proofs of the sample memory's surviving
+mutants with their bad cases. A clean clone of ``8f81cb6``, with release
+2.0's RTL, flow and scripts, passed it with an empty HOME in 548 s on 15
+cores with nothing else running, and one of ``78b82c7`` in 595 s
+(``73c54e0`` in 590 s beside other runs, release 1.3's commit ``b5a8837``
+in 774 s). The unit proofs (``make unit-proofs``, 9 min, and ``make
+branch-metric-proof``, 31 s) and the review comparisons (``make
+review-tests``) are left out of CI, because they read release 1.3's sources
+from the history, which a shallow checkout lacks; run them by hand.
