@@ -71,13 +71,68 @@ proc read_constraints {files} {
   }
 }
 
+# A pin of a spare flop whose clock is still tied off, which check_setup lists as unclocked and unconstrained
+proc idle_spare_pin {name} {
+  if {![regexp {^(spare_g\d+_r?dff_\d+)/[A-Z]+$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Faults of check_setup, by warning: a warning whose every item is an idle spare
+# flop's pin or a name in the list passed is no fault
+proc setup_faults {messages passed} {
+  set faults {}
+  set header ""
+  set items {}
+  foreach line [concat [split $messages \n] [list "Warning: end"]] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match "Warning:*" $name] || [string match "Error:*" $name]} {
+      if {$header ne ""} {
+        set own {}
+        foreach item $items {
+          if {![idle_spare_pin $item] && $item ni $passed} {
+            lappend own $item
+          }
+        }
+        if {[llength $own] || (![llength $items] && ![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $header])} {
+          lappend faults $header {*}$own
+        }
+      }
+      set header $name
+      set items {}
+    } elseif {$header eq ""} {
+      lappend faults $name
+    } else {
+      lappend items $name
+    }
+  }
+  return $faults
+}
+
 proc check_constraints {} {
   log_step "check constraints"
   with_output_to_variable messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
   puts -nonewline $messages
-  if {[string trim $messages] ne ""} {
+  if {[llength [setup_faults $messages {}]]} {
     fail_stage "check_setup found unconstrained or unclocked points"
   }
 }

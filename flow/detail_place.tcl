@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_stage 5_scan_stitch
+read_stage 5b_spare_cells
 read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

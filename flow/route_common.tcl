@@ -50,14 +50,7 @@ proc check_routed_constraints {} {
   with_output_to_variable messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
-  set faults {}
-  foreach line [split $messages \n] {
-    set name [string trim $line]
-    if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name] || $name in $unused} {
-      continue
-    }
-    lappend faults $line
-  }
+  set faults [setup_faults $messages $unused]
   puts -nonewline $messages
   if {[llength $faults]} {
     fail_stage "check_setup found unconstrained or unclocked points"

@@ -104,6 +104,42 @@ set place_density 0.60
 # Repair aims this far past zero (ps), for the skew that the clock tree will add
 set setup_repair_margin 50
 
+# Spare cells
+# Each group holds the ECO budget of one unit, about 40 gates and 8 flops. One
+# group sits at each control unit, and nine more are spread to keep the reach
+# from any site short (doc/specification.rst, Spare cells). The kit has no
+# two-input mux, so AOI22 and OAI22 with an inverter stand in for one.
+set spare_free_groups 9
+set spare_rounds 20
+set spare_sample_rows 4
+set spare_sample_step 2.0
+set spare_control_groups {
+  decoder u_decoder.*
+  capture u_capture.*
+  retry u_retry.*
+  status u_retry.status_*
+}
+set spare_kinds {
+  inv   INVx1_ASAP7_75t_R   8
+  buf   BUFx2_ASAP7_75t_R   4
+  nand2 NAND2x1_ASAP7_75t_R 8
+  nor2  NOR2x1_ASAP7_75t_R  8
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 2
+  oai22 OAI22x1_ASAP7_75t_R 2
+  xor2  XOR2x2_ASAP7_75t_R  2
+  xnor2 XNOR2x2_ASAP7_75t_R 2
+  dff   SDFHx1_ASAP7_75t_R  4
+  rdff  SDFHx1_ASAP7_75t_R  4
+}
+# The design's reset is synchronous, so a flop with reset is a spare flop with a NOR2 of its own on D
+set spare_reset_gate NOR2x1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+set spare_row_width 12.0
+set spare_gap 0.216
+
 # Scan
 set compute_clock clk
 set fabric_clock fab_clk

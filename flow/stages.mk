@@ -5,7 +5,7 @@ SYNTH_NETLIST ?= build/$(GRADE)/synth/vardar_ddnp.v
 FLOW_SDC ?= constraints/flow.sdc
 LAYOUT_SDC_INPUTS ?= constraints/vardar_ddnp.sdc constraints/grades.tcl constraints/flow.sdc
 
-LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
+LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 5b_spare_cells 6_detail_place
 layout_helpers := flow/settings.tcl flow/outline.tcl flow/common.tcl
 
 layout_inputs_1_floorplan := flow/floorplan.tcl $(layout_helpers) $(SYNTH_NETLIST)
@@ -13,7 +13,8 @@ layout_inputs_2_scan_swap := flow/scan_swap.tcl $(layout_helpers) $(LAYOUT_DIR)/
 layout_inputs_3_pdn := flow/pdn.tcl $(layout_helpers) $(LAYOUT_DIR)/2_scan_swap.odb
 layout_inputs_4_global_place := flow/global_place.tcl $(layout_helpers) tools/tools.mk $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC_INPUTS)
 layout_inputs_5_scan_stitch := flow/scan_stitch.tcl flow/scan_common.tcl $(layout_helpers) $(LAYOUT_DIR)/4_global_place.odb
-layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) tools/tools.mk $(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_SDC_INPUTS)
+layout_inputs_5b_spare_cells := flow/spare_cells.tcl $(layout_helpers) $(LAYOUT_DIR)/5_scan_stitch.odb
+layout_inputs_6_detail_place := flow/detail_place.tcl $(layout_helpers) tools/tools.mk $(LAYOUT_DIR)/5b_spare_cells.odb $(LAYOUT_SDC_INPUTS)
 
 # A stage reruns only when the content of one of its inputs changes: the digest file is rewritten only then
 define layout_stage
@@ -116,11 +117,15 @@ gds: $(LAYOUT_DIR)/vardar_ddnp.gds
 
 layout_final: $(LAYOUT_DIR)/vardar_ddnp.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
 
-# Picture of the routed design, cut to 64 colours to keep it small
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl
+# Picture of the routed design with a yellow ring at each spare group, cut to 64 colours to keep it small
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def scripts/routed_picture.tcl scripts/spare_report.py scripts/spare_marks.py
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/layout_routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
-	magick $(LAYOUT_DIR)/layout_routed_full.png -colors 64 PNG8:$@
+	python3 scripts/spare_report.py $(LAYOUT_DIR)/final.def --reach-limit $(SPARE_REACH_LIMIT) \
+	  --json $(LAYOUT_DIR)/spares.json > $(LAYOUT_DIR)/logs/spares.log
+	python3 scripts/spare_marks.py $(LAYOUT_DIR)/layout_routed_full.png $(LAYOUT_DIR)/spares.json \
+	  -o $(LAYOUT_DIR)/layout_routed_marked.png
+	magick $(LAYOUT_DIR)/layout_routed_marked.png -colors 64 PNG8:$@
 
 routed_picture: $(ROUTED_PICTURE)
 

@@ -18,13 +18,32 @@ SCAN_LAYOUT ?= $(FINAL_DIR)/final.def
 SCAN_CELLS := $(CHECK_DIR)/cells
 scan_sim_env = $(if $(GATE_SIM_RUN),GATE_SIM_RUN="$(GATE_SIM_RUN)")
 
-.PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power scan-description
+.PHONY: check-own check-own-bad check-clock-gating check-vt check-scan-shift check-power check-spares spare-budget scan-description
 
-check-own: check-clock-gating check-vt check-scan-shift check-power
+check-own: check-clock-gating check-vt check-scan-shift check-power check-spares
 
 check-clock-gating:
 	@mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/clock_gating_share.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/clock_gating.log
+
+# Spare cells: kinds in every group, area against the sign-off's cell area, and the reach from
+# any standard-cell site to the nearest group, whose limit doc/specification.rst derives
+SPARE_REACH_LIMIT := 90
+SPARE_REPORT ?= $(wildcard $(FINAL_BUILD)/signoff/$(CONFIG_NAME)/report.json)
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; python3 scripts/spare_report.py $(CHECK_LAYOUT) --reach-limit $(SPARE_REACH_LIMIT) \
+	  $(if $(SPARE_REPORT),--report $(SPARE_REPORT)) --json $(CHECK_DIR)/spares.json | tee $(CHECK_DIR)/spares.log
+
+# Setup slack of the control units' register inputs at SS, which the reach limit rests on
+spare-budget: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef
+	@mkdir -p $(CHECK_DIR)/spare_budget
+	GRADE=$(GRADE) SPARE_BUDGET_THREADS=$(PNR_THREADS) SPARE_BUDGET_DEF=$(FINAL_DIR)/final.def \
+	  SPARE_BUDGET_SPEF=$(FINAL_DIR)/final.spef SPARE_BUDGET_OUT=$(CHECK_DIR)/spare_budget.txt \
+	  LAYOUT_DIR=$(CHECK_DIR)/spare_budget $(PNR) scripts/spare_budget.tcl > $(CHECK_DIR)/spare_budget.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spare_budget.log; exit 1; }
+	cat $(CHECK_DIR)/spare_budget.txt
 
 check-vt:
 	@mkdir -p $(CHECK_DIR)
@@ -140,6 +159,9 @@ check-own-bad: $(SCAN_DESCRIPTION)
 	$(call expect_failure,area_breakdown,the breakdown sums to .* cell_area_um2 is,\
 	  python3 scripts/area_breakdown.py --netlist tests/cases/clock_gating_ungated.v \
 	  --report tests/cases/area_report_wrong.json)
+	sed -f tests/cases/spare_group_short.sed $(CHECK_LAYOUT) > $(CHECK_DIR)/spare_group_short.def
+	$(call expect_failure,spares,SPARE FAIL group 07 holds,\
+	  python3 scripts/spare_report.py $(CHECK_DIR)/spare_group_short.def --reach-limit $(SPARE_REACH_LIMIT))
 	$(call expect_failure,power_quiet_registers,QUIET REGISTERS FAIL .* no scan flop,\
 	  python3 scripts/power_quiet_registers.py --saif tests/cases/power_sparse.saif \
 	  --instances tests/cases/power_instances_short.txt)

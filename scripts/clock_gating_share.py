@@ -14,6 +14,8 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 TIE_HIGH = re.compile(r"^TIEHI")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE_FLOP = re.compile(r"^spare_g\d+_r?dff_\d+$")
 
 
 def parse_arguments():
@@ -114,7 +116,12 @@ def main():
     owners = Counter()
     for flops in domains.values():
         owners.update(flops.keys())
-    unclocked = [name for name in all_flops if owners[name] == 0]
+    # Idle spare flops have their clock tied low; they count as ungated flops of the compute domain
+    idle_spares = [name for name in all_flops if owners[name] == 0 and SPARE_FLOP.match(name)
+                   and any(TIE_LOW.match(design.instances[driver][0])
+                           for driver, _ in design.drivers.get(design.instances[name][1].get("CLK"), []))]
+    print(f"{len(idle_spares)} idle spare flops with their clock tied low")
+    unclocked = [name for name in all_flops if owners[name] == 0 and name not in idle_spares]
     shared = [name for name in all_flops if owners[name] > 1]
     if unclocked:
         ng.fail(f"{len(unclocked)} flops are reached from no clock port, e.g. {unclocked[:5]}")
@@ -125,11 +132,13 @@ def main():
     compute = domains[arguments.clock]
     excluded = [name for name in compute if any(fnmatch.fnmatchcase(name, p) for p in arguments.exclude)]
     counted = {name: gated for name, gated in compute.items() if name not in excluded}
+    counted.update({name: False for name in idle_spares})
     if not counted:
         ng.fail(f"no flops counted in the {arguments.clock} domain")
     gated = sum(1 for value in counted.values() if value)
     share = 100.0 * gated / len(counted)
-    print(f"{arguments.clock} domain: {len(compute)} flops, {len(excluded)} excluded by name")
+    print(f"{arguments.clock} domain: {len(compute)} flops, {len(excluded)} excluded by name, "
+          f"{len(idle_spares)} idle spares counted as ungated")
     ungated = Counter(group_of(name) for name, value in counted.items() if not value)
     if ungated:
         print("ungated flops by unit:")

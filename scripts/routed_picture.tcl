@@ -15,4 +15,9 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options $::env(PICTURE)
+# Frame the picture on the die, so that the spare groups can be marked on it
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+save_image -width 800 -area $area {*}$options $::env(PICTURE)

@@ -14,6 +14,8 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+# Spare flops of the base layers stay outside the chains, used or not
+SPARE_FLOP = re.compile(r"^spare_g\d+_r?dff_\d+$")
 CHAINS = 16
 SCAN_ENABLE_PORT = "scan_en"
 # Hold repair can leave long runs of buffers between two flops of a chain (ten
@@ -166,9 +168,11 @@ def trace(design, chains=CHAINS):
             "inversions": inversions,
         })
 
-    # Check that every flop sits on a chain
-    total_flops = sum(1 for cell, _ in design.instances.values() if FLOP.match(cell))
+    # Check that every flop but the spares sits on a chain
+    spares = sum(1 for name, (cell, _) in design.instances.items() if FLOP.match(cell) and SPARE_FLOP.match(name))
+    total_flops = sum(1 for cell, _ in design.instances.values() if FLOP.match(cell)) - spares
     chained = sum(record["flops"] for record in records)
+    print(f"{spares} spare flops outside the chains")
     if chained != total_flops:
         faults.append(f"{total_flops - chained} of {total_flops} flops are on no chain")
     return records, faults
