@@ -61,10 +61,12 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$clock_tree_args
 report_cts
 
-# Hang each memory just below the root buffer of its flops' tree, through a buffer of its own
+# Hang each memory just below the root buffer of its flops' tree
 # Clocked that early, the memory inputs meet their 50 ps hold without padding, and the writes into them have hundreds of
 # ps of setup to spare. A memory pin put straight on a tree net slowed the flops there by up to 170 ps. The walk up
 # stops at the first driver that is not a buffer, so that a memory never leaves its clock gate.
+# A buffer at the clock pin drives only the pin, so that the pin sees a short wire and a sharp edge. Where the root
+# buffer is far, a buffer beside it takes the long wire off the root net, and repeaters split a wire longer than a leg.
 log_step "attach memory clock pins"
 set index 0
 foreach entry $detached {
@@ -98,17 +100,71 @@ foreach entry $detached {
     }
     set net $above
   }
-  set load_pins {}
+  set root ""
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set root [$driver getInst]
+    }
+  }
+  if {$root eq ""} {
+    fail_stage "[$net getName] has no driving cell"
+  }
   foreach iterm $pins {
     $iterm connect $net
-    lappend load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
-  set box [[$best getInst] getBBox]
-  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
-    -location [list [um [$box xMin]] [um [$box yMin]]] \
-    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index]
-  puts [format "%s on %s, %d buffers above the flops, through %s, nearest flop %s %.1f um away" [$inst getName] \
-    [$net getName] $level [get_full_name $buffer] [[$best getInst] getName] [um $best_distance]]
+
+  # Give each clock pin a buffer of its own in the channel beside it, since two memory pins on one buffer slowed
+  # its edge to 65 ps at TT
+  set macro_box [$inst getBBox]
+  set buffers {}
+  foreach iterm $pins {
+    foreach {found x y} [$iterm getAvgXY] {}
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+      set buffer_x [expr {[um [$macro_box xMin]] - $macro_clock_pin_offset}]
+    } else {
+      set buffer_x [expr {[um [$macro_box xMax]] + $macro_clock_pin_offset}]
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$pin_name] \
+      -location [list $buffer_x [um $y]] \
+      -buffer_name clkbuf_macro_${index}_$pin_name -net_name clknet_macro_${index}_$pin_name]
+    lappend buffers [get_full_name $buffer]
+  }
+  set root_box [$root getBBox]
+  set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+  set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+  set reach [um [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]]
+
+  # Drive a far pin buffer from beside the root, with repeaters along the way so that no wire is longer than a leg.
+  # The way runs along x first, through the north strip, and then down the channel or the logic to the pin.
+  set repeaters {}
+  if {$reach > $macro_clock_reach} {
+    set legs [expr {int(ceil($reach / $macro_clock_leg))}]
+    set dx [expr {$pin_x - $root_x}]
+    set dy [expr {$pin_y - $root_y}]
+    set total [expr {abs($dx) + abs($dy)}]
+    set load {}
+    foreach buffer $buffers {
+      lappend load [get_pins $buffer/A]
+    }
+    for {set step [expr {$legs - 1}]} {$step >= 0} {incr step -1} {
+      set distance [expr {$total * $step / $legs}]
+      if {$distance <= abs($dx)} {
+        set x [expr {$root_x + ($dx < 0 ? -$distance : $distance)}]
+        set y $root_y
+      } else {
+        set x $pin_x
+        set y [expr {$root_y + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+      }
+      set repeater [insert_buffer -buffer_cell $macro_clock_root_buffer -load_pins $load \
+        -location [list [um $x] [um $y]] \
+        -buffer_name clkbuf_macro_${index}_$step -net_name clknet_macro_${index}_$step]
+      lappend repeaters [get_full_name $repeater]
+      set load [get_pins [get_full_name $repeater]/A]
+    }
+  }
+  puts [format "%s on %s, %d buffers above the flops, root %.1f um away, through %s at the pins and %d more: %s" \
+    [$inst getName] [$net getName] $level $reach $buffers [llength $repeaters] $repeaters]
   incr index
 }
 detailed_placement

@@ -179,6 +179,12 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
+# A memory clock pin further than this from its root buffer (um, Manhattan) gets a buffer beside the root, and a
+# repeater every leg on the way
+set macro_clock_reach 40.0
+set macro_clock_leg 150.0
+set macro_clock_root_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_pin_offset 1.5
 set clock_setup_margin 20
 set hold_repair_margin 15
 

@@ -4,7 +4,7 @@
 REVIEW_DIR ?= build/review
 run_review = BUILD_DIR=$(REVIEW_DIR)/$(1) tests/review/run_review.sh
 
-.PHONY: review-tests review-tests-bad-case review-layout review-layout-bad-case
+.PHONY: review-tests review-tests-bad-case review-layout review-layout-bad-case review-memory-clocks review-memory-clocks-bad-case
 .PHONY: review-bad-branch-metric review-bad-packet-decoder review-bad-retry-control review-bad-sova
 
 review-tests:
@@ -55,3 +55,24 @@ review-layout-bad-case:
 	  grep -E "hold (FF|SS)" $(REVIEW_DIR)/layout_bad_case.log; \
 	  echo "review-layout rejected tests/cases/review_layout_hold_uncertainty.sed as expected"; \
 	fi
+
+# Memory clock-pin slew at TT against the register clock pins' 60 ps. Release 2.0's layout of
+# the grade, whose memory buffers sat at the nearest flop, must fail it.
+REVIEW_BAD_LAYOUT_DIR ?= build/release_2_0/$(GRADE)/build/$(GRADE)/layout
+memory_clock_review = GRADE=$(GRADE) REVIEW_THREADS=$(REVIEW_THREADS) FLOW_SDC=$(FLOW_SDC) \
+  $(PNR) tests/review/memory_clock_slew.tcl
+
+review-memory-clocks review-memory-clocks-bad-case: PNR_THREADS = $(REVIEW_THREADS)
+
+review-memory-clocks:
+	@test -f $(REVIEW_LAYOUT_DIR)/final.odb || { echo "REVIEW FAIL: no $(REVIEW_LAYOUT_DIR)/final.odb"; exit 1; }
+	LAYOUT_DIR=$(REVIEW_LAYOUT_DIR) $(memory_clock_review)
+
+review-memory-clocks-bad-case:
+	@test -f $(REVIEW_BAD_LAYOUT_DIR)/final.odb || { echo "REVIEW FAIL: no $(REVIEW_BAD_LAYOUT_DIR)/final.odb (make frozen-start builds it)"; exit 1; }
+	@mkdir -p $(REVIEW_DIR)
+	@if LAYOUT_DIR=$(REVIEW_BAD_LAYOUT_DIR) $(memory_clock_review) > $(REVIEW_DIR)/memory_clocks_bad_case.log 2>&1; then \
+	  tail -12 $(REVIEW_DIR)/memory_clocks_bad_case.log; echo "REVIEW FAIL: release 2.0's memory clocks passed"; exit 1; fi
+	@grep -E "^(worst memory clock|REVIEW FAIL: a memory clock pin)" $(REVIEW_DIR)/memory_clocks_bad_case.log \
+	  || { tail -12 $(REVIEW_DIR)/memory_clocks_bad_case.log; echo "REVIEW FAIL: failed for another reason"; exit 1; }
+	@echo "release 2.0's memory clocks failed the review as expected"
