@@ -249,15 +249,15 @@ ci:
 	 if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then echo "== ci: FAILED"; exit 1; fi
 	@echo "== ci: passed"; cat build/ci/times.txt
 
-# Release 1.3's routed layout of the grade, whose pin order (edge and order of
-# the ports) the frozen check holds this layout to. It is built once from the
-# release commit, and must have the hash of runs/release_1_3.rst.
-FROZEN_START_COMMIT := b5a8837
-FROZEN_START_ROOT := build/release_1_3/$(GRADE)
+# Release 2.0's routed layout of the grade, whose pins (shapes, edge and
+# order) and outline the frozen check holds this layout to. It is built once
+# from the release commit, and must have the hash of runs/release_2_0.rst.
+FROZEN_START_COMMIT := 8e34f25
+FROZEN_START_ROOT := build/release_2_0/$(GRADE)
 FROZEN_START_BUILT := $(FROZEN_START_ROOT)/build/$(GRADE)/layout/final.def
 FROZEN_START := $(BUILD)/frozen_start/final.def
-FROZEN_START_SHA256_900mhz := f3e6405eedea9becd2088bfb929fd2b7bcc8cef871af60e351843c3d5b6bc81d
-FROZEN_START_SHA256_1ghz := cfcbdf24a09b6d0c65da1afb9fcd00f4f028050d6160dc23aa800a21c442e852
+FROZEN_START_SHA256_900mhz := e0e3c1f820f7549e59ea903d8c3504488bcc3beb0a40ecfffc120b61cfc0b4ca
+FROZEN_START_SHA256_1ghz := 5e3c9f1065aa279b1a1ce1fced5da63c7d875bbd17f71f0ea37736dbdbef5ccb
 
 $(FROZEN_START_BUILT):
 	@echo "== layout of release commit $(FROZEN_START_COMMIT) in $(FROZEN_START_ROOT)"
@@ -269,8 +269,8 @@ $(FROZEN_START_BUILT):
 $(FROZEN_START): $(FROZEN_START_BUILT)
 	@sha=$$(sha256sum < $< | cut -c1-64); \
 	 if [ "$$sha" != "$(FROZEN_START_SHA256_$(GRADE))" ]; then \
-	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 1.3 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
-	 fi; echo "release 1.3 layout of $(GRADE): $<, sha256 $$sha"
+	   echo "FROZEN START FAIL: $< has sha256 $$sha, release 2.0 signed off $(FROZEN_START_SHA256_$(GRADE))"; exit 1; \
+	 fi; echo "release 2.0 layout of $(GRADE): $<, sha256 $$sha"
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -24,9 +24,8 @@ name = "shift"
 sdc = ["constraints/vardar_ddnp.sdc"]
 vars = { GRADE = "900mhz" }
 
-# Release 2.0 is a smaller block with a new outline, and keeps the ports of
-# release 1.3's layout of the same grade on their edges and in their order
+# Release 2.1 keeps release 2.0's outline and pins, so the block's abstract stays the same
 [frozen]
 start = "build/900mhz/frozen_start/final.def"
-keep = ["pin_order"]
-reason = "the block replaces release 1.3's layout of the same grade, so every port stays on its edge and in its order, while the outline and the pin positions follow the smaller block"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.1 replaces release 2.0's layout of the same grade with spare cells in its base layers and new memory clock buffers, and keeps every pin shape, the pin order and the outline of release 2.0"
