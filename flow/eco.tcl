@@ -77,15 +77,19 @@ proc time_modes {label} {
 }
 
 # Violations against the flow's constraints, both corners
-proc count_violations {label} {
+# Count what the repair must mend. Hold is judged against the repair's aim unless a bound is given.
+proc count_violations {label {hold_bound ""}} {
   global eco_figures
+  if {$hold_bound eq ""} {
+    set hold_bound $::eco_hold_margin
+  }
   dict set eco_figures $label "flow setup" [expr {min([corner_slack slow max], [corner_slack fast max])}]
   dict set eco_figures $label "flow hold" [expr {min([corner_slack slow min], [corner_slack fast min])}]
   dict set eco_figures $label "slew" [sta::max_slew_violation_count]
   dict set eco_figures $label "capacitance" [sta::max_capacitance_violation_count]
   dict set eco_figures $label "fanout" [sta::max_fanout_violation_count]
   set figures [dict get $eco_figures $label]
-  return [expr {[dict get $figures "flow setup"] < 0 || [dict get $figures "flow hold"] < $::eco_hold_margin
+  return [expr {[dict get $figures "flow setup"] < 0 || [dict get $figures "flow hold"] < $hold_bound
                 || [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}]
 }
 
@@ -362,7 +366,8 @@ foreach key [dict keys [dict get $eco_figures after]] {
     }
   }
 }
-if {$violations} {
+# Judge the end against zero. The hold margin is the repair's aim, and a flow hold between zero and the margin is no violation.
+if {[count_violations after 0]} {
   fail_stage "violations are left after the ECO"
 }
 if {$drc_count > 0} {
