@@ -74,6 +74,9 @@ include tests/mutants.mk
 # Proof of the survivor unit's flush tracking mutant in lane 0
 include tests/mutants_sova.mk
 
+# Proof of the decision memory's read grant mutant
+include tests/mutants_decision.mk
+
 # Unit equivalence with release 1.3
 include tests/formal/units.mk
 

@@ -479,3 +479,130 @@ Not shown are the following:
   observable.
 - The sign-off command was not run again, so it still counts mutant 30 as a
   survivor, and its figures do not change.
+
+Survivor 17 by proof
+--------------------
+
+Mutant 17 replaces ``~write_q`` by ``1'b1`` in ``assign rd_gnt = rd_req &
+~write_q`` of ``rtl/ddnp_decision_memory.sv:124``. The SRAM still writes in
+that cycle, because its enable, write enable and address do not depend on
+``rd_gnt``. The mutated memory then grants the read, drops its address and,
+with the latency of any other grant, returns whatever the macro's output holds
+as a valid word.
+Every other signal of the two memories is the same, so the mutant reaches a
+port only in a cycle in which ``rd_req`` and ``write_q`` are both high.
+
+``write_q`` is high only in the cycle after a word is written, and a word is
+written only while the write-back is open. The mutant is therefore
+unobservable as long as the retrainer never requests a decision word in the
+cycle after one with ``wb_open`` high (outside reset). That is the reader rule.
+It follows from the interface's rule that write-back and retry never share
+the decision memory, and from the timing of the units behind it:
+
+- ``RETRY`` executes only with the write-back closed. A ``WRITEBACK`` leaves
+  its response in the response register, so the next command executes no
+  sooner than two cycles later, when ``wb_open`` is already high.
+- The retrainer's fetch unit requests decision words only after its start,
+  so its first request comes three cycles after ``RETRY`` executes at the
+  earliest. By then the registered write of the write-back's last word has
+  gone.
+- While a retry runs, ``WRITEBACK`` answers ``BUSY``. Retry control leaves the
+  retrain phase only with the retrainer idle. By then the fetch unit has
+  requested every word, or, after an ``ABORT``, has filled its two-word buffer
+  within two grants of its last take and stopped requesting.
+- A compute reset clears the fetch unit's counts and ``wb_open`` together.
+
+The proof is in ``tests/mutants/decision_read_prove.sh``. Its harness
+(``decision_read_proof.sv``) holds the decision memory and a copy mutated by
+``decision_read_mutant.sed``, which take the same inputs.
+``decision_read_ties.ys`` shares the SRAM model of the sample-memory proofs
+between them and brings out their registers. Every input is free, including
+the write-back words and marks, ``wb_request``, ``wb_count``, the check-bit
+mask, ``capture_start``, ``rd_req``, ``rd_addr`` and resets in mid-traffic. The
+harness assumes the following:
+
+- a reset in the first cycle, with both copies holding the same power-up
+  contents,
+- ``scan_en`` held low,
+- the reader rule.
+
+SymbiYosys with yices proves by k-induction at depth 2 that every port of the
+two copies is equal in every cycle after the first. The lemmas are that
+``write_q`` is high only after a cycle with the write-back open, and that the
+two copies hold the same state.
+
+``tests/mutants/decision_read_rules.sh`` checks the reader rule on the
+testbench's twelve runs, with a monitor bound into the block. No run breaks
+it, and no run requests a decision word beside a registered write. The
+nearest request after a write-back closes comes 12 cycles later (``ecc``),
+and 21 cycles later in every other run that reads decisions.
+
+.. code-block:: text
+
+   make -f tests/mutants_decision.mk mutant-proof-decision-read            43 s
+     pass  decision_read: proved equal at the decision memory's ports in 43 s
+   make -f tests/mutants_decision.mk mutant-proof-decision-read-bad-case   2 min 21 s
+     decision_read_rule_dropped: failed: assert (real_rd_gnt == mutant_rd_gnt);   (step 3)
+     pass  decision_read_rule_dropped: counterexample as expected, in 78 s
+     decision_read_rule_same_cycle: failed: assert (real_rd_gnt == mutant_rd_gnt);   (step 3)
+     pass  decision_read_rule_same_cycle: counterexample as expected, in 63 s
+   make -f tests/mutants_decision.mk decision-read-rules                   58 s
+     pass  test=ecc,seed=8   8 write-backs, 139 registered writes, 139 read requests, 139 grants,
+                             0 requests beside a registered write,
+                             nearest request 12 cycles after a write-back closed, 0 broken
+     DECISION READ RULES PASS
+   make -f tests/mutants_decision.mk decision-read-rules-bad-case          54 s
+     pass  test=workload,seed=1   2 write-backs, 1157 registered writes, 2 read requests, 2 grants, ...
+     proof rule: decision word requested in the cycle after an open write-back
+     the case broke the rule, as it must
+
+Each check has a failing case. Without the reader rule
+(``tests/cases/decision_read_rule_dropped.sed``), the retrainer requests while
+the first word's registered write holds the SRAM. With a rule that holds the
+reader off only while the write-back is open
+(``tests/cases/decision_read_rule_same_cycle.sed``), a write-back of one word
+closes and the request comes in the next cycle, beside that word's write:
+
+.. code-block:: text
+
+   step   rst  wb_request  dec_valid  dec_start  wb_open  open_before  write_q  rd_req  rd_gnt  mutant_gnt
+      1     0           1          0          0        0            0        0       1       1           1
+      2     0           0          1          1        1            0        0       0       0           0
+      3     0           0          0          0        0            1        1       1       0           1   <- ports differ
+
+A packet decoder that opens the write-back on ``RETRY`` too
+(``tests/cases/decision_read_retry_opens_writeback.sed``) breaks the rule in
+the workload run. A missing tool or file, a proof that reaches the time limit
+(``TIME_LIMIT``, 600 s by default), a case that changes nothing or a status
+that cannot be read fails the runner. A bounded check of the harness with the
+rule in place, run once and not kept as a case, reached a cycle (step 5, in
+501 s) in which a read's data leaves the memory while a registered write holds
+the SRAM. The rule therefore still lets reads and writes overlap in the
+memory's pipeline, and the proof is not vacuous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Earlier runs
+     - Now
+   * - 17
+     - proved equivalent or a survivor, depending on the command's CPU-time
+       limit
+     - proved unobservable at the decision memory's ports under the reader
+       rule, which every testbench run checks
+
+The targets stand in ``tests/mutants_decision.mk``. They were run with
+``make -f tests/mutants_decision.mk``, with their build folders outside the
+work tree, on two cores. The proof reads only the RTL and serves both grades.
+
+Not shown are the following:
+
+- The reader rule is checked on the testbench runs and read from the RTL of
+  the packet decoder, retry control, the retrainer and its fetch unit. It is
+  not proved from those units.
+- Scan shift (``scan_en`` high) is not covered.
+- The SRAM model keeps one word at a free address and returns free words,
+  the same in both copies, at every other address.
+- The sign-off command was not run again, so its verdict on mutant 17 still
+  rests on its time limit, and its figures do not change.
