@@ -28,6 +28,8 @@ CLOCK_PINS = {"CLK"}
 SCAN_PINS = {"SE", "SI"}
 SCAN_ENABLE = "scan_en"
 SCAN_OUTPUT = "scan_out"
+# Spare cells of the base layers, which are no endpoints while their inputs are tied
+SPARE = re.compile(r"^spare_g\d+_")
 FAIR_BITS = 4096
 BIASED_BITS = 1024
 WORD_MASK = (1 << (FAIR_BITS + 2 * BIASED_BITS)) - 1
@@ -196,6 +198,8 @@ class Netlist:
         for instance in self.design.instances:
             master = self.master(instance)
             function = function_of(master)
+            if self.idle_spare(instance):
+                continue
             if REGISTER.match(function):
                 key = ("register", register_key(instance))
             elif function == CLOCK_GATE:
@@ -212,6 +216,18 @@ class Netlist:
         for port, net in self.output_ports.items():
             endpoints[("port", port)] = {"instance": None, "pins": {"": net}}
         return endpoints
+
+    def idle_spare(self, instance, depth=0):
+        """A spare cell whose every input a tie cell or another idle spare drives, as a flop's own reset gate does."""
+        if not SPARE.match(instance) or depth > 2:
+            return False
+        for net in self.inputs(instance).values():
+            driver = self.driver.get(net)
+            if driver is None:
+                return False
+            if function_of(self.master(driver[0])) not in TIES and not self.idle_spare(driver[0], depth + 1):
+                return False
+        return True
 
     def leaf(self, net):
         """Leaf key of a net that starts a cone, or None for logic."""
