@@ -51,6 +51,7 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 # Layout results, from flow/stages.mk
 export LAYOUT_DIR := $(BUILD)/layout
 include flow/stages.mk
+include flow/eco_hold.mk
 
 # Functional ECOs on the routed layout of release 1.1
 include flow/eco.mk
@@ -286,7 +287,7 @@ frozen-start: $(FROZEN_START)
 # applied to it and judged. The trial ECO shows the chain on a known change.
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 SIGNOFF_STEPS_MAIN := design-json frozen-start bench xcheck synth check-outline check-outline-bad-case layout_final \
-  eco_test_cases equiv check-floorplan eco_functional_test_case check-own
+  eco_test_cases eco_hold_test_cases equiv check-floorplan eco_functional_test_case check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
   eco_functional_test_case eco-edits-repeat eco-layout eco-equiv eco-frozen-check check-own
 SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_MAIN))
