@@ -431,7 +431,11 @@ to the RTL.
        typical-only views (estimate).
      - medium
      - None needed for the period. Sign-off's FF corner must keep reading
-       the memories' outputs with the 10% instance derate.
+       the memories' outputs with the 10% instance derate. Measured again on
+       release 2.1's layouts, whose memory clock buffers sit at the pins
+       (R8): memory input hold at FF +47.6 ps (900 MHz) and +55.7 ps
+       (1.0 GHz), read-data hold at FF +89.3 and +87.1 ps, and the worst
+       write setup at SS +337.3 and +165.9 ps, both into the register file.
      - ``make review-layout`` of each grade
    * - R8
      - Each memory's clock buffer is placed at the nearest flop but is now
@@ -443,9 +447,14 @@ to the RTL.
        112 ps in release 1.3 already.
      - medium
      - Place each memory's clock buffer at the memory's clock pin, and where
-       the root net is far, add a second buffer near the root. Not applied
-       in this review.
-     - ``make review-layout`` of each grade
+       the root net is far, add a second buffer near the root. Applied in
+       release 2.1: a BUFx6f at each clock pin, a BUFx12f beside the root
+       for a pin more than 40 um away and a repeater every 150 um. Every
+       memory clock pin is now within 34.3 ps at TT and 53.2 ps at SS at
+       both grades, where the same check reads 94.7 ps (900 MHz) and
+       106.5 ps (1.0 GHz) on release 2.0's layouts and fails. Closed.
+     - ``make review-layout`` and ``make review-memory-clocks`` of each
+       grade, ``review-memory-clocks-bad-case``
    * - R9
      - Leaves aimed at 60 ps raise the worst register clock-pin slew at SS
        from 41.4 to 60.2 ps (900 MHz) and to 59.1 ps (1.0 GHz). Sign-off's
@@ -478,8 +487,13 @@ to the RTL.
        although neither the flow nor sign-off reads a violation.
      - low
      - Judge the end of the stage against 0 ps and keep the margin as the
-       repair's aim.
-     - ``make review-layout`` of each grade (hold ends below 3 ps)
+       repair's aim. Applied in release 2.1. A copy held at +1.4 ps
+       (900 MHz) and +1.6 ps (1.0 GHz) now passes the stage, one held below
+       0 ps fails it, and the earlier verdict failed the held +1.5 and
+       +1.9 ps copies of release 2.0 (``runs/layout_08_eco_hold_band.rst``).
+       Closed.
+     - ``make review-layout`` of each grade (hold ends below 3 ps),
+       ``make eco_hold_test_cases``
    * - R12
      - Repair now gives spare setup slack back for area after placement, at
        the clock tree and after global routing, and synthesis runs at its

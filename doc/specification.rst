@@ -583,6 +583,99 @@ Pins sit on the edge of their interface: ``clk``, ``rst_n``, ``eq_`` and
 ``bm_in``, ``fab_clk`` and ``fab_rst_n`` on the west, ``bm_out`` on the east,
 on M4 (east and west) and M5 (north and south).
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a functional fix after tape-out
+is a change of metal and vias only (see `Metal-only ECOs`_). A fix is taken
+to need about 40 gates and 8 flops in any one unit, and more in the control
+units, where a functional fix is most likely. ``flow/spare_cells.tcl``
+(stage ``5b_spare_cells``, after scan stitching) builds 13 groups of the
+same contents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - inverter
+     - ``INVx1``
+     - 8
+   * - buffer
+     - ``BUFx2``
+     - 4
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 8 each
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``x1`` of each
+     - 2 each
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2``
+     - 2 each
+   * - flop without reset
+     - ``SDFHx1``
+     - 4
+   * - flop with reset
+     - ``SDFHx1`` with a ``NOR2x1`` of its own on D
+     - 4
+   * - tie
+     - ``TIELOx1``, at most 16 inputs each
+     - 8
+
+All are RVT. The kit has no two-input mux, so an AOI22 or OAI22 with an
+inverter stands in for one. The design's reset is synchronous and no flop
+has a reset pin, so a flop with reset is a spare flop whose D comes from its
+own NOR2: one input takes the local branch of ``rst`` and the other the
+inverted data. Instances are named ``spare_gNN_KIND_N``, the tie nets
+``spare_gNN_tie_N_L`` and the reset gate's output ``spare_gNN_rnor_N_Y``. A
+group holds 60 cells in 7.35 um2. Clock gates are not spared. A new enable
+is built as a hold mux (an AOI22 and an inverter) in front of a spare flop
+on an ungated clock leaf, which the equivalence check proves equal to a
+gated register.
+
+Four groups follow the data flow and sit at the centroid of a control unit
+after global placement: the packet decoder (``u_decoder``), capture control
+(``u_capture``), retry control (``u_retry``) and the status registers
+(``u_retry.status_*``, which the decoder reads). The other nine cover the
+standard-cell sites outside the memories. Each is put at the sampled site
+farthest from every group so far, then moved in 20 rounds to the middle, in
+Manhattan distance, of the sites nearest to it, and finally onto the nearest
+site outside the pass-through strips, whose flops fill them. Detailed
+placement legalizes each group where it stands, within about 5 um of its
+centre (20 um for the status group, which lies in the densest logic). The 13
+groups hold 520 gates and 104 flops, 780 cells in 95.5 um2, which is 0.92% of
+the standard-cell area, within the 1% bound. A fourteenth group would reach
+1% of release 2.0's area.
+
+The reach from a standard-cell site to its nearest group, which holds every
+kind, is the sum of the x and y distances. ``make check-spares`` samples
+every row outside the memories at 1.08 um and fails above 90 um. A control
+path can afford the detour to a group and back: with the flow's wire
+estimate (32.3 ohm/um, 0.173 fF/um) and an x1 drive at SS (6.4 ps/fF for
+``NAND2x1``), a wire of L um costs about 1.1 L + 0.0028 L^2 ps, so a detour
+of two legs of 90 um costs about 245 ps. The register inputs of the control
+units keep a median setup slack of 292 ps or more at SS at either grade
+(``make spare-budget``), so at least half of the control paths take a fix at
+the farthest site without repair. The worst control paths keep 99 to 140 ps,
+and a fix on them uses a group within about 40 um, such as the unit's own,
+or a spare ``BUFx2`` (3.2 ps/fF) to drive the long leg.
+
+Every spare input is tied low through a tie cell of its group, and every
+output is open. The gates and tie cells are marked do-not-touch, so repair
+leaves them alone. The flops are not, because a held flop stops the tree
+builder. With their clock pins tied low they are no clock sinks, so the
+clock tree is unchanged, and their scan pins are tied low, so they lie
+outside the 16 scan chains, which are stitched before the spares exist. In
+an ECO, a spare flop's clock pin comes off its tie and joins the nearest
+ungated leaf net of its domain (one more CLK pin on a leaf buffer), its D
+comes from the fix's logic directly or through its NOR2, and its scan pins
+stay tied, so an ECO flop is never scanned. The scan description and
+``scripts/scan_chains.py`` leave the spare flops out, and the clock-gating
+share counts every idle spare flop as an ungated compute flop. The spares'
+leakage and their effect on the IR drop are in ``runs/release_2_1.rst``.
+
 Power grid
 ----------
 
@@ -642,10 +735,21 @@ unit's enable OR the synchronized reset, and whose test enable is ``scan_en``.
 At least 90% of the compute-domain flops sit behind a clock gate; the
 pass-through stages are not counted.
 
-The seven SRAMs hang just below the root buffer of the compute clock's tree,
-each through a buffer of its own, so they are clocked before the registers
-that write into them. Their inputs then meet the 50 ps hold of their views
-without hold buffers, and their writes keep several hundred ps of setup.
+The seven memories hang just below the root buffer of the compute clock's
+tree, so they are clocked before the registers that write into them. Their
+inputs then meet the 50 ps hold of their views without hold buffers, and
+their writes keep at least 165 ps of setup at SS. Each memory clock pin has
+a BUFx6f of its own in the channel beside it, 1.5 um from the macro edge, so
+that the pin sees a short wire and a sharp edge. Where the pin lies more than
+40 um from the root buffer, a BUFx12f beside the root drives the long wire,
+and a further BUFx12f splits any wire longer than 150 um (the register file,
+190 um from the root, has two). The way runs along x from the root through
+the north strip and then down to the pin. Every memory clock pin is then
+within the 60 ps of the register clock pins at TT (34.3 ps at most, ``make
+review-memory-clocks``), and 53.2 ps at most at SS (``make review-layout``).
+A memory pin put straight on a tree net slowed the flops there by up to
+170 ps, and one buffer at the nearest flop, driven from the root net, left
+sample memory 0's clock pin at 124.9 ps at SS in release 2.0.
 
 Speed grades
 ------------
@@ -784,12 +888,15 @@ and merges the GDS.
    * - 5_scan_stitch
      - flow/scan_stitch.tcl
      - 16 chains stitched by location
+   * - 5b_spare_cells
+     - flow/spare_cells.tcl
+     - 13 groups of spare cells, inputs tied low
    * - 6_detail_place
      - flow/detail_place.tcl
      - legal placement and repair
    * - 7_clock_tree
      - flow/clock_tree.tcl
-     - clock trees, SRAM clocks on the register tree, setup and hold repair
+     - clock trees, memory clock buffers below the root, setup and hold repair
    * - 8_global_route
      - flow/global_route.tcl
      - global routing, repair on the routes, antennas
@@ -810,26 +917,31 @@ a setup, hold, slew, capacitance or fanout violation is found, or the edits add
 cells, it removes the fill and locks every unchanged cell. Added cells are
 legalized first, so that the repair times them where they stay. It then repairs
 setup with a margin of 10 ps for the wires that routing changes again and hold
-with none, frees the cells that the repair resized, and legalizes, so that only
+to 3 ps (``eco_hold_margin``), since the flow reads hold up to 2.2 ps better
+than sign-off, frees the cells that the repair resized, and legalizes, so that only
 new and resized cells move. The repair may spend area on setup, which the
 tool settings in ``tools/`` allow. The nets of every changed
 cell are then routed again by incremental global and detailed routing, and the
 fill is put back. When nothing needs repair the routes are left as they are.
 The stage then checks the router's violations, the macros, the supplies and the
 constraints, writes ``final.odb``, ``final.def`` and ``final.v``, extracts
-``final.spef`` and times the design again. Where a slack is still negative, up
-to two more rounds repair on the extracted wires, with the cells of the round
-before locked, and route the changed nets again. It prints the changes by class
-(buffers, delay cells, inverters and logic, each added, removed, resized or
-moved) and a table of the figures before and after, and fails when a
-violation or a router violation is left. ``reports/eco_after_worst_setup_ss.rpt``
+``final.spef`` and times the design again. Where a slack is still negative or
+a flow hold below the 3 ps aim, up to two more rounds repair on the extracted
+wires, with the cells of the round before locked, and route the changed nets
+again. It prints the changes by class (buffers, delay cells, inverters and
+logic, each added, removed, resized or moved) and a table of the figures
+before and after, and fails when a violation or a router violation is left.
+The end is judged against 0 ps of hold, because a flow hold between 0 and
+3 ps is no violation of the flow or of sign-off. ``reports/eco_after_worst_setup_ss.rpt``
 and ``reports/eco_after_worst_hold_ff.rpt`` list the 20 worst ends of ``clk``.
 
 ``make eco_test_cases`` shows both outcomes on copies of the routed database.
 ``tests/cases/eco_weak_path.tcl`` swaps the data cells of the 20 worst setup
 paths to RVT, and the stage must repair them. ``tests/cases/eco_weak_path_held.tcl``
 does the same and marks the cells and nets ``dont_touch``, and the stage must
-fail.
+fail. ``make eco_hold_test_cases`` holds a copy with its flow hold between 0
+and 3 ps, where the stage must pass, and one below 0 ps, where it must fail
+(``tests/cases/eco_hold_band.tcl`` and ``eco_hold_below.tcl``).
 
 A later ECO starts from the same routed database. You write its edits as a Tcl
 file of OpenROAD commands and name it in ``ECO_EDITS``:
@@ -845,10 +957,10 @@ routing commands of their own.
 
 - A timing ECO needs no edits, or only cell swaps and buffers, which the stage
   then legalizes and routes.
-- A metal-only ECO rewires existing cells. The edits add the name of every net
-  they rewire to the list ``eco_nets``, and the stage routes those nets again.
-  The block holds no spare cells, so a metal-only ECO can use only cells
-  already in the design.
+- A metal-only ECO rewires existing cells, the spare cells among them. The
+  edits add the name of every net they rewire to the list ``eco_nets``, and
+  the stage routes those nets again. `Metal-only ECOs`_ gives the stage that
+  maps an RTL patch onto the spare cells.
 - A functional ECO applies an RTL patch from ``eco/`` to a copy of the RTL,
   synthesizes the copy, and copies the changed registers' fan-in cones into the
   database in its edits. The synthesized copy then stands as the netlist of
