@@ -656,11 +656,12 @@ path can afford the detour to a group and back: with the flow's wire
 estimate (32.3 ohm/um, 0.173 fF/um) and an x1 drive at SS (6.4 ps/fF for
 ``NAND2x1``), a wire of L um costs about 1.1 L + 0.0028 L^2 ps, so a detour
 of two legs of 90 um costs about 245 ps. The register inputs of the control
-units keep a median setup slack of 292 ps or more at SS at either grade
+units keep a median setup slack of 287 ps or more at SS at either grade
 (``make spare-budget``), so at least half of the control paths take a fix at
-the farthest site without repair. The worst control paths keep 99 to 140 ps,
-and a fix on them uses a group within about 40 um, such as the unit's own,
-or a spare ``BUFx2`` (3.2 ps/fF) to drive the long leg.
+the farthest site without repair. The worst control paths keep 62 to 159 ps.
+A fix on them needs a group within about 25 um, such as the unit's own, or a
+spare ``BUFx2`` (3.2 ps/fF) at the head of each leg, which stretches the
+reach to about 45 um.
 
 Every spare input is tied low through a tie cell of its group, and every
 output is open. The gates and tie cells are marked do-not-touch, so repair
