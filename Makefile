@@ -87,7 +87,7 @@ include tests/formal/branch_metric.mk
 # Comparison of the changed units with release 1.3
 include tests/review/review.mk
 
-# The last stage that a target judges: CI stops after scan stitching
+# The last stage that a target judges: CI stops once the spare cells are placed
 LAST_STAGE ?= 6_detail_place
 PLACED_DB = $(LAYOUT_DIR)/$(LAST_STAGE).odb
 PLACED_DEF = $(LAYOUT_DIR)/$(LAST_STAGE).def
@@ -227,9 +227,9 @@ ci-signoff: $(DESIGN_JSON)
 # and the flow through scan stitching for the 900 MHz grade, and beside them
 # the same early checks of the 1 GHz grade
 CI_STEPS := ci-signoff synth place equiv early check-floorplan check_floorplan_bad_case eco-frozen-bad-case \
-  mutant-proofs mutant-proofs-bad-case
+  mutant-proofs mutant-proofs-bad-case mutant-proof-decision-read mutant-proof-decision-read-bad-case
 CI_GRADE_STEPS := design-bench synth place equiv early check-floorplan
-ci: export LAST_STAGE = 5_scan_stitch
+ci: export LAST_STAGE = 5b_spare_cells
 
 # Run steps of one grade: grade, steps
 define ci_steps
