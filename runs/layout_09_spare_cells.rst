@@ -148,8 +148,65 @@ Effects
      - 6.65%, 9.36%
      - 6.58%, 9.19%
 
-The sign-off figures (cell area with and without the spares, IR drop,
-leakage) are in ``runs/release_2_1.rst``.
+The sign-off figures (cell area with and without the spares, IR drop) are
+in ``runs/release_2_1.rst``.
+
+Re-detect power
+---------------
+
+Re-detect power rose by 0.16 mW (900 MHz) and 0.10 mW (1.0 GHz). ``make
+power-breakdown`` of each grade, against release 2.0's breakdown of the same
+grade and grouped by ``scripts/power_compare.py``, puts it here (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 900 MHz, 2.0
+     - 900 MHz, 2.1
+     - 1.0 GHz, 2.0
+     - 1.0 GHz, 2.1
+   * - flops
+     - 10.40
+     - 10.52
+     - 11.44
+     - 11.41
+   * - clock tree
+     - 3.82
+     - 3.98
+     - 4.36
+     - 4.37
+   * - repair buffers
+     - 2.17
+     - 2.05
+     - 2.95
+     - 3.25
+   * - other logic
+     - 8.43
+     - 8.45
+     - 9.29
+     - 9.12
+   * - hold buffers and leakage
+     - 0.14
+     - 0.13
+     - 0.19
+     - 0.18
+   * - total
+     - 24.97
+     - 25.13
+     - 28.23
+     - 28.33
+
+The spare cells take 0.000 mW in both grades, leakage included (their own
+row of the breakdown), since every input is tied and their leakage at TT is
+below the table's 0.5 uW. At 900 MHz the rise is in the clock tree
+(+0.16 mW), where the memories' new buffers sit: the retrainer, which holds
+the register file, rose by 0.04 mW and capture and the sample memories by
+0.04 mW. At 1.0 GHz the repair buffers rose by 0.30 mW and the other logic
+fell by 0.17 mW, which is the spread between layouts that the placement's
+small moves around the spare groups give (release 2.0 saw 0.3 to 0.5 mW
+between trial layouts). Both grades stay within release 1.3's bounds of
+27.44 and 29.73 mW.
 
 Memory clocks
 -------------

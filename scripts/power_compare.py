@@ -17,7 +17,7 @@ GROUPS = [
     ("capture and sample memory", r"capture and sample memory"),
     ("packet decoder and retry control", r"packet decoder and retry control"),
     ("LLR output, decision memory and the rest",
-     r"LLR output|decision memory|scan outputs|reset synchronizers|pass-through"),
+     r"LLR output|decision memory|scan outputs|reset synchronizers|pass-through|spare cells"),
 ]
 KINDS = ["flops", "clock tree", "hold, scan path", "hold, other", "repair buffers", "other logic", "leakage"]
 

@@ -34,6 +34,8 @@ PORT_UNITS = [
     (r"^bm_", "pass-through"),
     (r"^scan_", "scan outputs"),
 ]
+# Spare cells of the base layers, used or not, count as a unit of their own
+SPARE = re.compile(r"^spare_g\d+_")
 HOLD = re.compile(r"^hold\d")
 PORT_BUFFER = re.compile(r"^(input|output)\d")
 REPAIR = re.compile(r"^(rebuffer|split|load_slew|max_length|wire|remap|clone|gate_clone)\d")
@@ -98,6 +100,8 @@ class Attribution:
 
     def endpoint(self, name):
         cell = self.instances[name][0]
+        if SPARE.match(name):
+            return {"spare cells": 1.0}
         if FLOP.match(cell) or CLOCK_GATE.match(cell) or cell.startswith("fake"):
             unit = unit_of_name(name, self.units)
             return {unit or "unnamed registers": 1.0}
