@@ -4,6 +4,7 @@
 SYNTH_THREADS := 4
 SYNTH_VT := RVT LVT SLVT
 SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_SPARES_RUN = gatesyn tools/synth_spares.tcl
 
 # Router, which runs each layout stage script
 PNR_THREADS := 4
