@@ -56,6 +56,9 @@ include flow/eco_hold.mk
 # Functional ECOs on the routed layout of release 1.1
 include flow/eco.mk
 
+# Metal-only ECOs on the spare cells of release 2.1's layout
+include flow/eco_metal.mk
+
 # The layout whose final views the checks and the hand-off judge: the ECO's, or the frozen design's.
 # Their results go beside it, so that the two never share a folder.
 FINAL_DIR := $(if $(ECO),$(ECO_LAYOUT),$(LAYOUT_DIR))

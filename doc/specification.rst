@@ -187,7 +187,7 @@ but rings for hundreds of samples, so configuration accepts k_b and k_v from 3
 to 12, which keeps a gain margin of 2.3.
 
 For the taps the loop gain is ``2^-k_p * (n_(k-1)^2 + n_(k-2)^2) / 256``. With
-|n| at most 384 the sum of squares is below 2^19, so the loop gain stays below
+``|n|`` at most 384 the sum of squares is below 2^19, so the loop gain stays below
 ``2^(11 - k_p)``. Holding it to the same 2^-3 as the other loops gives k_p from
 14 to 20.
 
@@ -237,7 +237,7 @@ Add-compare-select
 All path metrics start at 0. For each s' the candidates are
 ``x_j = pm[((s' & 3) << 1) | j] + m_j`` (modulo 2^16). The survivor is j = 1 only
 if ``x_1 - x_0`` is negative as a signed 16-bit number; a tie keeps j = 0. The
-difference d = |x_1 - x_0| (as a signed 16-bit number) gives the reliability
+difference d = ``|x_1 - x_0|`` (as a signed 16-bit number) gives the reliability
 ``delta = min(d >> rel_shift, 31)``.
 
 Soft output
@@ -631,7 +631,8 @@ own NOR2: one input takes the local branch of ``rst`` and the other the
 inverted data. Instances are named ``spare_gNN_KIND_N``, the tie nets
 ``spare_gNN_tie_N_L`` and the reset gate's output ``spare_gNN_rnor_N_Y``. A
 group holds 60 cells in 7.35 um2. Clock gates are not spared. A new enable
-is built as a hold mux (an AOI22 and an inverter) in front of a spare flop
+is built as a hold mux (an AOI22 and two inverters, since the spare flop
+has only QN) in front of a spare flop
 on an ungated clock leaf, which the equivalence check proves equal to a
 gated register.
 
@@ -1073,3 +1074,146 @@ drops the saturation of the reported corrections, so it changes registers' cones
 adds registers and removes cells. The test fails unless the layout is legal and
 routed without a router violation, meets the stage's timing, is proved equal to
 the trial's synthesis and shifts through every chain.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO changes the function of a routed layout without touching its
+base layers. Every cell, fill cell and tap stays where it is, as it is, and
+only wires and vias change. The new logic is built from the spare cells that
+``5b_spare_cells`` placed, and the cones that the change leaves unread stay in
+place. The start is the routed layout of the release that
+``METAL_ECO_START_COMMIT`` names (release 2.1's ``1e22d41`` unless you set
+it), the first release whose base layers hold spare cells. You put the RTL change as patches in ``eco/NAME/``, as for a
+functional ECO, and run for each grade:
+
+.. code-block:: sh
+
+   make eco-metal-synth eco-metal-edits eco-metal-layout ECO=NAME GRADE=900mhz
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Result in ``build/eco/NAME/GRADE``
+   * - ``eco-metal-start-check``
+     - builds ``METAL_ECO_START_COMMIT`` as ``eco-start-check`` does, compares
+       it with the start, and fails unless the start's ``final.def`` holds
+       spare cells
+     - the start's sha256
+   * - ``eco-metal-synth``
+     - synthesizes the patched copy as ``eco-synth`` does, which gives the
+       equivalence reference, and a second time onto the start's spare
+       masters alone, without clock gating
+     - ``synth/``, ``metal/synth/``
+   * - ``eco-metal-edits``
+     - maps the changed cones onto free spare cells with
+       ``scripts/eco_spare_map.py``
+     - ``metal/edits/edits.tcl`` and ``edits.log``
+   * - ``eco-metal-layout``
+     - runs ``flow/eco_metal.tcl`` with those edits on a copy of the start's
+       ``final.odb``, then merges the GDS
+     - ``metal/layout/``
+
+The settings are make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``METAL_ECO_START_COMMIT``
+     - release 2.1's commit
+     - the release whose layout the ECO edits
+   * - ``METAL_ECO_START_LAYOUT``
+     - ``build/GRADE/layout``
+     - folder of the start's ``final.odb``, ``final.def``, ``final.v`` and
+       ``final.spef``
+   * - ``METAL_ECO_START_SYNTH``
+     - ``build/GRADE/synth/vardar_ddnp.v``
+     - the start's synthesized netlist
+   * - ``METAL_ECO_REACH``
+     - ``SPARE_REACH_LIMIT`` (90)
+     - the farthest a spare may lie from its cone's anchor (um, Manhattan),
+       which `Spare cells`_ derives from the control paths' slack
+   * - ``ECO_PATCH_DIR``, ``ECO_PATCHES``
+     - ``eco/NAME``, its ``*.patch``
+     - the RTL change
+
+Mapping
+^^^^^^^
+
+The map compares the layout's netlist with the reference as the functional
+ECO's generator does. An endpoint is rebuilt when the signature of one of its
+pins differs from the layout's. A pin whose signature is the layout's is left
+as it is even where its structure differs, because resynthesis settles the
+RTL's near-constant decode terms differently, and sign-off's ``equiv`` check
+decides there. The rebuilt cones come from the spare
+netlist, whose pins must have the reference's signatures. A cone reuses every
+layout net of the same structure or signature, and the complement of a net
+through a spare inverter, so only the new logic is taken from spares.
+
+Each cone has an anchor: the changed register, the buffer of a changed port, or
+the centre of the placed cells that a new cone meets. Every cell of the cone
+takes the free spare of its master that lies nearest the cells it connects to,
+within ``METAL_ECO_REACH`` of the anchor. Where AOI, OAI, XOR or XNOR spares run
+short within reach, the map rebuilds the gate from NAND2, NOR2 and INV spares.
+A new flop whose D is a NOR2 of the cone takes an ``rdff`` spare and that
+NOR2 becomes its reset gate, and any other new flop takes a ``dff`` spare. A
+spare flop stays outside the scan chains, with SE and SI tied low.
+
+A spare flop's clock is the nearest leaf net of its clock's tree that clocks
+other flops, below buffers only, so it is never gated. A new register behind a
+clock gate, and a changed one whose clock changes, therefore get a hold mux in
+front of D from the gate's enable, ``AOI22(enable, ~D, ~enable, QN)``, and the
+free-running clock. Registers that the patch removes stay in the layout unread.
+
+Stage
+^^^^^
+
+``flow/eco_metal.tcl`` reads the start database and its parasitics, and times
+``func`` and ``shift`` at SS and FF. It records the master, place, orientation
+and status of every instance, fill and taps included, sources the edits, and
+routes every net that they touch again by incremental global and detailed
+routing. Spare cells and their tie nets are held against change, so the edits
+lift that hold for each pin that they move and set it again. The stage then
+writes ``final.odb``, ``final.def`` and ``final.v``, extracts ``final.spef``
+and times the design again. It prints the spares used by kind and group, the
+length of the rerouted nets before and after, and the slack of each mode and
+corner before and after.
+
+The chain fails when:
+
+- a cone needs more spares of a kind than are free within reach
+  (``the patch needs N spare KIND within R um of ANCHOR, M are free``);
+- the cone needs a master that no spare has, or the patch adds a clock gate;
+- a register sits behind two clock gates;
+- the spare netlist and the reference disagree at a rebuilt endpoint;
+- the edits or the router add, remove, move or resize any instance;
+- the router leaves a violation, any slack is negative after extraction, or
+  there are more slew, capacitance or fanout violations than in the start.
+
+The stage does no repair, since a repair would need new cells. A path that
+misses must be met with other spares, a shorter reach or another form of the
+change.
+
+The ECO is judged by its own sign-off configurations, such as
+``signoff/vardar_ddnp_spare_trial.toml`` and
+``signoff/vardar_ddnp_1ghz_spare_trial.toml``. Each names the ECO's design
+description, the reference as ``files.synth``, the ECO's layout, and a
+``[frozen]`` table whose ``start`` is the start's ``final.def`` with ``keep =
+["base_layers", "pins", "outline"]``.
+
+``make eco_metal_test_case`` runs the chain on
+``tests/cases/spare_trial.patch``. It holds an ``ABORT`` for the rest of the
+retry through a new free-running register with reset and a new register behind
+the cycle counter's clock gate, so it rebuilds a changed register's cone and
+uses an ``rdff`` spare, a ``dff`` spare and a hold mux.
+``make eco_metal_reach_test_case`` gives the map
+``tests/cases/spare_trial_parity.patch``, whose 32-bit parity needs more spares
+than lie within reach of the response register, and must see it fail on the
+count. ``make eco_metal_moved_test_case`` runs the stage on
+``tests/cases/spare_edits_moved.tcl``, which moves a spare inverter by one
+site, and must see it fail before routing.
