@@ -324,10 +324,10 @@ Speed grades
 The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
 900 MHz grade, with the constraints of its own period, so only the netlist's
 cell sizes and threshold voltages, the clock trees and the repairs differ.
-Release 2.0 gave both grades a new, smaller outline with new pin positions;
-sign-off's frozen check holds the edge and order of every pin (``pin_order``)
-of each grade to release 1.3's layout of the same grade, and both grades share
-the outline, pins and memory places.
+Release 2.0 gave both grades a new, smaller outline with new pin positions,
+and both grades share the outline, pins and memory places. Release 2.1 keeps
+them: sign-off's frozen check holds every pin's shape, edge and order and the
+outline of each grade to release 2.0's layout of the same grade.
 
 These are the same in both grades:
 
@@ -338,7 +338,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ (figures of the release 2.0 hand-off, ``runs/release_2_0.rst``):
+These differ (figures of the release 2.1 hand-off, ``runs/release_2_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +354,33 @@ These differ (figures of the release 2.0 hand-off, ``runs/release_2_0.rst``):
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 259.5 / 173.7 ps
-     - 270.1 / 179.3 ps
+     - 262.0 / 165.2 ps
+     - 237.7 / 152.3 ps
    * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 200.8 / 137.4 ps
-     - 198.8 / 135.3 ps
+     - 219.8 / 149.0 ps
+     - 205.0 / 136.7 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 870 / 884 ps
-     - 879 / 877 ps
+     - 880 / 896 ps
+     - 832 / 910 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 466 / 442 ps
-     - 465 / 436 ps
+     - 487 / 449 ps
+     - 435 / 455 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 48.1 mW, 68.7 mA
-     - 53.5 mW, 76.5 mA
+     - 48.3 mW, 69.0 mA
+     - 53.6 mW, 76.6 mA
    * - re-detect current with the memory allowance
-     - 95.1 mA (3 mW and 0.5 mW a memory)
-     - 105.9 mA (3.34 mW and 0.56 mW a memory)
+     - 95.5 mA (3 mW and 0.5 mW a memory)
+     - 106.0 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 61.7 and 62.6 mA
+     - 61.9 and 62.9 mA
      - 68.2 and 69.2 mA
    * - static IR drop, VDD / VSS
      - 2.00% / 1.79%
      - 2.22% / 1.99%
 
-Both grades now build their clock trees of the same SLVT cells, so their
-registers see the clock pin within 10.6 ps of each other at SS and 5.6 ps at
-FF (11.3 and 6.7 ps in release 1.3). Take the arrivals of the grade that you place from its own hand-off
+Both grades build their clock trees of the same SLVT cells. In release 2.1
+their registers see the clock pin within 24.3 ps of each other at SS and
+12.9 ps at FF (10.6 and 5.6 ps in release 2.0). Take the arrivals of the grade that you place from its own hand-off
 constraints, which state them for each corner, and balance the chip's clock
 tree to them.
 
@@ -588,6 +588,40 @@ and 22.5 ps later at FF than in release 1.3, and the 900 MHz grade's 3.8 and
 constraints of the grade that you place. Check hold and setup at the chip's
 inputs from the block against the new Liberty views, where the 1.0 GHz
 grade's slow clock-to-output rose by up to 64 ps.
+
+Release 2.1: spare cells and memory clocks
+------------------------------------------
+
+Release 2.1 is the layout of each grade for tape-out. Its function, RTL,
+outline and pins are release 2.0's, and firmware sees no difference. Its base
+layers hold 13 groups of spare cells (520 gates and 104 flops), so that a
+later functional fix changes the metal masks only, and each memory clock pin
+has a buffer of its own. For the chip:
+
+- The abstract is unchanged: ``vardar_ddnp.lef`` of each grade is release
+  2.0's line for line, and the frozen check holds every pin's shape, edge and
+  order and the outline of each grade to release 2.0's layout.
+- The views keep their file names, the Liberty cell name and the clocks' and
+  modes' names. Take every view from the release 2.1 hand-off.
+- The spare cells are internal. Their inputs are tied low inside the block
+  and their outputs are open, so they add no port, no clock sink and no scan
+  flop. The 16 scan chains keep their ports, clocks and order; the scan
+  description gives their flops and lengths.
+- The registers' clock arrivals moved (table above): the 900 MHz grade's
+  ``clk`` arrives 2.5 ps later at SS and 8.5 ps earlier at FF than in release
+  2.0, and the 1.0 GHz grade's 32.4 and 27.0 ps earlier. Balance the chip's
+  clock tree again to the release 2.1 constraints of the grade that you
+  place, and check the chip's paths to and from the block against the new
+  Liberty views, where the 1.0 GHz grade's slow ``fab_clk`` clock-to-output
+  rose by up to 33 ps.
+- The static IR drop is release 2.0's (2.00% and 1.79% at 900 MHz, 2.22%
+  and 1.99% at 1.0 GHz), and the re-detect current rose by at most 0.4 mA.
+
+A metal-only fix reuses this base: ``make eco-metal-*`` in the
+specification's section Metal-only ECOs maps a patch onto the spares and
+routes it, and its own sign-off configuration holds the base layers, pins
+and outline to release 2.1's ``final.def``. The chip then needs new metal
+masks and new views of the block, with the same abstract.
 
 Estimates
 ---------
