@@ -76,3 +76,7 @@ area_rg_900mhz,10_eco,0.025,0.000,0.010,,,30779
 area_rg_1ghz,10_eco,0.022,0.000,0.011,,,30859
 release_2_0_rebuild_900mhz,10_eco,0.025,0.000,0.011,,,31108
 release_2_0_rebuild_1ghz,10_eco,0.013,0.000,0.005,,,31130
+release_2_1_900mhz,10_eco,0.029,0.000,0.013,,0,31123
+release_2_1_1ghz,10_eco,0.024,0.000,0.006,,0,31279
+metal_eco_trial_900mhz,10_eco_metal,0.029,0.000,0.013,,0,31123
+metal_eco_trial_1ghz,10_eco_metal,0.024,0.000,0.006,,0,31279
