@@ -37,6 +37,23 @@ its ``final.def`` with the hash that ``runs/release_2_0.rst`` gives
      - 3,351 s
      - SIGNOFF PASS, 29 passed; own checks pass
 
+The clone was then brought to the release commit ``1e22d41``, whose changes
+beside the record are documents, the layout pictures, the CI steps and the
+breakdown scripts' unit for the spares; no layout input changed. ``make
+handoff`` of both grades ran side by side in 376 s and ended with every view
+built and checked: the LEF and Liberty views agree with the netlist, the SDC
+views with the grade, and the 26 read-back figures of each grade agree with
+sign-off within the check's 2 ps. The LEF of each grade is release 2.0's line
+for line. The release runs of the sign-off command, ``signoff run
+signoff/vardar_ddnp.toml --release -j 7 --out build/900mhz/signoff/release``
+and the 1.0 GHz configuration with ``-j 6``, ran side by side after the
+hand-off and both ended in SIGNOFF PASS, 30 checks each, with the lock,
+frozen and record checks among them (1,668 s and 1,918 s). The 900 MHz
+release run caught 27 of 30 mutants (3 proved equivalent), with mutant 17
+among the survivors, where the record run had set it aside by rule; this is
+the sign-off command's time limit of ``tb/pending``, and the project's own
+proof covers mutant 17.
+
 The own checks in these runs include ``eco_test_cases``,
 ``eco_hold_test_cases`` (a flow hold held at +1.4 and +1.6 ps passes the ECO
 stage, one held below 0 ps fails it), ``eco_functional_test_case``, the
@@ -92,8 +109,8 @@ Figures
      - 60,352, 45,342
      - 60,352, 45,342
    * - Mutants, all and control
-     - 28 of 30 caught (3 proved equivalent, 1 set aside), 19 of 20
-       (27 of 30, 19 of 20)
+     - 28 of 30 caught (3 proved equivalent, 1 set aside), 19 of 20; 27 of
+       30 in the release run (release 2.0: 27 of 30, 19 of 20)
      - the same
    * - Re-detect standard-cell power at TT (bound)
      - 25.13 mW (24.97; at most 27.44)
