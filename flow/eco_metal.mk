@@ -34,7 +34,7 @@ eco-metal-start-check:
 	  || { echo "ECO METAL FAIL: set METAL_ECO_START_COMMIT to the release commit of the start layout"; exit 1; }
 	$(MAKE) --no-print-directory eco-start-check ECO_START_COMMIT=$(METAL_ECO_START_COMMIT) \
 	  ECO_START_LAYOUT=$(METAL_ECO_START_LAYOUT) ECO_START_SYNTH=$(METAL_ECO_START_SYNTH)
-	@spares=$$(grep -cE '^ +- spare_g[0-9]+_' $(METAL_ECO_START_LAYOUT)/final.def); \
+	@spares=$$(grep -cE '^ +- spare_g[0-9]+_[a-z0-9]+_[0-9]+ [A-Za-z0-9_]+ \+' $(METAL_ECO_START_LAYOUT)/final.def); \
 	 test "$$spares" -gt 0 || { echo "ECO METAL FAIL: $(METAL_ECO_START_LAYOUT)/final.def holds no spare cells"; exit 1; }; \
 	 echo "$(METAL_ECO_START_LAYOUT)/final.def holds $$spares spare cells, sha256 $$(sha256sum < $(METAL_ECO_START_LAYOUT)/final.def | cut -c1-64)"
 
