@@ -143,3 +143,30 @@ The 900 MHz grade's other cells came out 80.4 um2 smaller than release
 ``runs/layout_09_spare_cells.rst``. The mutant check set mutant 17 aside by
 rule in these runs; the project's own proof covers it
 (``make mutant-proof-decision-read``, ``runs/bench_mutants.rst``).
+
+After the release
+-----------------
+
+On the same machine, with ``ECO_START_COMMIT`` and ``METAL_ECO_START_COMMIT``
+set to ``1e22d41``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+   * - ``make eco-metal-start-check`` of each grade
+     - the release commit built in ``build/eco_start/GRADE`` gave the
+       mainline's synthesized netlist, ``9_detail_route.def`` and
+       ``final.def`` byte for byte (``2e46a9df...`` and ``9802af94...``),
+       with 780 spare cells
+   * - ``make eco_metal_test_case``, ``eco_metal_reach_test_case`` and
+       ``eco_metal_moved_test_case`` at 900 MHz
+     - the trial's edits and figures of ``runs/layout_07_metal_eco.rst``
+       again (11 spares, 27 nets, ``final.def`` ``f84f567f...``); the
+       parity patch fails on the spare count and the moved cell before
+       routing
+   * - ``.ci/run`` (``make ci``) on a clean clone of ``581d4ac`` with an
+       empty HOME
+     - passed in 666 s, beside the two layout builds above
+
