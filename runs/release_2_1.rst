@@ -170,3 +170,8 @@ set to ``1e22d41``:
        empty HOME
      - passed in 666 s, beside the two layout builds above
 
+The scan description of the release hand-off gives the 16 chains and does
+not name the spare flops. ``scripts/scan_description.py`` now also states
+the 104 spare flops outside the chains, with their scan pins tied low, and
+``make check-scan-shift`` passes all 16 chains with the new description at
+900 MHz; the release's own hand-off was not built again.
