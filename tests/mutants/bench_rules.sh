@@ -1,8 +1,46 @@
 # Testbench runs with a rules monitor bound into the block, for the proofs'
-# rule checks. Source it, set build, rtl, kit_cells, period_ns and case_file,
-# and call bench_rules MONITOR TAG JOBS. The monitor prints a summary line
-# that starts with TAG and a line with 'proof rule:' for each broken rule.
-# Sets broken_runs, sets failed=1 on a run that fails, and returns 1 when the
+# rule checks. Source it, set build, kit_cells, period_ns, case_file and
+# case_target, call rules_tools TAG and rules_rtl TAG, which set rtl (and
+# broken, the broken copy of case_target), and then bench_rules MONITOR TAG JOBS.
+
+# Stop on a missing tool or cell model, because a check that did not run shows nothing
+rules_tools() {
+  local tag=$1 tool
+  for tool in verilator python3 timeout; do
+    if ! command -v "$tool" > /dev/null; then
+      echo "FAIL $tool is not installed, so nothing was checked"
+      echo "$tag FAIL"
+      exit 1
+    fi
+  done
+  if [ ! -f "$kit_cells" ]; then
+    echo "FAIL no clock gate cell model at $kit_cells"
+    echo "$tag FAIL"
+    exit 1
+  fi
+}
+
+# Take the RTL, with one file broken by the case if one is given
+rules_rtl() {
+  local tag=$1
+  mkdir -p "$build"
+  rtl=(rtl/*.sv)
+  broken=
+  if [ -n "$case_file" ]; then
+    broken=$build/$(basename "$case_target")
+    sed -f "$case_file" "$case_target" > "$broken"
+    if cmp -s "$case_target" "$broken"; then
+      echo "FAIL $case_file changed nothing in $case_target"
+      echo "$tag FAIL"
+      exit 1
+    fi
+    rtl=("${rtl[@]/$case_target/$broken}")
+    echo "case: $(basename "$case_file") on $case_target"
+  fi
+}
+# Run the testbench with the monitor. The monitor prints a summary line that
+# starts with TAG and a line with 'proof rule:' for each broken rule. Sets
+# broken_runs, sets failed=1 on a run that fails, and returns 1 when the
 # testbench does not build.
 bench_rules() {
   local monitor=$1 tag=$2 jobs=$3

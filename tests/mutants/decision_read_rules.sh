@@ -23,38 +23,12 @@ elif [ $# -ne 0 ]; then
   exit 2
 fi
 
-# Stop on a missing tool or file, because a check that did not run shows nothing
-for tool in verilator python3 timeout; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "FAIL $tool is not installed, so nothing was checked"
-    echo "DECISION READ RULES FAIL"
-    exit 1
-  fi
-done
-if [ ! -f "$kit_cells" ]; then
-  echo "FAIL no clock gate cell model at $kit_cells"
-  echo "DECISION READ RULES FAIL"
-  exit 1
-fi
-
-# Take the RTL, with one file broken by the case if one is given
-mkdir -p "$build"
-rtl=(rtl/*.sv)
-if [ -n "$case_file" ]; then
-  broken=$build/$(basename "$case_target")
-  sed -f "$case_file" "$case_target" > "$broken"
-  if cmp -s "$case_target" "$broken"; then
-    echo "FAIL $case_file changed nothing in $case_target"
-    echo "DECISION READ RULES FAIL"
-    exit 1
-  fi
-  rtl=("${rtl[@]/$case_target/$broken}")
-  echo "case: $(basename "$case_file") on $case_target"
-fi
+source tests/mutants/bench_rules.sh
+rules_tools "DECISION READ RULES"
+rules_rtl "DECISION READ RULES"
 
 # Run the testbench with the monitor bound into the block
 failed=0
-source tests/mutants/bench_rules.sh
 if ! bench_rules "$here/decision_read_rules_monitor.sv" "DECISION READ RULES" 2; then
   echo "DECISION READ RULES FAIL"
   exit 1

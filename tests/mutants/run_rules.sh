@@ -19,23 +19,12 @@ if [ "${1:-}" = "--case" ]; then
   case_target=$3
 fi
 
-# Take the RTL, with one file broken by the case if one is given
-mkdir -p "$build"
-rtl=(rtl/*.sv)
-if [ -n "$case_file" ]; then
-  broken=$build/$(basename "$case_target")
-  sed -f "$case_file" "$case_target" > "$broken"
-  if cmp -s "$case_target" "$broken"; then
-    echo "FAIL $case_file changed nothing in $case_target"
-    exit 1
-  fi
-  rtl=("${rtl[@]/$case_target/$broken}")
-  echo "case: $(basename "$case_file") on $case_target"
-fi
+source tests/mutants/bench_rules.sh
+rules_tools "PROOF RULES"
+rules_rtl "PROOF RULES"
 
 # Run the testbench with the monitor bound into the block
 failed=0
-source tests/mutants/bench_rules.sh
 bench_rules tests/mutants/proof_rules_monitor.sv "PROOF RULES" 4 || exit 1
 
 # Expect a broken rule from a case and none from the RTL

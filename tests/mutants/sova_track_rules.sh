@@ -23,36 +23,12 @@ elif [ $# -ne 0 ]; then
   exit 2
 fi
 
-for tool in verilator python3 timeout; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "FAIL $tool is not installed, so nothing was checked"
-    echo "SOVA TRACK RULES FAIL"
-    exit 1
-  fi
-done
-if [ ! -f "$kit_cells" ]; then
-  echo "FAIL no clock gate cell model at $kit_cells"
-  echo "SOVA TRACK RULES FAIL"
-  exit 1
-fi
-
-# Take the RTL, with one file broken by the case if one is given
-mkdir -p "$build"
-rtl=(rtl/*.sv)
+source tests/mutants/bench_rules.sh
+rules_tools "SOVA TRACK RULES"
+rules_rtl "SOVA TRACK RULES"
 retry_control=rtl/ddnp_retry_control.sv
-if [ -n "$case_file" ]; then
-  broken=$build/$(basename "$case_target")
-  sed -f "$case_file" "$case_target" > "$broken"
-  if cmp -s "$case_target" "$broken"; then
-    echo "FAIL $case_file changed nothing in $case_target"
-    echo "SOVA TRACK RULES FAIL"
-    exit 1
-  fi
-  rtl=("${rtl[@]/$case_target/$broken}")
-  if [ "$case_target" = "$retry_control" ]; then
-    retry_control=$broken
-  fi
-  echo "case: $(basename "$case_file") on $case_target"
+if [ "$case_target" = "$retry_control" ]; then
+  retry_control=$broken
 fi
 
 failed=0
@@ -115,7 +91,6 @@ if [ -z "$case_file" ]; then
 fi
 
 # Run the testbench with the monitor bound into the block
-source tests/mutants/bench_rules.sh
 if ! bench_rules "$here/sova_track_rules_monitor.sv" "SOVA TRACK RULES" 2; then
   echo "SOVA TRACK RULES FAIL"
   exit 1
