@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 # Decision read trace summary
 
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+from vcd_steps import clock_edges, read_vcd, value_at
 
 TOP = "decision_read_proof"
 COLUMNS = [
@@ -21,45 +25,6 @@ COLUMNS = [
 COMPARED = [("rd_gnt", "mutant_gnt"), ("rd_valid", "mutant_valid")]
 
 
-def read_vcd(path):
-    codes = {}
-    scope = []
-    changes = {}
-    time = 0
-    with open(path) as vcd:
-        for line in vcd:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scope.append(words[2])
-            elif words[0] == "$upscope":
-                scope.pop()
-            elif words[0] == "$var":
-                name = ".".join(scope + [words[4]])
-                codes.setdefault(words[3], []).append(name)
-            elif words[0].startswith("#"):
-                time = int(words[0][1:])
-            elif words[0][0] in "01xz" and len(words) == 1:
-                for name in codes.get(words[0][1:], []):
-                    changes.setdefault(name, []).append((time, words[0][0]))
-            elif words[0][0] == "b" and len(words) == 2:
-                for name in codes.get(words[1], []):
-                    changes.setdefault(name, []).append((time, words[0][1:]))
-    return changes
-
-
-def value_at(history, time):
-    value = "?"
-    for when, bits in history:
-        if when > time:
-            break
-        value = bits
-    if any(bit in "xz" for bit in value):
-        return value
-    return str(int(value, 2))
-
-
 def main():
     changes = read_vcd(sys.argv[1])
     paths = {title: f"{TOP}.{signal}" for title, signal in COLUMNS}
@@ -69,9 +34,7 @@ def main():
         return 1
 
     # Take one row per rising clock edge
-    edges = [when for when, bits in changes.get(f"{TOP}.clk", []) if bits == "1"]
-    if not edges:
-        edges = sorted({when for history in changes.values() for when, _ in history})
+    edges = clock_edges(changes, f"{TOP}.clk")
 
     # Print every step, and mark the steps whose ports differ
     print("  step " + " ".join(f"{title:>12}" for title, _ in COLUMNS))

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 # Flush tracking trace summary
 
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+from vcd_steps import clock_edges, read_vcd, value_at
 
 COLUMNS = [
     ("rst", "sova_track_proof.rst"),
@@ -22,45 +26,6 @@ COLUMNS = [
 ]
 
 
-def read_vcd(path):
-    codes = {}
-    scope = []
-    changes = {}
-    time = 0
-    with open(path) as vcd:
-        for line in vcd:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scope.append(words[2])
-            elif words[0] == "$upscope":
-                scope.pop()
-            elif words[0] == "$var":
-                name = ".".join(scope + [words[4]])
-                codes.setdefault(words[3], []).append(name)
-            elif words[0].startswith("#"):
-                time = int(words[0][1:])
-            elif words[0][0] in "01xz" and len(words) == 1:
-                for name in codes.get(words[0][1:], []):
-                    changes.setdefault(name, []).append((time, words[0][0]))
-            elif words[0][0] == "b" and len(words) == 2:
-                for name in codes.get(words[1], []):
-                    changes.setdefault(name, []).append((time, words[0][1:]))
-    return changes
-
-
-def value_at(history, time):
-    value = "?"
-    for when, bits in history:
-        if when > time:
-            break
-        value = bits
-    if any(bit in "xz" for bit in value):
-        return value
-    return str(int(value, 2))
-
-
 def main():
     changes = read_vcd(sys.argv[1])
     missing = [path for _, path in COLUMNS if path not in changes]
@@ -69,10 +34,7 @@ def main():
         return 1
 
     # Take one row per clock edge, from the clock's rising edges
-    clock = changes.get("sova_track_proof.clk", [])
-    edges = [when for when, bits in clock if bits == "1"]
-    if not edges:
-        edges = sorted({when for history in changes.values() for when, _ in history})
+    edges = clock_edges(changes, "sova_track_proof.clk")
 
     # Print the steps in which the lane does something, and every step whose outputs differ
     print("  step " + " ".join(f"{title:>12}" for title, _ in COLUMNS))
