@@ -917,12 +917,8 @@ class Patch:
 
 # Tcl edits
 
-HEADER = """\
-# Functional ECO edits, written by scripts/eco_patch.py
-
-set eco_block [ord::get_db_block]
-set eco_db [ord::get_db]
-
+# Lookups of cells, pins and nets that the edits of both ECO generators use
+EDIT_LOOKUPS = """\
 proc eco_term {name pin} {
   set inst [$::eco_block findInst $name]
   if {$inst eq "NULL"} {
@@ -954,7 +950,15 @@ proc eco_port_net {name} {
 proc eco_new_net {name} {
   return [odb::dbNet_create $::eco_block $name]
 }
+"""
 
+HEADER = """\
+# Functional ECO edits, written by scripts/eco_patch.py
+
+set eco_block [ord::get_db_block]
+set eco_db [ord::get_db]
+
+""" + EDIT_LOOKUPS + """
 proc eco_add {name master x y} {
   set cell [$::eco_db findMaster $master]
   if {$cell eq "NULL"} {

@@ -372,38 +372,7 @@ HEADER = """\
 
 set eco_block [ord::get_db_block]
 
-proc eco_term {name pin} {
-  set inst [$::eco_block findInst $name]
-  if {$inst eq "NULL"} {
-    fail_stage "ECO edits: no cell $name"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    fail_stage "ECO edits: $name has no pin $pin"
-  }
-  return $iterm
-}
-
-proc eco_net_of {name pin} {
-  set net [[eco_term $name $pin] getNet]
-  if {$net eq "NULL"} {
-    fail_stage "ECO edits: $name/$pin drives no net"
-  }
-  return $net
-}
-
-proc eco_port_net {name} {
-  set bterm [$::eco_block findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    fail_stage "ECO edits: no net on port $name"
-  }
-  return [$bterm getNet]
-}
-
-proc eco_new_net {name} {
-  return [odb::dbNet_create $::eco_block $name]
-}
-
+""" + ep.EDIT_LOOKUPS + """
 # Spare gates and their tie nets are held against change, and the database refuses
 # to connect them while held, so the hold is lifted for the change and set again
 proc eco_connect {name pin net} {
