@@ -163,7 +163,7 @@ eco-edits-repeat-bad-case: $(ECO_EDITS_FILE)
 .PHONY: eco-edits-repeat eco-edits-repeat-bad-case
 
 # ECO stage on a copy of the start's routed database, then the GDS
-ECO_LAYOUT_INPUTS = $(ECO_EDITS_FILE) flow/eco.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
+ECO_LAYOUT_INPUTS = $(ECO_EDITS_FILE) flow/eco.tcl flow/eco_common.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
   $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef
 
 $(ECO_STAMPS)/layout.hash: $(ECO_EDITS_FILE) FORCE

@@ -72,7 +72,7 @@ eco-metal-edits: $(METAL_ECO_EDITS)
 
 # Metal-only stage on a copy of the start's final database, then the GDS
 $(ECO_STAMPS)/metal_layout.hash: $(METAL_ECO_EDITS) FORCE
-	$(call hash_inputs,$(METAL_ECO_EDITS) flow/eco_metal.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
+	$(call hash_inputs,$(METAL_ECO_EDITS) flow/eco_metal.tcl flow/eco_common.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
 	  $(METAL_ECO_START_LAYOUT)/final.odb $(METAL_ECO_START_LAYOUT)/final.spef,)
 
 $(METAL_ECO_LAYOUT)/final.def: $(ECO_STAMPS)/metal_layout.hash

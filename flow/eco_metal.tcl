@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/route_common.tcl
+source flow/eco_common.tcl
 
 read_corners start
 set ::clock_tree_built 1
@@ -17,40 +18,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/start.spef
 }
 
-# Worst slack of one corner in ps
-proc corner_slack {corner kind} {
-  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e12}]
-}
-
-# Time both sign-off modes at both corners, then return to the flow's constraints
-proc time_modes {label} {
-  global figures
-  foreach mode {func shift} {
-    set ::SIGNOFF_MODE $mode
-    with_output_to_variable messages {
-      read_sdc constraints/vardar_ddnp.sdc
-    }
-    set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-      dict set figures $label "$mode $corner setup" [corner_slack $corner max]
-      dict set figures $label "$mode $corner hold" [corner_slack $corner min]
-    }
-    if {$mode eq "func"} {
-      report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-        -format summary > $::report_dir/eco_metal_${label}_worst_setup_ss.rpt
-      report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-        -format summary > $::report_dir/eco_metal_${label}_worst_hold_ff.rpt
-    }
-  }
-  unset ::SIGNOFF_MODE
-  unset_case_analysis [get_ports $::scan_enable_port]
-  with_output_to_variable messages {
-    read_sdc $::env(FLOW_SDC)
-  }
-  set_propagated_clock [all_clocks]
-  dict set figures $label "slew violations" [sta::max_slew_violation_count]
-  dict set figures $label "capacitance violations" [sta::max_capacitance_violation_count]
-  dict set figures $label "fanout violations" [sta::max_fanout_violation_count]
+# Violations against the flow's constraints, which the stage must not add
+proc count_design_violations {label} {
+  global eco_figures
+  dict set eco_figures $label "slew violations" [sta::max_slew_violation_count]
+  dict set eco_figures $label "capacitance violations" [sta::max_capacitance_violation_count]
+  dict set eco_figures $label "fanout violations" [sta::max_fanout_violation_count]
 }
 
 # Master, place, orientation and status of every instance, fill and taps included
@@ -120,8 +93,9 @@ proc wire_length {names} {
 }
 
 log_step "time the start layout"
-set figures [dict create]
+set eco_figures [dict create]
 time_modes before
+count_design_violations before
 set layers_before [base_layers]
 set spares_before [used_spares]
 
@@ -137,20 +111,15 @@ check_base_layers $layers_before "the edits"
 
 # Route the touched nets again
 set wire_before [wire_length $eco_nets]
-log_step "route [llength $eco_nets] nets again"
+set touched_nets [dict create]
 foreach name $eco_nets {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     fail_stage "the edits name the net $name, which the design lacks"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  dict set touched_nets $name $net
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_metal_congestion.rpt
-detailed_route -output_drc $report_dir/eco_metal_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_end_iteration -verbose 1
+route_nets $touched_nets
 set wire_after [wire_length $eco_nets]
 
 # Check that only metal changed
@@ -158,20 +127,10 @@ set drc_count [count_router_violations $report_dir/eco_metal_drc_final.rpt]
 check_base_layers $layers_before routing
 check_routed_constraints
 
-# Write the final views before extraction, which drops the router's patches
-log_step "final views"
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-
-log_step "extract parasitics"
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $layout_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/final.spef
-}
+write_final_views
 log_step "time the final layout"
 time_modes after
+count_design_violations after
 
 # Report the spares taken, the wire and the slack
 set taken [dict create]
@@ -192,9 +151,9 @@ puts [format "wire of the %d rerouted nets: %.1f um before, %.1f um after, %+.1f
   [llength $eco_nets] $wire_before $wire_after [expr {$wire_after - $wire_before}]]
 puts [format "%-24s %10s %10s" figure before after]
 set missed {}
-foreach key [dict keys [dict get $figures before]] {
-  set before [dict get $figures before $key]
-  set after [dict get $figures after $key]
+foreach key [dict keys [dict get $eco_figures before]] {
+  set before [dict get $eco_figures before $key]
+  set after [dict get $eco_figures after $key]
   if {[string match "* violations" $key]} {
     puts [format "%-24s %10d %10d" $key $before $after]
     if {$after > $before} {

@@ -78,7 +78,7 @@ layout_inputs_8_global_route := flow/global_route.tcl $(route_helpers) $(LAYOUT_
 layout_inputs_9_detail_route := flow/detail_route.tcl $(route_helpers) $(LAYOUT_DIR)/8_global_route.odb $(LAYOUT_SDC_INPUTS)
 # A later ECO names its edits in ECO_EDITS, a Tcl file that the ECO stage sources on the routed database
 export ECO_EDITS ?=
-layout_inputs_10_eco := flow/eco.tcl $(route_helpers) $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_SDC_INPUTS) $(ECO_EDITS)
+layout_inputs_10_eco := flow/eco.tcl flow/eco_common.tcl $(route_helpers) $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_SDC_INPUTS) $(ECO_EDITS)
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
 
