@@ -175,3 +175,45 @@ not name the spare flops. ``scripts/scan_description.py`` now also states
 the 104 spare flops outside the chains, with their scan pins tied low, and
 ``make check-scan-shift`` passes all 16 chains with the new description at
 900 MHz; the release's own hand-off was not built again.
+
+On a replaced machine
+---------------------
+
+The machine was replaced after the release, and the work tree came back on a
+new machine of 15 cores and 47 GB with ``build/`` linked to an empty folder
+under ``/var/cache``. The shared ECO and proof helpers of ``5c16ebd`` to
+``beb16df`` were in the work tree, uncommitted, and were committed after these
+runs passed; the tree they ran on is ``beb16df``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+   * - ``make signoff`` (900 MHz), with ``make layout_final eco_test_cases
+       eco_hold_test_cases GRADE=1ghz`` beside it
+     - about 41 minutes; release 2.0's layout of the grade rebuilt for the
+       frozen check, every own check passed, and SIGNOFF PASS, 30 passed
+       (the record check compares with ``runs/signoff.csv`` and passed); 28
+       of 30 mutants caught with mutant 17 set aside by rule
+   * - ``make signoff GRADE=1ghz``, after the layout above
+     - about 35 minutes; every own check passed, among them the functional
+       ECO test case; SIGNOFF PASS, 30 passed; 28 of 30 mutants caught with
+       mutant 17 set aside by rule
+   * - ``final.def`` and ``9_detail_route.def`` of each grade
+     - byte for byte the release's (``2e46a9df...``, ``9802af94...``)
+   * - ``make eco_metal_test_case eco_metal_reach_test_case
+       eco_metal_moved_test_case`` of each grade
+     - the recorded trial again: 11 spares at each grade, 27 nets and
+       +209.0 um at 900 MHz (``final.def`` ``f84f567f...``), 26 nets and
+       +326.4 um at 1.0 GHz; the parity patch and the moved cell fail the
+       stage as they must
+   * - the six rule checks and the two trace-printing proof bad cases
+       (``make mutant-proof-rules``, ``sova-track-rules``,
+       ``decision-read-rules``, each with its bad case;
+       ``mutant-proof-decision-read-bad-case``,
+       ``mutant-proof-sova-track-bad-case``) and both proofs
+     - all pass; the proofs took 61 s and 256 s
+
+``make handoff`` and the release runs of the sign-off command were not run
+again on this machine.
