@@ -215,5 +215,6 @@ runs passed; the tree they ran on is ``beb16df``'s.
        ``mutant-proof-sova-track-bad-case``) and both proofs
      - all pass; the proofs took 61 s and 256 s
 
-``make handoff`` and the release runs of the sign-off command were not run
-again on this machine.
+``.ci/run`` on a clean clone of ``67547d8`` with an empty HOME then passed
+in 777 s. ``make handoff`` and the release runs of the sign-off command were
+not run again on this machine.
