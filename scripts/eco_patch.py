@@ -594,6 +594,10 @@ class Patch:
         if not degenerate(signature):
             start_nets += [start_net for start_net in self.start.nets_by_signature.get(signature, [])
                            if self.start.support[start_net] == self.new.support[net]]
+        return self.nearest_driver(start_nets, point)
+
+    def nearest_driver(self, start_nets, point):
+        """Layout net of the start cell nearest the point that still drives one of the start nets."""
         candidates = []
         for start_net in start_nets:
             if start_net in self.start.input_ports or start_net not in self.start.driver:

@@ -206,18 +206,7 @@ class SparePatch(ep.Patch):
         if min(ones, ep.WORD_MASK.bit_length() - ones) >= MATCH_BITS:
             start_nets += [start_net for start_net in self.start.nets_by_signature.get(signature, [])
                            if self.start.support[start_net] == self.new.support[net]]
-        candidates = []
-        for start_net in start_nets:
-            if start_net in self.start.input_ports or start_net not in self.start.driver:
-                continue
-            instance, pin = self.start.driver[start_net]
-            if instance not in self.layout.cells or self.layout.pins(instance).get(pin) != start_net:
-                continue
-            candidates.append((self.distance(instance, point), instance, pin))
-        if not candidates:
-            return None
-        _distance, instance, pin = min(candidates)
-        return self.layout.pins(instance)[pin]
+        return self.nearest_driver(start_nets, point)
 
 
 class SpareMap:
