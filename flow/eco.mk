@@ -162,6 +162,22 @@ eco-edits-repeat-bad-case: $(ECO_EDITS_FILE)
 
 .PHONY: eco-edits-repeat eco-edits-repeat-bad-case
 
+# Run an ECO stage on the database copied into its layout folder: layout folder,
+# stage script, edits, log name, stage name, the first line of the log's summary.
+# Prints the edits, the router's count and the summary; a failed stage removes
+# the target and prints its failure.
+define run_eco_stage
+@echo "== $(5) of $(ECO), log in $(1)/logs/$(4).log"
+@start=$$(date +%s); \
+ ( LAYOUT_DIR=$(1) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=$(3) $(PNR) $(2); \
+   echo $$? > $(1)/logs/$(4).status ) > $(1)/logs/$(4).log 2>&1; \
+ echo "$(5): $$(( $$(date +%s) - start )) s" | tee $(1)/logs/$(4).time
+@sed -n '/^ECO edits:/p;/^router violations/p;/^$(6)/,$$p' $(1)/logs/$(4).log
+@if [ "$$(cat $(1)/logs/$(4).status)" != 0 ]; then \
+   rm -f $@; grep "^STAGE FAILED" $(1)/logs/$(4).log; echo "$(5) of $(ECO) failed"; exit 1; \
+ fi
+endef
+
 # ECO stage on a copy of the start's routed database, then the GDS
 ECO_LAYOUT_INPUTS = $(ECO_EDITS_FILE) flow/eco.tcl flow/eco_common.tcl $(route_helpers) $(LAYOUT_SDC_INPUTS) \
   $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef
@@ -173,15 +189,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_STAMPS)/layout.hash
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)/logs
 	cp $(ECO_START_LAYOUT)/9_detail_route.odb $(ECO_START_LAYOUT)/9_detail_route.spef $(ECO_LAYOUT)/
-	@echo "== ECO stage of $(ECO), log in $(ECO_LAYOUT)/logs/10_eco.log"
-	@start=$$(date +%s); \
-	 ( LAYOUT_DIR=$(ECO_LAYOUT) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=$(ECO_EDITS_FILE) $(PNR) flow/eco.tcl; \
-	   echo $$? > $(ECO_LAYOUT)/logs/10_eco.status ) > $(ECO_LAYOUT)/logs/10_eco.log 2>&1; \
-	 echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee $(ECO_LAYOUT)/logs/10_eco.time
-	@sed -n '/^ECO edits:/p;/^router violations/p;/^changes by class/,$$p' $(ECO_LAYOUT)/logs/10_eco.log
-	@if [ "$$(cat $(ECO_LAYOUT)/logs/10_eco.status)" != 0 ]; then \
-	   rm -f $@; grep "^STAGE FAILED" $(ECO_LAYOUT)/logs/10_eco.log; echo "ECO stage of $(ECO) failed"; exit 1; \
-	 fi
+	$(call run_eco_stage,$(ECO_LAYOUT),flow/eco.tcl,$(ECO_EDITS_FILE),10_eco,ECO stage,changes by class)
 
 $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.def ; @:
 

@@ -80,15 +80,7 @@ $(METAL_ECO_LAYOUT)/final.def: $(ECO_STAMPS)/metal_layout.hash
 	mkdir -p $(METAL_ECO_LAYOUT)/logs
 	cp $(METAL_ECO_START_LAYOUT)/final.odb $(METAL_ECO_LAYOUT)/start.odb
 	cp $(METAL_ECO_START_LAYOUT)/final.spef $(METAL_ECO_LAYOUT)/start.spef
-	@echo "== metal-only ECO stage of $(ECO), log in $(METAL_ECO_LAYOUT)/logs/10_eco_metal.log"
-	@start=$$(date +%s); \
-	 ( LAYOUT_DIR=$(METAL_ECO_LAYOUT) FLOW_SDC="$(FLOW_SDC)" ECO_EDITS=$(METAL_ECO_EDITS) $(PNR) flow/eco_metal.tcl; \
-	   echo $$? > $(METAL_ECO_LAYOUT)/logs/10_eco_metal.status ) > $(METAL_ECO_LAYOUT)/logs/10_eco_metal.log 2>&1; \
-	 echo "metal-only ECO stage: $$(( $$(date +%s) - start )) s" | tee $(METAL_ECO_LAYOUT)/logs/10_eco_metal.time
-	@sed -n '/^ECO edits:/p;/^router violations/p;/^spares used/,$$p' $(METAL_ECO_LAYOUT)/logs/10_eco_metal.log
-	@if [ "$$(cat $(METAL_ECO_LAYOUT)/logs/10_eco_metal.status)" != 0 ]; then \
-	   rm -f $@; grep "^STAGE FAILED" $(METAL_ECO_LAYOUT)/logs/10_eco_metal.log; echo "metal-only ECO stage of $(ECO) failed"; exit 1; \
-	 fi
+	$(call run_eco_stage,$(METAL_ECO_LAYOUT),flow/eco_metal.tcl,$(METAL_ECO_EDITS),10_eco_metal,metal-only ECO stage,spares used)
 
 $(METAL_ECO_LAYOUT)/final.v $(METAL_ECO_LAYOUT)/final.spef $(METAL_ECO_LAYOUT)/final.odb: $(METAL_ECO_LAYOUT)/final.def ; @:
 
