@@ -4,18 +4,12 @@
 lassign $argv lanes threads vt_list out_dir
 set sources [lrange $argv 4 end]
 set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source tools/synth_common.tcl
 file mkdir $out_dir
 set_thread_count $threads
 
 # Read the slow libraries, one set for each threshold voltage
-set cell_libs {}
-foreach vt $vt_list {
-    lappend cell_libs $kit_lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    lappend cell_libs $kit_lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend cell_libs $kit_lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend cell_libs $kit_lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend cell_libs $kit_lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
+set cell_libs [synth_cell_libs $kit_lib $vt_list]
 
 # Bar cells that the scan swap or the layout cannot take
 # Flops must map to DFFHQN, which has the scan twin SDFH. The xp cells are
@@ -24,32 +18,11 @@ set barred {DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_
 puts "synth: reading [llength $cell_libs] libraries for $vt_list"
 read_liberty -dont_use $barred {*}$cell_libs
 
-# Read the macros last, since the first library sets the units
-read_liberty $kit_lib/fakeram7_2048x39.lib $kit_lib/fakeregfile_32x46.lib
+synth_read_macros $kit_lib
 
-# Read the RTL
-puts "synth: reading [llength $sources] RTL files with LANES=$lanes"
-read_rtl -top vardar_ddnp -parameter LANES=$lanes {*}$sources
-
-# Keep every register as written
-# The sign-off RTL check pairs registers by name and cannot follow registers
-# that are joined or stored inverted, even where they are constant from reset.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-
-# Read the function-mode constraints of the speed grade
-# The constraints' reader only warns on a command that fails, so a missing
-# grade would leave the design without clocks: stop here instead.
-if {![info exists ::env(GRADE)]} {
-    error "synth: no speed grade, set GRADE"
-}
-puts "synth: speed grade $::env(GRADE)"
-set ::SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/vardar_ddnp.sdc
-
-# Keep the instantiated clock gates
-set_dont_touch [get_cells -hierarchical *u_icg]
+# Read the RTL, keeping every register as written, and the constraints
+synth_read_rtl synth $lanes $sources
+synth_read_constraints synth
 
 # Build the netlist at the highest effort, which also builds at the lower ones and keeps the best
 # On trial layouts it took the routed standard-cell area from 11,097 to 10,812 um2 at 1.0 GHz.

@@ -5,6 +5,9 @@ SYNTH_THREADS := 4
 SYNTH_VT := RVT LVT SLVT
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_SPARES_RUN = gatesyn tools/synth_spares.tcl
+# The scripts that each synthesis reads, for the stages' input hashes
+SYNTH_SCRIPTS := tools/synth.tcl tools/synth_common.tcl
+SYNTH_SPARES_SCRIPTS := tools/synth_spares.tcl tools/synth_common.tcl
 
 # Router, which runs each layout stage script
 PNR_THREADS := 4
