@@ -138,7 +138,7 @@ bench: $(BENCH_STAMP).done
 SYNTH_GRADE := 900mhz
 
 $(STAMPS)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(SYNTH_GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
+	$(call hash_inputs,$(RTL) constraints/vardar_ddnp.sdc constraints/grades.tcl $(SYNTH_SCRIPTS) tools/tools.mk,GRADE=$(SYNTH_GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@echo "synthesis: LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"

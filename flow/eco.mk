@@ -85,7 +85,7 @@ eco-source: $(ECO_DESIGN)
 
 # Synthesis of the patched RTL
 $(ECO_STAMPS)/synth.hash: $(ECO_STAMPS)/source.done FORCE
-	$(call hash_inputs,$(eco_rtl) constraints/vardar_ddnp.sdc constraints/grades.tcl tools/synth.tcl tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
+	$(call hash_inputs,$(eco_rtl) constraints/vardar_ddnp.sdc constraints/grades.tcl $(SYNTH_SCRIPTS) tools/tools.mk,GRADE=$(GRADE) LANES=$(LANES) VT=$(SYNTH_VT))
 
 $(ECO_SYNTH): $(ECO_STAMPS)/synth.hash
 	@echo "== synthesis of ECO $(ECO), log in $(ECO_SYNTH_DIR)/synth.log"

@@ -40,7 +40,7 @@ eco-metal-start-check:
 
 # Synthesis of the patched RTL onto the start layout's spare masters, without clock gating
 $(ECO_STAMPS)/metal_synth.hash: $(ECO_STAMPS)/source.done FORCE
-	$(call hash_inputs,$(eco_rtl) $(METAL_ECO_START_LAYOUT)/final.def constraints/vardar_ddnp.sdc tools/synth_spares.tcl tools/tools.mk,LANES=$(LANES))
+	$(call hash_inputs,$(eco_rtl) $(METAL_ECO_START_LAYOUT)/final.def constraints/vardar_ddnp.sdc $(SYNTH_SPARES_SCRIPTS) tools/tools.mk,LANES=$(LANES))
 
 $(METAL_ECO_SYNTH): $(ECO_STAMPS)/metal_synth.hash
 	@mkdir -p $(METAL_ECO_SYNTH_DIR)
