@@ -282,7 +282,8 @@ Status registers
      - Content
    * - 0
      - 13:0
-     - captured word count
+     - words written by the latest capture, counting up while it runs (10,240
+       after an overflow)
    * -
      - 14, 15, 16, 17
      - capture armed (waiting for a start mark), capture running, sector
@@ -309,7 +310,7 @@ Status registers
      - cycle count of the last retry, as its response gave it
    * - 4
      - 13:0
-     - the two ``ECC_DIAG`` masks
+     - 6:0 the sample mask, 13:7 the decision mask
    * - 5
      - 15:0
      - samples retrained in the last retry: N for a retry that reached the
@@ -407,6 +408,10 @@ Where two requests meet on one resource, the outcome is fixed:
 - The retry response and a command response ready in one cycle: the retry
   response goes first. While the response register is full the block stops
   taking commands.
+- A command taken at edge A acts after every equalizer and decision word that
+  moved at edge A - 2 or earlier, and before every one that moves after the
+  edge that loads its response. A word in between falls on one side of it,
+  for the response and the effect alike.
 
 Abort
 -----
@@ -433,7 +438,9 @@ the ``ABORT``, which is in the cycle after the edge that takes it.
      - the start set
    * - retrain
      - no further sample is taken; the samples taken so far finish their
-       updates
+       updates. The phase lasts until the updates of sample N - 1 are
+       written, so an ``ABORT`` seen after the last sample is taken ends here
+       with K = N
      - the start set retrained over samples 0 to K - 1
    * - store load
      - the load of the store is finished; no lane starts
@@ -452,8 +459,8 @@ response is loaded, and equals the model's LLR for its bit index. The lanes'
 LLRs that were not yet in a slot are dropped.
 
 Each slot of the port holds up to two LLRs, the one offered on ``llr_valid``
-and one waiting behind it. While ``llr_ready`` stays low from E on, at most
-two LLRs a slot move after E, the second only once the first has moved. With
+and one waiting behind it. While ``llr_ready`` is low at edges E to E + 2, at
+most two LLRs a slot move after E, the second only once the first has moved. With
 ``llr_ready`` high, the lanes' last LLRs move by edge E + 4.
 
 With ``llr_ready`` high and the response register empty, the ``RETRY``
@@ -464,8 +471,8 @@ move. Status register 2 is cleared when a retry is accepted and then holds
 the single and double errors of the sample and decision words that the
 retrain pass read before it stopped. Those are the ceil(K / 4) sample words
 and ceil(K / 32) decision words that hold samples 0 to K - 1, and up to four
-further sample words and two further decision words that were fetched ahead,
-also when K = 0.
+further sample words and two further decision words that were fetched ahead
+of those that hold samples K to N - 1, also when K = 0.
 
 A ``RETRY`` sent after the ``ABORT`` response runs exactly as on a block that
 reached the same state without an abort, and gives the same LLRs and response.

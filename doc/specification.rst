@@ -305,9 +305,9 @@ memory's mask, so one set bit gives a single error on every word written and
 two set bits a double error.
 
 Single errors are corrected by every reader, but counted, and double errors
-flagged, only in the retrain pass, which reads every sample word and decision
-word of the sector exactly once. A word read by two lanes therefore counts
-once.
+flagged, only in the retrain pass, which reads once each of the ceil(N / 4)
+sample words and ceil(N / 32) decision words that hold samples 0 to N - 1. A
+word read by two lanes therefore counts once.
 
 Units
 -----
@@ -801,8 +801,8 @@ grades:
 - Setup at SS (0.63 V, 100 C) with 5% OCV, and 30 ps of setup uncertainty on
   ``clk``. Hold at SS and FF with 8 ps. ``fab_clk`` at 600 MHz with 50 ps.
   Scan shift at 100 MHz in 16 chains.
-- The outline of release 1.0, a die of 283.28 x 217.89 um (at most
-  61,800 um2), with the same pin names, layers, edges, order and places.
+- Release 2.0's outline, a die of 279.072 x 214.650 um (59,902.8 um2, at
+  most 61,800 um2), with the same pin names, layers, edges, order and places.
 - SLVT cells at most 28% of all cells.
 - Static IR drop within 3% per rail, with the SRAM power of the grade's clock:
   3 mW per 2048x39 SRAM and 0.5 mW per 32x46 register file at 900 MHz, and
@@ -886,7 +886,7 @@ and merges the GDS.
      - power grid from M1 to M9
    * - 4_global_place
      - flow/global_place.tcl
-     - global placement, port buffers and repair
+     - global placement
    * - 5_scan_stitch
      - flow/scan_stitch.tcl
      - 16 chains stitched by location
@@ -898,7 +898,8 @@ and merges the GDS.
      - legal placement and repair
    * - 7_clock_tree
      - flow/clock_tree.tcl
-     - clock trees, memory clock buffers below the root, setup and hold repair
+     - port buffers, clock trees, memory clock buffers below the root, setup
+       and hold repair
    * - 8_global_route
      - flow/global_route.tcl
      - global routing, repair on the routes, antennas
