@@ -20,6 +20,7 @@ module ddnp_capture (
   output logic [13:0] word_count,
   output logic        overflow,
   output logic        capture_start,
+  output logic        start_pending,
 
   output logic        wr_en,
   output logic [13:0] wr_addr,
@@ -68,10 +69,14 @@ module ddnp_capture (
     eq_sample_q <= eq_sample;
   end
 
-  // Frame the sector
-  assign restart = eq_valid_q & eq_start_q & (running | armed);
+  // Frame the sector. A DISARM judged before a start mark reached the register cancels the arm at once, so
+  // that its OK and the dropped sector agree.
+  assign restart = eq_valid_q & eq_start_q & (running | (armed & ~disarm));
   assign start_new = restart & ~running;
-  assign accept = eq_valid_q & (running | (armed & eq_start_q));
+  assign accept = eq_valid_q & (running | (armed & ~disarm & eq_start_q));
+
+  // Report a start mark that is in the register but not yet in running
+  assign start_pending = start_new;
   assign index = restart ? 14'd0 : word_count;
   assign next_count = index + 14'd1;
   assign full = ~eq_end_q & (next_count == CAPACITY);

@@ -32,6 +32,7 @@ module ddnp_decision_memory (
   logic        started;
   logic [10:0] words_plus_one;
   logic        last_if_first;
+  logic        last_if_restart;
   logic        last_if_next;
   logic        transfer;
   logic        write;
@@ -60,22 +61,24 @@ module ddnp_decision_memory (
   // Compare against the expected count ahead of the port, because dec_valid arrives late in the cycle
   assign words_plus_one = wb_words + 11'd1;
   assign last_if_first = (expected == 11'd1);
+  assign last_if_restart = (wb_count == 11'd1);
   assign last_if_next = (words_plus_one == expected);
 
-  // Take a word and decide whether it closes the write-back
+  // Take a word and decide whether it closes the write-back. A word that moves at the edge of a restart
+  // belongs to the new write-back, so it is written only with dec_start, as its word 0.
   assign transfer = dec_valid & wb_open;
-  assign write = transfer & (dec_start | started);
-  assign last = dec_start ? last_if_first : last_if_next;
+  assign write = transfer & (dec_start | (started & ~wb_request));
+  assign last = dec_start ? (wb_request ? last_if_restart : last_if_first) : last_if_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_open <= 1'b0;
       decisions_valid <= 1'b0;
     end else begin
-      if (wb_request) begin
-        wb_open <= 1'b1;
-      end else if (write & last) begin
+      if (write & last) begin
         wb_open <= 1'b0;
+      end else if (wb_request) begin
+        wb_open <= 1'b1;
       end
       if (capture_start) begin
         decisions_valid <= 1'b0;
@@ -102,13 +105,15 @@ module ddnp_decision_memory (
     end else begin
       if (wb_request) begin
         expected <= wb_count;
-        started <= 1'b0;
-        wb_words <= 11'd0;
-      end else if (write) begin
+      end
+      if (write) begin
         started <= 1'b1;
         wb_words <= dec_start ? 11'd1 : words_plus_one;
+      end else if (wb_request) begin
+        started <= 1'b0;
+        wb_words <= 11'd0;
       end
-      write_q <= write & ~wb_request;
+      write_q <= write;
     end
     write_addr_q <= dec_start ? 11'd0 : wb_words;
     write_data_q <= dec_data;

@@ -31,6 +31,7 @@ module ddnp_packet_decoder (
   output logic        disarm,
   input  logic        capture_armed,
   input  logic        capture_running,
+  input  logic        capture_start_pending,
   input  logic        sector_valid,
   input  logic [13:0] word_count,
   input  logic        capture_overflow,
@@ -189,7 +190,8 @@ module ddnp_packet_decoder (
   assign words_needed = field_n[15:5] + {10'd0, |field_n[4:0]};
   assign decisions_short = ~decisions_valid | (wb_words < words_needed);
 
-  // Select a status register
+  // Select a status register. Register 2 reads as cleared while the retry start pulse is out, the cycle
+  // before retry control clears it.
   logic [23:0] status_data;
 
   always_comb begin
@@ -198,7 +200,7 @@ module ddnp_packet_decoder (
       3'd0: status_data = {4'd0, retry_running, wb_open, capture_overflow, sector_valid,
                            capture_running, capture_armed, word_count};
       3'd1: status_data = {12'd0, decisions_valid, wb_words};
-      3'd2: status_data = {7'd0, status_double_error, status_corrections};
+      3'd2: status_data = {7'd0, status_double_error & ~retry_start_q, status_corrections & ~{16{retry_start_q}}};
       3'd3: status_data = {7'd0, status_cycles};
       3'd4: status_data = {10'd0, decision_ecc_mask, sample_ecc_mask};
       3'd5: status_data = {6'd0, status_end_phase, status_retrained};
@@ -261,7 +263,7 @@ module ddnp_packet_decoder (
         else do_arm = 1'b1;
       end
       OP_DISARM: begin
-        if (capture_running) outcome = ST_BUSY;
+        if (capture_running | capture_start_pending) outcome = ST_BUSY;
         else do_disarm = capture_armed;
       end
       OP_WRITEBACK: begin

@@ -348,12 +348,37 @@ module ddnp_retry_control #(
     end
   end
 
+  // Clear the error counts when a retry is accepted, then follow the retrainer's counts through its pass.
+  // The retrainer clears its own counts an edge after its start pulse, so they are followed from the cycle after it.
+  logic errors_clk;
+
+  ddnp_clock_gate u_errors_gate (
+    .clk       (clk),
+    .enable    ((start & (state == S_IDLE)) | ((state == S_RETRAIN) & ~retrain_start_q)),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
+    if (rst) begin
+      status_corrections <= 16'd0;
+      status_double_error <= 1'b0;
+    end else if (state == S_RETRAIN) begin
+      status_corrections <= retrain_corrections;
+      status_double_error <= retrain_double_error;
+    end else begin
+      status_corrections <= 16'd0;
+      status_double_error <= 1'b0;
+    end
+  end
+
   // Record the last retry
   logic status_clk;
 
   ddnp_clock_gate u_status_gate (
     .clk       (clk),
-    .enable    (((state == S_RETRAIN) & retrain_done) | ((state == S_RESPOND) & rsp_ack)),
+    .enable    ((state == S_RESPOND) & rsp_ack),
     .rst       (rst),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
@@ -361,12 +386,7 @@ module ddnp_retry_control #(
 
   always_ff @(posedge status_clk) begin
     if (rst) begin
-      status_corrections <= 16'd0;
-      status_double_error <= 1'b0;
       status_cycles <= 17'd0;
-    end else if (state == S_RETRAIN) begin
-      status_corrections <= retrain_corrections;
-      status_double_error <= retrain_double_error;
     end else begin
       status_cycles <= (end_phase != 2'd0) ? cycles_q : last_move_q;
     end
@@ -377,7 +397,7 @@ module ddnp_retry_control #(
     if (rst) begin
       status_retrained <= 16'd0;
       status_end_phase <= 2'd0;
-    end else if (state == S_RESPOND) begin
+    end else begin
       status_retrained <= n_q - retrain_remaining;
       status_end_phase <= end_phase;
     end

@@ -19,6 +19,7 @@ module capture_tb;
   logic [13:0] word_count;
   logic        overflow;
   logic        capture_start;
+  logic        start_pending;
   logic        wr_en;
   logic [13:0] wr_addr;
   logic [38:0] wr_code;
@@ -40,6 +41,7 @@ module capture_tb;
     .word_count      (word_count),
     .overflow        (overflow),
     .capture_start   (capture_start),
+    .start_pending   (start_pending),
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
     .wr_code         (wr_code)
@@ -222,6 +224,42 @@ module capture_tb;
     command("disarm");
     send_stream(10, 1, 1, 0);
     settle_and_check("disarmed");
+
+    // Report a start mark that waits in the input register
+    command("arm");
+    @(negedge clk);
+    eq_valid = 1;
+    eq_sector_start = 1;
+    eq_sample = $urandom();
+    model_word(eq_sample, 1, 0);
+    @(negedge clk);
+    if (start_pending !== 1'b1) fail("no pending start with the mark in the input register");
+    eq_sector_start = 0;
+    eq_sector_end = 1;
+    eq_sample = $urandom();
+    model_word(eq_sample, 0, 1);
+    @(negedge clk);
+    if (start_pending !== 1'b0) fail("a pending start once the capture runs");
+    eq_valid = 0;
+    eq_sector_end = 0;
+    settle_and_check("pending start mark");
+
+    // Drop a start mark that meets the disarm pulse in the input register
+    command("arm");
+    @(negedge clk);
+    eq_valid = 1;
+    eq_sector_start = 1;
+    eq_sample = $urandom();
+    @(negedge clk);
+    disarm = 1;
+    m_armed = 0;
+    eq_sector_start = 0;
+    eq_sector_end = 1;
+    @(negedge clk);
+    disarm = 0;
+    eq_valid = 0;
+    eq_sector_end = 0;
+    settle_and_check("start mark meets the disarm");
 
     // Restart on a start mark inside a capture
     command("arm");

@@ -25,6 +25,7 @@ module ddnp_packet_decoder_tb;
   logic        disarm;
   logic        capture_armed = 1'b0;
   logic        capture_running = 1'b0;
+  logic        capture_start_pending = 1'b0;
   logic        sector_valid = 1'b0;
   logic [13:0] word_count = '0;
   logic        capture_overflow = 1'b0;
@@ -75,6 +76,7 @@ module ddnp_packet_decoder_tb;
     .disarm              (disarm),
     .capture_armed       (capture_armed),
     .capture_running     (capture_running),
+    .capture_start_pending (capture_start_pending),
     .sector_valid        (sector_valid),
     .word_count          (word_count),
     .capture_overflow    (capture_overflow),
@@ -235,6 +237,7 @@ module ddnp_packet_decoder_tb;
   task automatic clear_state();
     capture_armed = 0;
     capture_running = 0;
+    capture_start_pending = 0;
     wb_open = 0;
     sector_valid = 0;
     decisions_valid = 0;
@@ -365,6 +368,10 @@ module ddnp_packet_decoder_tb;
     capture_running = 1;
     command("disarm running", {4'd8, 28'd0}, rsp(8, BUSY, 24'd0));
     check("no disarm pulse running", disarm_pulses - pulses_before, 1);
+    capture_running = 0;
+    capture_start_pending = 1;
+    command("disarm with a start mark pending", {4'd8, 28'd0}, rsp(8, BUSY, 24'd0));
+    check("no disarm pulse with a start mark pending", disarm_pulses - pulses_before, 1);
     clear_state();
     wb_open = 1;
     command("disarm write-back", {4'd8, 28'd0}, rsp(8, OK, 24'd0));

@@ -147,9 +147,27 @@ module ddnp_retry_control_tb;
       $display("ERROR: retrainer arguments %0d %0d %0d", retrain_n, retrain_start_set, retrain_result_set);
       errors++;
     end
+    if (status_corrections != 0 || status_double_error != 0) begin
+      $display("ERROR: N=%0d status 2 holds %0d, double %b, after the accept", length, status_corrections,
+               status_double_error);
+      errors++;
+    end
+
+    // Clear the stand-in's counts as the retrainer does at its start, then raise them through the pass
     @(negedge clk);
     retrain_busy = 1'b1;
-    repeat (retrain_cycles) @(negedge clk);
+    retrain_corrections = 16'd0;
+    retrain_double_error = 1'b0;
+    for (int i = 1; i <= retrain_cycles; i++) begin
+      @(negedge clk);
+      if (status_corrections != retrain_corrections) begin
+        $display("ERROR: N=%0d status 2 holds %0d in the retrain pass, the retrainer counts %0d", length,
+                 status_corrections, retrain_corrections);
+        errors++;
+        break;
+      end
+      retrain_corrections = 16'(longint'(corrections) * i / retrain_cycles);
+    end
     retrain_corrections = corrections;
     retrain_double_error = double_error;
     retrain_busy = 1'b0;

@@ -118,6 +118,30 @@ module decision_memory_tb;
     wb_request = 0;
   endtask
 
+  // Restart with a start word that moves at the edge of the request
+  int restart_counts[2] = '{40, 1};
+
+  task automatic restart_with_start(int count);
+    @(negedge clk);
+    wb_request = 1;
+    wb_count = 11'(count);
+    dec_valid = 1;
+    dec_start = 1;
+    dec_data = $urandom();
+    m_open = 1;
+    m_valid = 1;
+    m_started = 0;
+    m_expected = count;
+    m_words = 0;
+    #0.1;
+    if (!dec_ready) fail("the open write-back refused the word at its restart");
+    model_transfer(dec_data, 1'b1);
+    @(negedge clk);
+    wb_request = 0;
+    dec_valid = 0;
+    dec_start = 0;
+  endtask
+
   // Offer words until the write-back closes, with junk first and optional gaps
   task automatic stream(int junk, bit gaps, int restart_at);
     int sent = 0;
@@ -218,6 +242,23 @@ module decision_memory_tb;
     stream(1, 0, -1);
     read_back(12, 0, 0);
     report("second request");
+
+    // Take a start word at the edge of a restart as word 0, also as the only word
+    foreach (restart_counts[k]) begin
+      open_writeback(40);
+      for (int i = 0; i < 6; i++) begin
+        @(negedge clk);
+        dec_valid = 1;
+        dec_data = $urandom();
+        dec_start = i == 0;
+        #0.1;
+        model_transfer(dec_data, dec_start);
+      end
+      restart_with_start(restart_counts[k]);
+      stream(-1, 0, -1);
+      read_back(restart_counts[k], 0, 0);
+    end
+    report("start word at the restart");
 
     // Write a one-word write-back
     open_writeback(1);
