@@ -25,16 +25,30 @@ proc memory_hold {label} {
     -format summary > $::report_dir/eco_${label}_memory_hold_ff.rpt
 }
 
-# Time each sign-off mode at both corners, then return to the flow's constraints.
-# The flow's constraints leave scan_en free, which times the paths of both modes at the function period.
+# Read one sign-off mode over the flow's constraints
+proc read_mode {mode} {
+  # flow.sdc sets sdc_scan_en_free, and the mode would then leave scan_en free as well. Clear it
+  # before the read, and let the flow's constraints set it again when they are read back.
+  unset -nocomplain ::sdc_scan_en_free
+  set ::SIGNOFF_MODE $mode
+  with_output_to_variable messages {
+    read_sdc constraints/vardar_ddnp.sdc
+  }
+  set_propagated_clock [all_clocks]
+
+  # Check the mode's case analysis on scan_en
+  set expected [dict get {func 0 shift 1} $mode]
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $::scan_enable_port]]]
+  if {$value ne $expected} {
+    fail_stage "$mode mode leaves $::scan_enable_port at $value, not $expected: its case analysis is missing"
+  }
+}
+
+# Time each sign-off mode at both corners, then return to the flow's constraints
 proc time_modes {label} {
   global eco_figures
   foreach mode {func shift} {
-    set ::SIGNOFF_MODE $mode
-    with_output_to_variable messages {
-      read_sdc constraints/vardar_ddnp.sdc
-    }
-    set_propagated_clock [all_clocks]
+    read_mode $mode
     foreach corner {slow fast} {
       dict set eco_figures $label "$mode $corner setup" [corner_slack $corner max]
       dict set eco_figures $label "$mode $corner hold" [corner_slack $corner min]
