@@ -290,7 +290,7 @@ frozen-start: $(FROZEN_START)
 # applied to it and judged. The trial ECO shows the chain on a known change.
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 SIGNOFF_STEPS_MAIN := design-json frozen-start bench xcheck synth check-outline check-outline-bad-case layout_final \
-  eco_test_cases eco_hold_test_cases equiv check-floorplan eco_functional_test_case check-own
+  eco_test_cases eco_hold_test_cases eco_mode_case_test_case equiv check-floorplan eco_functional_test_case check-own
 SIGNOFF_STEPS_ECO := design-json bench xcheck synth eco-start-check eco_test_cases equiv check-floorplan \
   eco_functional_test_case eco-edits-repeat eco-layout eco-equiv eco-frozen-check check-own
 SIGNOFF_STEPS := $(if $(ECO),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS_MAIN))

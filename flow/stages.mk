@@ -151,4 +151,16 @@ eco_test_cases: $(LAYOUT_DIR)/9_detail_route.odb
 	  || { tail -20 $(ECO_TEST_DIR)/held/logs/10_eco.log; echo "the ECO stage failed for another reason"; exit 1; }
 	@echo "the ECO stage rejected the held violations as expected"
 
-.PHONY: eco_test_cases
+# The stage must stop when a mode is read without its case analysis on scan_en
+eco_mode_case_test_case: $(LAYOUT_DIR)/9_detail_route.odb
+	@echo "== ECO stage with scan_en free in the mode reads, log in $(ECO_TEST_DIR)/mode_case/logs/10_eco.log"
+	@if $(call eco_test_case,mode_case,eco_mode_scan_en_free.tcl); then \
+	  echo "the ECO stage passed mode reads that left scan_en free"; exit 1; \
+	fi
+	@grep -q "^held sdc_scan_en_free at 1" $(ECO_TEST_DIR)/mode_case/logs/10_eco.log \
+	  || { tail -20 $(ECO_TEST_DIR)/mode_case/logs/10_eco.log; echo "the stage stopped before the edits"; exit 1; }
+	@grep -E "^STAGE FAILED: func mode leaves scan_en at X, not 0" $(ECO_TEST_DIR)/mode_case/logs/10_eco.log \
+	  || { tail -20 $(ECO_TEST_DIR)/mode_case/logs/10_eco.log; echo "the ECO stage failed for another reason"; exit 1; }
+	@echo "the ECO stage rejected the mode read without case analysis as expected"
+
+.PHONY: eco_test_cases eco_mode_case_test_case
