@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/route_common.tcl
+source flow/eco_common.tcl
 
 # Inputs
 set database $::env(CORRELATION_DB)
@@ -91,11 +92,7 @@ if {$session eq "flow"} {
   }
   # The layout review times the flow's constraints alone, as read before the parasitics
   if {![info exists ::env(CORRELATION_FLOW_SDC_ONLY)]} {
-    set ::SIGNOFF_MODE func
-    with_output_to_variable messages {
-      read_sdc constraints/vardar_ddnp.sdc
-    }
-    set_propagated_clock [all_clocks]
+    read_mode func
   }
 }
 
