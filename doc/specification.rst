@@ -915,7 +915,11 @@ ECO stage
 
 The ECO stage reads the routed database with the parasitics that detailed
 routing extracted. It times the ``func`` and ``shift`` modes at SS and FF, and
-the flow's own constraints, in which ``scan_en`` is free, at both corners. When
+the flow's own constraints, in which ``scan_en`` is free, at both corners. Each
+mode is read over the flow's constraints with ``sdc_scan_en_free`` cleared, so
+that it holds ``scan_en`` by its own case analysis (0 in ``func``, 1 in
+``shift``), and the stage fails when the timer finds another value on the port.
+The flow's constraints are then read back. When
 a setup, hold, slew, capacitance or fanout violation is found, or the edits add
 cells, it removes the fill and locks every unchanged cell. Added cells are
 legalized first, so that the repair times them where they stay. It then repairs
@@ -945,6 +949,9 @@ does the same and marks the cells and nets ``dont_touch``, and the stage must
 fail. ``make eco_hold_test_cases`` holds a copy with its flow hold between 0
 and 3 ps, where the stage must pass, and one below 0 ps, where it must fail
 (``tests/cases/eco_hold_band.tcl`` and ``eco_hold_below.tcl``).
+``make eco_mode_case_test_case`` keeps ``sdc_scan_en_free`` set through the
+mode reads (``tests/cases/eco_mode_scan_en_free.tcl``), and the stage must stop
+on the missing case analysis of ``func``.
 
 A later ECO starts from the same routed database. You write its edits as a Tcl
 file of OpenROAD commands and name it in ``ECO_EDITS``:
@@ -1175,10 +1182,10 @@ Stage
 ^^^^^
 
 ``flow/eco_metal.tcl`` reads the start database and its parasitics, and times
-``func`` and ``shift`` at SS and FF. It records the master, place, orientation
-and status of every instance, fill and taps included, sources the edits, and
-routes every net that they touch again by incremental global and detailed
-routing. Spare cells and their tie nets are held against change, so the edits
+``func`` and ``shift`` at SS and FF, each read as the ECO stage reads it. It
+records the master, place, orientation and status of every instance, fill and
+taps included, sources the edits, and routes every net that they touch again
+by incremental global and detailed routing. Spare cells and their tie nets are held against change, so the edits
 lift that hold for each pin that they move and set it again. The stage then
 writes ``final.odb``, ``final.def`` and ``final.v``, extracts ``final.spef``
 and times the design again. It prints the spares used by kind and group, the
@@ -1193,6 +1200,7 @@ The chain fails when:
 - a register sits behind two clock gates;
 - the spare netlist and the reference disagree at a rebuilt endpoint;
 - the edits or the router add, remove, move or resize any instance;
+- a mode leaves ``scan_en`` at another value than its case analysis gives;
 - the router leaves a violation, any slack is negative after extraction, or
   there are more slew, capacitance or fanout violations than in the start.
 

@@ -48,6 +48,11 @@ The stage's own timing, from ``logs/10_eco.log`` (ps):
      - 0
      - 0
 
+The ``func`` and ``shift`` figures in this record were read with ``scan_en``
+free, so they are the flow's constraints at the two periods. The figures with
+each mode's case analysis, on the layouts of commit ``628cc55``, are in
+``runs/layout_10_eco_mode_case.rst``.
+
 Changes by class: none. Sign-off's own extraction gave +42.3 ps of setup and
 +5.1 ps of hold on the same layout (``signoff_03``). The stage's setup is
 11 ps more pessimistic than sign-off's, so the stage will not miss a setup

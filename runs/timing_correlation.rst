@@ -12,6 +12,10 @@ differently (``runs/layout_06_functional_eco.rst``).
 This record takes the difference apart, endpoint by endpoint, on two routed
 layouts, one of each grade, and derives repair targets from it.
 
+The sessions below ran while the stage read the function mode with
+``scan_en`` free (``runs/layout_10_eco_mode_case.rst``). The stage and the
+``flow`` session now hold it at 0, and the sessions were not run again.
+
 How sign-off times a layout
 ---------------------------
 
