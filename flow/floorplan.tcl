@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 puts [format "standard cells %.1f um2 (%d flops as scan flops), macros %.1f um2" \
   $cell_area $flop_count $macro_area]
 
-# Take the outline of release 1.0, which every speed grade keeps so that the grades are pin-compatible
+# Take the outline of release 2.0, which every speed grade keeps so that the grades are pin-compatible
 set margin2 [expr {2.0 * $core_margin}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + $margin2}]
