@@ -806,6 +806,15 @@ package ddnp_model_pkg;
       return 1'b1;
     endfunction
 
+    // Status register 2 read while a retry runs: the pass has cleared it and counts up to its own
+    // total, so any count up to that total fits, with the double flag only where the pass finds one
+    function bit status2_running_fits(logic [23:0] value);
+      if (value[23:17] != 0) return 1'b0;
+      if (int'(value[15:0]) > (retry_singles > 65535 ? 65535 : retry_singles)) return 1'b0;
+      if (value[16] && !retry_double) return 1'b0;
+      return 1'b1;
+    endfunction
+
     // LLR that the last accepted retry gives bit index, whichever lane sends it
     function int llr_at(int index);
       if (index < 0 || index >= llr_by_index.size()) return 99;
@@ -988,8 +997,9 @@ package ddnp_model_pkg;
           end
           response = respond(opcode, ST_OK, status_register(value));
 
-          // The retrain pass updates register 2 while it runs, and an abort in the retrain
-          // phase leaves K and the error count to the block until K is read
+          // The retrain pass updates register 2 while it runs, which status2_running_fits
+          // bounds, and an abort in the retrain phase leaves K and the error count to the
+          // block until K is read
           if (retry_running && (value == 2 || value == 3 || value == 5)) response_mask = 32'hFF00_0000;
           if (value == 3 && !retry_cycles_known) response_mask = 32'hFF00_0000;
           if (value == 5 && !retry_samples_known) response_mask = 32'hFF00_0000;

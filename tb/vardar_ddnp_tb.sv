@@ -163,6 +163,8 @@ module vardar_ddnp_tb #(
     logic [31:0] command;
     logic [31:0] response;
     logic [31:0] mask;
+    int          taken;
+    bit          during_retry;
   } expected_t;
 
   expected_t   rsp_expected[$];
@@ -199,6 +201,7 @@ module vardar_ddnp_tb #(
   int          llr_release_cycle;
   logic [23:0] last_status5;
   int          status2_checked;
+  bit          status2_bound_failed;
 
   // Current sector
   bit          sector_bits[];
@@ -289,6 +292,7 @@ module vardar_ddnp_tb #(
     llr_release_cycle = 0;
     last_status5 = '0;
     status2_checked = 0;
+    status2_bound_failed = 1'b0;
   end
 
   // Clocks
@@ -356,6 +360,7 @@ module vardar_ddnp_tb #(
   function automatic void issue_command(logic [31:0] word);
     logic [31:0] response;
     bit          immediate;
+    bit          running;
 
     // The decoder holds a taken ABORT, and takes nothing else, until the retry has answered
     if (retry_pending && abort_taken_cycle >= 0) begin
@@ -370,12 +375,15 @@ module vardar_ddnp_tb #(
     if (word[31:28] == OP_RETRY && !model.retry_samples_known) begin
       fail("RETRY taken before K of the aborted retry was read, so the model cannot follow it");
     end
+    running = model.retry_running;
     immediate = model.command(word, response);
     cmds_moved++;
     if (immediate) begin
-      rsp_expected.push_back('{command: word, response: response, mask: model.response_mask});
+      rsp_expected.push_back('{command: word, response: response, mask: model.response_mask, taken: cycle,
+                               during_retry: running});
     end else if (word[31:28] == OP_RETRY) begin
       retry_pending = 1'b1;
+      status2_bound_failed = 1'b0;
       retry_accept_cycle = cycle;
       retry_last_llr_cycle = cycle;
       retry_first_llr_cycle = -1;
@@ -437,6 +445,16 @@ module vardar_ddnp_tb #(
                      hex(expected), hex(entry.mask)));
     end
     if (entry.command[31:28] == OP_WRITEBACK && expected[27:24] == ST_OK) writeback_confirmed = 1'b1;
+
+    // Register 2 read while a retry runs counts that retry's pass alone
+    if (entry.command[31:28] == OP_STATUS && entry.command[2:0] == 3'd2 && entry.during_retry &&
+        data[27:24] == ST_OK) begin
+      if (!model.status2_running_fits(data[23:0]) && !status2_bound_failed) begin
+        fail($sformatf("status 2 taken %0d edges after the RETRY reads %06h: the running pass has %0d single errors and %s double error",
+                       entry.taken - retry_accept_cycle, data[23:0], model.retry_singles, model.retry_double ? "a" : "no"));
+        status2_bound_failed = 1'b1;
+      end
+    end
 
     // K and the error count of a retry aborted in the copy or retrain phase come from the block,
     // within the limits that the model sets
@@ -521,7 +539,8 @@ module vardar_ddnp_tb #(
     retry_pending = 1'b0;
     retry_end_status = ST_ABORTED;
     retry_end_word = data;
-    rsp_expected.push_front('{command: {OP_RETRY, 28'd0}, response: data, mask: 32'hFFFF_FFFF});
+    rsp_expected.push_front('{command: {OP_RETRY, 28'd0}, response: data, mask: 32'hFFFF_FFFF, taken: cycle,
+                              during_retry: 1'b0});
   endfunction
 
   function automatic void check_llr(int slot);
