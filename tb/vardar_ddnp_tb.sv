@@ -190,7 +190,6 @@ module vardar_ddnp_tb #(
   int          abort_expect_phase;
   int          abort_bound;
   bit          abort_llr_high;
-  int          abort_at_cycle;
   int          abort_taken_cycle;
   int          retry_load_cycle;
   int          retry_end_status;
@@ -202,6 +201,10 @@ module vardar_ddnp_tb #(
   logic [23:0] last_status5;
   int          status2_checked;
   bit          status2_bound_failed;
+
+  // Command at a chosen edge
+  int          command_at_cycle;
+  logic [31:0] command_at_word;
 
   // Current sector
   bit          sector_bits[];
@@ -281,7 +284,8 @@ module vardar_ddnp_tb #(
     abort_expect_phase = -1;
     abort_bound = 0;
     abort_llr_high = 1'b0;
-    abort_at_cycle = -1;
+    command_at_cycle = -1;
+    command_at_word = '0;
     abort_taken_cycle = -1;
     retry_load_cycle = -1;
     retry_end_status = -1;
@@ -353,7 +357,7 @@ module vardar_ddnp_tb #(
     rsp_waiting = 1'b0;
     llr_waiting = '0;
     abort_taken_cycle = -1;
-    abort_at_cycle = -1;
+    command_at_cycle = -1;
     llr_hold_last = 1'b0;
   endfunction
 
@@ -693,10 +697,12 @@ module vardar_ddnp_tb #(
     seq_rsp_ready = int'($urandom_range(99)) < rsp_ready_percent;
     llr_ready = int'($urandom_range(99)) < llr_ready_percent;
 
-    // ABORT at a chosen edge
-    if (abort_at_cycle == cycle) begin
-      if (seq_cmd_valid) fail($sformatf("sequencer busy with %s at the edge chosen for the ABORT", hex(seq_cmd_data)));
-      seq_cmd_data = cmd_abort();
+    // Command at a chosen edge
+    if (command_at_cycle == cycle) begin
+      if (seq_cmd_valid) begin
+        fail($sformatf("sequencer busy with %s at the edge chosen for %s", hex(seq_cmd_data), hex(command_at_word)));
+      end
+      seq_cmd_data = command_at_word;
       seq_cmd_valid = 1'b1;
     end
 
@@ -785,9 +791,9 @@ module vardar_ddnp_tb #(
           cmd_moved = 1'b1;
         end
       end
-      if (abort_at_cycle == cycle) begin
-        if (!(seq_cmd_valid && seq_cmd_ready)) fail($sformatf("ABORT not taken at the chosen edge %0d", cycle));
-        abort_at_cycle = -1;
+      if (command_at_cycle == cycle) begin
+        if (!(seq_cmd_valid && seq_cmd_ready)) fail($sformatf("command %s not taken at the chosen edge %0d", hex(command_at_word), cycle));
+        command_at_cycle = -1;
       end
       if (llr_valid[0] && llr_ready) check_llr(0);
       if (llr_valid[1] && llr_ready) check_llr(1);
@@ -1952,6 +1958,7 @@ module vardar_ddnp_tb #(
 
     for (int index = 0; index < 12; index++) begin
       begin_case(labels[index]);
+      command_at_word = cmd_abort();
       abort_expect_phase = phases[index];
       abort_bound = bounds[index];
       abort_llr_high = (index != 7);
@@ -1975,8 +1982,8 @@ module vardar_ddnp_tb #(
                            abort_taken_cycle - retry_accept_cycle));
           end
         end
-        2: abort_at_cycle = retry_accept_cycle + 300;
-        3: abort_at_cycle = retry_accept_cycle + 760;
+        2: command_at_cycle = retry_accept_cycle + 300;
+        3: command_at_cycle = retry_accept_cycle + 760;
         4: begin
           while (cycle < retry_accept_cycle + 500) @(posedge clk);
           cmd_queue.push_back(cmd_abort());
@@ -1989,11 +1996,11 @@ module vardar_ddnp_tb #(
           offset = (n + 8 + first_llr - 32) / 2;
           $display("[%0d] ABORT placed %0d edges after the RETRY, first LLR of the reference retry after %0d", cycle,
                    offset, first_llr);
-          abort_at_cycle = retry_accept_cycle + offset;
+          command_at_cycle = retry_accept_cycle + offset;
         end
         6: begin
           while (retry_pending && llrs_total_retry() < 200) @(posedge clk);
-          abort_at_cycle = cycle + 1;
+          command_at_cycle = cycle + 1;
         end
 
         // The offered LLR of each slot and at most one behind it move once llr_ready rises
@@ -2006,7 +2013,7 @@ module vardar_ddnp_tb #(
           slot_offered = llr_valid;
           slot_before = llrs_moved;
           moved_before = llrs_total;
-          abort_at_cycle = cycle + 1;
+          command_at_cycle = cycle + 1;
           settle(80);
           if (retry_end_status >= 0 || seq_rsp_valid) fail("retry answered while its offered LLRs could not move");
           if (llrs_total != moved_before) fail("LLRs moved with llr_ready low");
@@ -2042,7 +2049,7 @@ module vardar_ddnp_tb #(
         9: begin
           while (retry_pending && (retry_first_llr_cycle < 0 || llrs_left() > 4)) @(posedge clk);
           $display("[%0d] %0d LLRs left", cycle, llrs_left());
-          abort_at_cycle = cycle + 1;
+          command_at_cycle = cycle + 1;
         end
 
         // The last LLRs wait in their slots until the chosen edge
@@ -2055,8 +2062,8 @@ module vardar_ddnp_tb #(
           end
           target = cycle + 3;
           llr_release_cycle = target;
-          abort_at_cycle = (index == 10) ? target : target - 1;
-          $display("[%0d] last %0d LLRs held until edge %0d, ABORT at edge %0d", cycle, llrs_left(), target, abort_at_cycle);
+          command_at_cycle = (index == 10) ? target : target - 1;
+          $display("[%0d] last %0d LLRs held until edge %0d, ABORT at edge %0d", cycle, llrs_left(), target, command_at_cycle);
           wait_abort_taken(10);
           wait_retry_end(100);
           if (retry_last_llr_cycle != target) fail($sformatf("last LLR moved at edge %0d, expected %0d", retry_last_llr_cycle, target));
