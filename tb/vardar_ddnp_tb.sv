@@ -206,6 +206,25 @@ module vardar_ddnp_tb #(
   int          command_at_cycle;
   logic [31:0] command_at_word;
 
+  // Port order. While order_record is set, equalizer and decision words and commands are kept
+  // with their edges instead of reaching the model, so that a test can try each order of them.
+  typedef enum int {
+    EVENT_EQ,
+    EVENT_DEC,
+    EVENT_COMMAND
+  } event_kind_t;
+
+  typedef struct {
+    event_kind_t kind;
+    logic [31:0] data;
+    bit          start;
+    bit          end_mark;
+    int          at_edge;
+  } port_event_t;
+
+  bit          order_record;
+  port_event_t order_events[$];
+
   // Current sector
   bit          sector_bits[];
   logic [31:0] sector_words[];
@@ -297,6 +316,7 @@ module vardar_ddnp_tb #(
     last_status5 = '0;
     status2_checked = 0;
     status2_bound_failed = 1'b0;
+    order_record = 1'b0;
   end
 
   // Clocks
@@ -365,6 +385,14 @@ module vardar_ddnp_tb #(
     logic [31:0] response;
     bit          immediate;
     bit          running;
+
+    // Keep a command of an order case for the test to place among the words
+    if (order_record) begin
+      order_events.push_back('{kind: EVENT_COMMAND, data: word, start: 1'b0, end_mark: 1'b0, at_edge: cycle});
+      rsp_expected.push_back('{command: word, response: '1, mask: '0, taken: cycle, during_retry: 1'b0});
+      cmds_moved++;
+      return;
+    end
 
     // The decoder holds a taken ABORT, and takes nothing else, until the retry has answered
     if (retry_pending && abort_taken_cycle >= 0) begin
@@ -602,7 +630,9 @@ module vardar_ddnp_tb #(
       fail($sformatf("response %s offered with none expected", hex(seq_rsp_data)));
     end
 
-    // Decision port open exactly while a write-back is open
+    // Decision port open exactly while a write-back is open. The model knows that only once an
+    // order case has been resolved.
+    if (order_record) return;
     if (dec_ready && !model.dec_open()) fail("dec_ready high with no write-back open");
     if (!model.dec_open()) writeback_confirmed = 1'b0;
     if (writeback_confirmed && !dec_ready) fail("dec_ready low during an open write-back");
@@ -780,9 +810,18 @@ module vardar_ddnp_tb #(
           lost_responses++;
         end
       end else begin
-        if (eq_valid) model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
+        if (eq_valid && order_record) begin
+          order_events.push_back('{kind: EVENT_EQ, data: eq_sample, start: eq_sector_start, end_mark: eq_sector_end,
+                                   at_edge: cycle});
+        end else if (eq_valid) begin
+          model.eq_word(eq_sample, eq_sector_start, eq_sector_end);
+        end
         if (dec_valid && dec_ready) begin
-          model.dec_word(dec_data, dec_start);
+          if (order_record) begin
+            order_events.push_back('{kind: EVENT_DEC, data: dec_data, start: dec_start, end_mark: 1'b0, at_edge: cycle});
+          end else begin
+            model.dec_word(dec_data, dec_start);
+          end
           dec_moved = 1'b1;
           dec_words_moved++;
         end
@@ -2454,6 +2493,155 @@ module vardar_ddnp_tb #(
     read_status();
   endtask
 
+  // Port order cases
+
+  // Try the recorded command at each place among the recorded words, in a copy of the model. A
+  // command taken at edge A must follow the words of A - 2 and earlier and precede those after
+  // A + 1, where its response is loaded. After a miss the model follows whichever order gives
+  // the block's registers, so that later cases still run.
+  function automatic void resolve_order(logic [31:0] response, logic [23:0] status0, logic [23:0] status1);
+    port_event_t               words[$];
+    logic [31:0]               placed;
+    int                        placed_edge;
+    int                        commands;
+    ddnp_model_pkg::ddnp_model trial;
+    ddnp_model_pkg::ddnp_model matched;
+    ddnp_model_pkg::ddnp_model same_state;
+    ddnp_model_pkg::ddnp_model first_allowed;
+    logic [31:0]               trial_response;
+    bit                        allowed;
+    bit                        listed[string];
+    string                     outcome;
+    string                     outcomes;
+
+    // Split the command from the words
+    commands = 0;
+    placed = '0;
+    placed_edge = 0;
+    foreach (order_events[i]) begin
+      if (order_events[i].kind != EVENT_COMMAND) begin
+        words.push_back(order_events[i]);
+      end else if (commands == 0) begin
+        placed = order_events[i].data;
+        placed_edge = order_events[i].at_edge;
+        commands++;
+      end else if (order_events[i].data[31:28] != OP_STATUS) begin
+        fail($sformatf("command %s recorded in an order case behind %s", hex(order_events[i].data), hex(placed)));
+      end
+    end
+    order_events.delete();
+    if (commands == 0) begin
+      fail("no command recorded in an order case");
+      return;
+    end
+
+    // Try every place
+    matched = null;
+    same_state = null;
+    first_allowed = null;
+    outcomes = "";
+    for (int place = 0; place <= words.size(); place++) begin
+      allowed = 1'b1;
+      for (int i = 0; i < words.size(); i++) begin
+        if (i < place && words[i].at_edge > placed_edge + 1) allowed = 1'b0;
+        if (i >= place && words[i].at_edge < placed_edge - 1) allowed = 1'b0;
+      end
+      trial = new model;
+      trial_response = '0;
+      for (int i = 0; i <= words.size(); i++) begin
+        if (i == place) void'(trial.command(placed, trial_response));
+        if (i == words.size()) break;
+        if (words[i].kind == EVENT_EQ) trial.eq_word(words[i].data, words[i].start, words[i].end_mark);
+        else trial.dec_word(words[i].data, words[i].start);
+      end
+      if (trial.status_register(0) === status0 && trial.status_register(1) === status1) begin
+        if (same_state == null) same_state = trial;
+        if (allowed && trial_response === response && matched == null) matched = trial;
+      end
+      if (allowed) begin
+        if (first_allowed == null) first_allowed = trial;
+        outcome = $sformatf("%s with status 0 %06h and status 1 %06h", hex(trial_response), trial.status_register(0),
+                            trial.status_register(1));
+        if (!listed.exists(outcome)) begin
+          listed[outcome] = 1'b1;
+          outcomes = (outcomes == "") ? outcome : {outcomes, ", or ", outcome};
+        end
+      end
+    end
+
+    // Judge, and follow the block
+    if (matched != null) begin
+      $display("[%0d] %s taken at edge %0d answered %s with status 0 %06h and status 1 %06h, an allowed order", cycle,
+               hex(placed), placed_edge, hex(response), status0, status1);
+      model = matched;
+      return;
+    end
+    fail($sformatf("%s taken at edge %0d answered %s with status 0 %06h and status 1 %06h, which no allowed order gives; allowed: %s",
+                   hex(placed), placed_edge, hex(response), status0, status1, outcomes));
+    model = (same_state != null) ? same_state : first_allowed;
+  endfunction
+
+  // Edge of the first recorded word with a start mark, or -1
+  function automatic int first_start_edge();
+    foreach (order_events[i]) begin
+      if (order_events[i].kind != EVENT_COMMAND && order_events[i].start) return order_events[i].at_edge;
+    end
+    return -1;
+  endfunction
+
+  // Wait for the placed command's response, read statuses 0 and 1, and resolve the order
+  task automatic finish_order_case(int start_edge);
+    logic [31:0] response;
+    logic [23:0] status0;
+    while (command_at_cycle >= 0) @(posedge clk);
+    wait_commands();
+    response = last_response;
+    settle(4);
+    send(cmd_status(0));
+    status0 = last_response[23:0];
+    send(cmd_status(1));
+    if (first_start_edge() != start_edge) begin
+      fail($sformatf("start word moved at edge %0d, the case needs it at edge %0d", first_start_edge(), start_edge));
+    end
+    order_record = 1'b0;
+    resolve_order(response, status0, last_response[23:0]);
+  endtask
+
+  // ARM, then DISARM at edge A, with an eight-word sector whose start mark moves at edge A + d
+  task automatic order_disarm();
+    int command_edge;
+    for (int offset = -10; offset <= 8; offset++) begin
+      begin_case($sformatf("DISARM against a start mark %0d edges after it", offset));
+
+      // Hold a sector and its decisions
+      new_sector(64);
+      capture(64);
+      write_back(256, 4);
+      send_expect(cmd_arm(), ST_OK);
+
+      // Place the DISARM and the sector
+      order_record = 1'b1;
+      command_edge = cycle + 16;
+      command_at_word = cmd_disarm();
+      command_at_cycle = command_edge;
+      push_idle(command_edge + offset - cycle - 1);
+      push_junk_words(8, 1'b1);
+      wait_eq();
+      finish_order_case(command_edge + offset);
+
+      // A dropped sector must leave the held one whole
+      if (model.sector_valid && model.captured_words == 64) retry(256, 0, 1);
+      case_label = "";
+    end
+  endtask
+
+  task automatic test_port_order();
+    watchdog_cycles = 80000;
+    init_set(0);
+    order_disarm();
+    read_status();
+  endtask
+
   // Run. Each test runs in a process of its own, because the simulator builds every process
   // as one function, and one function holding every test takes many minutes to compile.
   bit test_started;
@@ -2475,7 +2663,7 @@ module vardar_ddnp_tb #(
     step("out of reset");
 
     if (!(test_name inside {"workload", "idle", "capture", "backpressure", "commands", "reset_compute", "reset_fabric",
-                            "ecc", "lengths", "convergence", "abort", "reset_edges"})) begin
+                            "ecc", "lengths", "convergence", "abort", "reset_edges", "port_order"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -2582,6 +2770,14 @@ module vardar_ddnp_tb #(
     wait (test_started);
     if (test_name == "reset_edges") begin
       test_reset_edges();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "port_order") begin
+      test_port_order();
       test_done = 1'b1;
     end
   end
