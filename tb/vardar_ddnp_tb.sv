@@ -2635,10 +2635,64 @@ module vardar_ddnp_tb #(
     end
   endtask
 
+  // WRITEBACK of C words at edge B into a write-back left open after six words, with the start
+  // word of the new write-back at edge B + k and the rest on the edges that follow
+  task automatic order_writeback();
+    int          offsets[9];
+    int          counts[9];
+    int          command_edge;
+    logic [31:0] words[];
+    offsets = '{2, 3, -3, -2, -1, 0, 1, 4, 2};
+    counts = '{40, 40, 40, 40, 40, 40, 40, 40, 1};
+    new_sector(320);
+    capture(320);
+    for (int index = 0; index < 9; index++) begin
+      begin_case($sformatf("WRITEBACK restart with C = %0d, start word %0d edges after it", counts[index],
+                           offsets[index]));
+
+      // Leave a write-back open after six words of other decisions
+      pack_decisions(sector_bits, 1280, 0, words);
+      send_expect(cmd_writeback(40), ST_OK);
+      for (int i = 0; i < 6; i++) dec_queue.push_back('{data: ~words[i], start: i == 0});
+      wait_dec();
+      settle(8);
+
+      // Place the WRITEBACK and the new write-back
+      pack_decisions(sector_bits, 1280, 8 + index, words);
+      order_record = 1'b1;
+      command_edge = cycle + 16;
+      command_at_word = cmd_writeback(counts[index]);
+      command_at_cycle = command_edge;
+      while (cycle < command_edge + offsets[index] - 1) @(posedge clk);
+      for (int i = 0; i < counts[index]; i++) dec_queue.push_back('{data: words[i], start: i == 0});
+      wait_dec();
+      finish_order_case(command_edge + offsets[index]);
+
+      // Write again where the order leaves the write-back waiting for a start word
+      if (model.dec_open()) begin
+        step("write-back waits for a start word, write it again");
+        for (int i = 0; i < counts[index]; i++) dec_queue.push_back('{data: words[i], start: i == 0});
+        wait_dec();
+        settle(8);
+      end
+
+      // The retry must use the decisions written
+      if (counts[index] == 40) begin
+        retry(1280, 0, 1);
+        for (int c = 0; c < 8; c++) for (int part = 0; part < 3; part++) send(cmd_param_read(8 + c, part));
+      end else begin
+        send(cmd_status(0));
+        send_expect(cmd_retry(256, 0, 1), ST_DECISIONS);
+      end
+      case_label = "";
+    end
+  endtask
+
   task automatic test_port_order();
     watchdog_cycles = 80000;
     init_set(0);
     order_disarm();
+    order_writeback();
     read_status();
   endtask
 
