@@ -201,6 +201,9 @@ module vardar_ddnp_tb #(
   logic [23:0] last_status5;
   int          status2_checked;
   bit          status2_bound_failed;
+  bit          status2_trace;
+  logic [23:0] status2_values[$];
+  int          status2_edges[$];
 
   // Command at a chosen edge
   int          command_at_cycle;
@@ -316,6 +319,7 @@ module vardar_ddnp_tb #(
     last_status5 = '0;
     status2_checked = 0;
     status2_bound_failed = 1'b0;
+    status2_trace = 1'b0;
     order_record = 1'b0;
   end
 
@@ -485,6 +489,10 @@ module vardar_ddnp_tb #(
         fail($sformatf("status 2 taken %0d edges after the RETRY reads %06h: the running pass has %0d single errors and %s double error",
                        entry.taken - retry_accept_cycle, data[23:0], model.retry_singles, model.retry_double ? "a" : "no"));
         status2_bound_failed = 1'b1;
+      end
+      if (status2_trace) begin
+        status2_values.push_back(data[23:0]);
+        status2_edges.push_back(entry.taken - retry_accept_cycle);
       end
     end
 
@@ -2688,11 +2696,88 @@ module vardar_ddnp_tb #(
     end
   endtask
 
+  // Register 2 read back to back through a retry whose pass finds a single error in every sample
+  // word, after a retry whose pass found a double error
+  task automatic order_status2();
+    int          retries_before;
+    int          final_count;
+    int          count;
+    int          previous;
+    int          between;
+    bit          double_seen;
+    bit          fall_seen;
+    bit          over_seen;
+    begin_case("status 2 during a retry");
+    step("retry with a double error on every word");
+    send_expect(cmd_ecc_diag(3, 3), ST_OK);
+    sector_retry(1024, 0, 4);
+    if (retry_end_word[17] !== 1'b1) fail($sformatf("first retry answered %s without a double error", hex(retry_end_word)));
+
+    step("retry with a single error on every sample word, status 2 read throughout");
+    send_expect(cmd_ecc_diag(1, 0), ST_OK);
+    new_sector(256);
+    capture(256);
+    write_back(1024, 4);
+    status2_values.delete();
+    status2_edges.delete();
+    status2_trace = 1'b1;
+    retries_before = retries_done;
+    cmd_queue.push_back(cmd_retry(1024, 0, 1));
+    while (retries_done == retries_before) begin
+      if (cmd_queue.size() == 0) cmd_queue.push_back(cmd_status(2));
+      @(posedge clk);
+    end
+    wait_commands();
+    status2_trace = 1'b0;
+    send(cmd_status(2));
+    final_count = int'(last_response[15:0]);
+    $display("[%0d] %0d reads of status 2 during the retry, %06h after it", cycle, status2_values.size(),
+             last_response[23:0]);
+
+    // Judge the reads in order
+    if (final_count != 256) fail($sformatf("status 2 reads %06h after the retry, expected 256 single errors", last_response[23:0]));
+    if (status2_values.size() < 100) fail($sformatf("only %0d reads of status 2 during the retry", status2_values.size()));
+    if (status2_values.size() != 0 && status2_values[0] !== 24'd0) begin
+      fail($sformatf("first status 2 after the RETRY, taken %0d edges after it, reads %06h, expected 0 once the retry is accepted",
+                     status2_edges[0], status2_values[0]));
+    end
+    previous = 0;
+    between = 0;
+    double_seen = 1'b0;
+    fall_seen = 1'b0;
+    over_seen = 1'b0;
+    foreach (status2_values[i]) begin
+      count = int'(status2_values[i][15:0]);
+      if (status2_values[i][16] && !double_seen) begin
+        fail($sformatf("status 2 taken %0d edges after the RETRY reads %06h: the double error of the previous retry is still set",
+                       status2_edges[i], status2_values[i]));
+        double_seen = 1'b1;
+      end
+      if (count < previous && !fall_seen) begin
+        fail($sformatf("status 2 falls from %0d to %0d at %0d edges after the RETRY", previous, count, status2_edges[i]));
+        fall_seen = 1'b1;
+      end
+      if (count > final_count && !over_seen) begin
+        fail($sformatf("status 2 reads %0d at %0d edges after the RETRY, above the final %0d", count, status2_edges[i],
+                       final_count));
+        over_seen = 1'b1;
+      end
+      if (count > 0 && count < final_count) between++;
+      previous = count;
+    end
+    if (between == 0) fail($sformatf("no read of status 2 between 0 and %0d while the pass ran: the count does not rise during it",
+                                     final_count));
+    $display("[%0d] %0d reads between 0 and %0d", cycle, between, final_count);
+    send_expect(cmd_ecc_diag(0, 0), ST_OK);
+    case_label = "";
+  endtask
+
   task automatic test_port_order();
     watchdog_cycles = 80000;
     init_set(0);
     order_disarm();
     order_writeback();
+    order_status2();
     read_status();
   endtask
 
