@@ -76,8 +76,7 @@
       "+test=lengths +seed=9",
       "+test=convergence +seed=10",
       "+test=abort +seed=11",
-      "+test=reset_edges +seed=12",
-      "+test=port_order +seed=13"
+      "+test=reset_edges +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2802,7 +2802,7 @@ module vardar_ddnp_tb #(
     step("out of reset");
 
     if (!(test_name inside {"workload", "idle", "capture", "backpressure", "commands", "reset_compute", "reset_fabric",
-                            "ecc", "lengths", "convergence", "abort", "reset_edges", "port_order"})) begin
+                            "ecc", "lengths", "convergence", "abort", "reset_edges"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -2852,6 +2852,7 @@ module vardar_ddnp_tb #(
     wait (test_started);
     if (test_name == "commands") begin
       test_commands();
+      test_port_order();
       test_done = 1'b1;
     end
   end
@@ -2909,14 +2910,6 @@ module vardar_ddnp_tb #(
     wait (test_started);
     if (test_name == "reset_edges") begin
       test_reset_edges();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "port_order") begin
-      test_port_order();
       test_done = 1'b1;
     end
   end

@@ -29,7 +29,6 @@ runs=(
   "+test=convergence +seed=10"
   "+test=abort +seed=11"
   "+test=reset_edges +seed=12"
-  "+test=port_order +seed=13"
 )
 
 # Pick some tests, or each of them over many seeds
