@@ -4,7 +4,7 @@ include = ["signoff/vardar_ddnp_1ghz.limits.toml", "signoff/vardar_ddnp_common.t
 # design.json of the patched copy of the sources, written by make eco-source
 design = "$eco/design.json"
 
-# The ECO's build folder (make eco_metal_test_case) and its start layout, release 2.1's
+# The ECO's build folder (make eco_metal_test_case) and its start layout, the mainline's
 [vars]
 eco = "build/1ghz/eco_metal_trial/1ghz"
 start = "build/1ghz/layout"
