@@ -41,6 +41,9 @@ When that folder holds no stage digests, name the database as up to date
   2.0's layouts (table below) but found no swap that reached below zero on
   release 2.1's 900 MHz layout, whose worst hold is +12.7 ps.
 
+Both cases were later changed to bypass hold buffers on more of the worst
+paths (``runs/layout_11_eco_hold_cases.rst``).
+
 The cases first ran on copies of release 2.0's ``9_detail_route.odb`` and
 ``9_detail_route.spef`` of each grade. Hold figures are the stage's own, in ps.
 
