@@ -534,13 +534,13 @@ Floorplan
 ---------
 
 The core is sized from the scan-swapped netlist, which both grades share
-(``make outline`` runs ``scripts/derive_outline.py``). With 9,618 um2 of
+(``make outline`` runs ``scripts/derive_outline.py``). With 9,630 um2 of
 standard cells and 20,424 um2 of macros (six 20.33 x 166.6 um SRAMs and one
-6.08 x 16.8 um register file), 52% utilization needs 57,773 um2. A die width
+6.08 x 16.8 um register file), 52% utilization needs 57,797 um2. A die width
 of 1.3 times its height then gives a core of 274.752 x 210.330 um (779 rows of
 5,088 sites) and, with a margin of 2.16 um, a die of 279.072 x 214.650 um
 (59,902.8 um2). ``flow/outline.tcl`` holds these rows and sites, so both
-grades have the same outline, and each starts at 51.99%. Releases 1.0 to 1.3
+grades have the same outline, and each starts at 52.01%. Releases 1.0 to 1.3
 had a die of 283.284 x 217.890 um.
 
 .. list-table::
