@@ -325,8 +325,8 @@ The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
 900 MHz grade, with the constraints of its own period, so only the netlist's
 cell sizes and threshold voltages, the clock trees and the repairs differ.
 Release 2.0 gave both grades a new, smaller outline with new pin positions,
-and both grades share the outline, pins and memory places. Release 2.1 keeps
-them: sign-off's frozen check holds every pin's shape, edge and order and the
+and both grades share the outline, pins and memory places. Releases 2.1 and
+2.2 keep them: sign-off's frozen check holds every pin's shape, edge and order and the
 outline of each grade to release 2.0's layout of the same grade.
 
 These are the same in both grades:
@@ -338,7 +338,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ (figures of the release 2.1 hand-off, ``runs/release_2_1.rst``):
+These differ (figures of the release 2.2 hand-off, ``runs/release_2_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +354,33 @@ These differ (figures of the release 2.1 hand-off, ``runs/release_2_1.rst``):
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 262.0 / 165.2 ps
-     - 237.7 / 152.3 ps
+     - 278.7 / 174.0 ps
+     - 316.1 / 190.3 ps
    * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 219.8 / 149.0 ps
-     - 205.0 / 136.7 ps
+     - 189.2 / 133.6 ps
+     - 211.7 / 147.3 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 880 / 896 ps
-     - 832 / 910 ps
+     - 883 / 935 ps
+     - 899 / 876 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 487 / 449 ps
-     - 435 / 455 ps
+     - 461 / 469 ps
+     - 478 / 443 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 48.3 mW, 69.0 mA
-     - 53.6 mW, 76.6 mA
+     - 48.1 mW, 68.7 mA
+     - 53.7 mW, 76.7 mA
    * - re-detect current with the memory allowance
-     - 95.5 mA (3 mW and 0.5 mW a memory)
-     - 106.0 mA (3.34 mW and 0.56 mW a memory)
+     - 95.1 mA (3 mW and 0.5 mW a memory)
+     - 106.2 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 61.9 and 62.9 mA
-     - 68.2 and 69.2 mA
+     - 61.8 and 62.7 mA
+     - 68.5 and 69.5 mA
    * - static IR drop, VDD / VSS
      - 2.00% / 1.79%
-     - 2.22% / 1.99%
+     - 2.21% / 1.98%
 
-Both grades build their clock trees of the same SLVT cells. In release 2.1
-their registers see the clock pin within 24.3 ps of each other at SS and
-12.9 ps at FF (10.6 and 5.6 ps in release 2.0). Take the arrivals of the grade that you place from its own hand-off
+Both grades build their clock trees of the same SLVT cells. In release 2.2
+their registers see the clock pin within 37.4 ps of each other at SS and
+16.3 ps at FF (24.3 and 12.9 ps in release 2.1). Take the arrivals of the grade that you place from its own hand-off
 constraints, which state them for each corner, and balance the chip's clock
 tree to them.
 
@@ -622,6 +622,45 @@ specification's section Metal-only ECOs maps a patch onto the spares and
 routes it, and its own sign-off configuration holds the base layers, pins
 and outline to release 2.1's ``final.def``. The chip then needs new metal
 masks and new views of the block, with the same abstract.
+
+Release 2.2: port order mends
+-----------------------------
+
+Release 2.2 is a new layout of each grade, from RTL that mends three faults
+at the command and decision ports. Its outline, pins and spare cells are
+release 2.1's. Firmware sees these changes:
+
+- A ``DISARM`` that meets the start mark of a sector answers ``BUSY`` and
+  the sector is captured, or answers ``OK`` and the sector is dropped, with
+  the stored sector and decisions kept. Before, a mark that moved at the
+  edge that took the ``DISARM``, or at the next, was captured after an
+  ``OK``.
+- A start word that moves at the edge where a restarting ``WRITEBACK``
+  takes effect is written as word 0 of the new write-back. Before, it was
+  discarded and the write-back waited for another start word.
+- Status register 2 reads 0 from the accept of a retry and counts the
+  single errors of its retrain pass while the pass runs.
+
+For the chip:
+
+- The abstract keeps its pins and outline: the frozen check holds every
+  pin's shape, edge and order and the outline of each grade to release
+  2.0's layout. The views keep their file names, the Liberty cell name and
+  the clocks' and modes' names. Take every view from the release 2.2
+  hand-off.
+- The base layers change, so a chip that holds release 2.1's base masks
+  needs new masks of every layer. A later metal-only fix starts from
+  release 2.2's layout, whose 780 spare cells are all free.
+- The registers' clock arrivals moved (table above): the 900 MHz grade's
+  ``clk`` arrives 16.7 ps later at SS and 8.8 ps later at FF than in
+  release 2.1, and the 1.0 GHz grade's 78.4 and 38.0 ps later. Balance the
+  chip's clock tree again to the release 2.2 constraints of the grade that
+  you place, and check the chip's paths to and from the block against the
+  new Liberty views, where the 900 MHz grade's slow ``fab_clk``
+  clock-to-output rose by 39 ps and the 1.0 GHz grade's slow ``clk``
+  clock-to-output by 67 ps.
+- The re-detect current with the memory allowance moved by at most 0.4 mA,
+  and the static IR drop by at most 0.01 points.
 
 Estimates
 ---------

@@ -82,3 +82,6 @@ metal_eco_trial_900mhz,10_eco_metal,0.029,0.000,0.013,,0,31123
 metal_eco_trial_1ghz,10_eco_metal,0.024,0.000,0.006,,0,31279
 layout_10_eco_mode_case_900mhz,10_eco,0.029,0.000,0.013,,0,31123
 layout_10_eco_mode_case_1ghz,10_eco,0.024,0.000,0.006,,0,31279
+release_2_2_900mhz,10_eco,0.035,0.000,0.014,,0,31229
+release_2_2_1ghz,10_eco,0.013,0.000,0.014,,0,31465
+metal_eco_trial_2_2_900mhz,10_eco_metal,0.035,0.000,0.014,,0,31229
