@@ -6,7 +6,9 @@ ECO stages' timing of the sign-off modes. Its outline and pins are release
 2.0's, and its base layers hold release 2.1's 13 groups of spare cells and
 memory clock buffers. Both grades were built and signed off from a fresh
 clone of commit ``4bba26b``, with ``build/`` linked to an empty folder under
-``/var/cache``, on a machine of 15 cores and 47 GB.
+``/var/cache``, on a machine of 15 cores and 47 GB. The record runs wrote the
+figures into ``runs/signoff.csv``, and the commit that holds them, with this
+record, is the release commit ``e31ef8d``.
 
 The mends
 ---------
@@ -278,3 +280,37 @@ INV, 1 NAND2, 1 flop and 1 flop with its reset NOR2), 34 pins rewired, 26
 nets routed again with +157.4 um of wire and 0 router violations, and the
 parity patch and the moved cell failed the stage as they must. The sign-off
 command was not run on this trial, and the 1.0 GHz grade's trial was not run.
+
+Hand-off and release runs
+-------------------------
+
+``make handoff`` of both grades ran side by side in the clone at ``4bba26b``,
+whose layout inputs are the release commit's (493 s and 477 s), and ended
+with every view built and checked: the LEF and Liberty views agree with the
+netlist, the SDC views with the grade, and the 26 read-back figures of each
+grade agree with sign-off within 2 ps. The LEF was not compared with release
+2.1's. The release runs of the sign-off command ran side by side in a clone
+at ``e31ef8d`` beside the locked limits, with the build folder of the record
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Verdict
+   * - ``signoff run signoff/vardar_ddnp.toml --release -j 8 --out
+       build/900mhz/signoff/release``
+     - 1,865 s
+     - SIGNOFF PASS, 30 passed (lock, frozen and record among them); 27 of
+       30 mutants caught (2 proved equivalent), 19 of 20 control mutants
+   * - ``signoff run signoff/vardar_ddnp_1ghz.toml --release -j 7 --out
+       build/1ghz/signoff/release``
+     - 2,094 s
+     - SIGNOFF PASS, 30 passed; the same mutant figures
+
+Not applicable in both: antenna, rebuilt, levels and faults.
+
+After the release, ``ECO_START_COMMIT`` and ``METAL_ECO_START_COMMIT`` name
+``e31ef8d``, so the next functional or metal-only ECO starts from release
+2.2's layout. ``make eco-start-check`` with that commit was not run.
