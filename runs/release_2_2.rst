@@ -314,3 +314,6 @@ Not applicable in both: antenna, rebuilt, levels and faults.
 After the release, ``ECO_START_COMMIT`` and ``METAL_ECO_START_COMMIT`` name
 ``e31ef8d``, so the next functional or metal-only ECO starts from release
 2.2's layout. ``make eco-start-check`` with that commit was not run.
+
+``.ci/run`` (``make ci``) on a clean clone of ``e1b2f3c`` with an empty HOME
+passed in 858 s, with nothing else running on the machine.
