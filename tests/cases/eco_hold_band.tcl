@@ -9,9 +9,7 @@ if {![info exists hold_band]} {
 # Longest signal net (um) of a cell that may be swapped, and of the joined net of a bypassed buffer
 set hold_net_limit 15.0
 
-proc flow_hold_slack {} {
-  return [expr {min([corner_slack slow min], [corner_slack fast min])}]
-}
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 
 proc worst_hold_end {} {
   set path_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
@@ -83,11 +81,6 @@ proc alternative_masters {master} {
   return $masters
 }
 
-# Hold buffers that the hold repair inserted
-proc hold_buffer {inst} {
-  return [expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
-}
-
 # A hold buffer may be taken off a path when the net that joins its input and output
 # stays within the net limit, since the stage routes that net again
 proc bypass_allowed {inst} {
@@ -103,20 +96,6 @@ proc bypass_allowed {inst} {
     incr length [$wire getLength]
   }
   return [expr {$length <= $::hold_net_limit * [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# Join a buffer's loads to its input net, and return them to give them back later
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 proc restore_buffer {inst loads} {
@@ -219,7 +198,7 @@ proc land_flow_hold {low high} {
         foreach change $changes {
           lassign $change changed kind
           if {$kind eq "bypass"} {
-            lappend ::eco_nets [[[$changed findITerm A] getNet] getName] [[[$changed findITerm Y] getNet] getName]
+            route_bypassed $changed
           }
         }
         puts [join $change_lines \n]
@@ -238,9 +217,4 @@ proc land_flow_hold {low high} {
 }
 
 land_flow_hold {*}$hold_band
-
-# Hold every cell and signal net, so the repair cannot lift the landed end
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_nets {VDD VSS}]
-puts "held every cell and signal net"
+hold_everything

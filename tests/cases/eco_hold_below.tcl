@@ -2,16 +2,14 @@
 
 # Take hold buffers off the worst hold paths, one at a time, by joining each buffer's loads to its input
 # net, until the flow hold falls below zero. Swaps alone could not reach below zero on every layout.
-proc flow_hold_slack {} {
-  return [expr {min([corner_slack slow min], [corner_slack fast min])}]
-}
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 
 # Last hold buffer of a path, or nothing
 proc path_hold_buffer {path_end} {
   set block [ord::get_db_block]
   foreach pin [lreverse [[$path_end path] pins]] {
     set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst ne "NULL" && [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [hold_buffer $inst]} {
       return $inst
     }
   }
@@ -34,21 +32,9 @@ while {[flow_hold_slack] >= -0.5} {
     error "none of the [llength $path_ends] worst hold paths holds a hold buffer"
   }
 
-  set input [[$found findITerm A] getNet]
-  set output [[$found findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $found} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  lappend ::eco_nets [$input getName] [$output getName]
+  bypass_buffer $found
+  route_bypassed $found
   puts [format "bypassed %s on the way to %s, flow hold %.1f ps" [$found getName] $end_name [flow_hold_slack]]
 }
 puts [format "landed the flow hold at %.1f ps" [flow_hold_slack]]
-
-# Hold every cell and signal net, so the repair cannot lift the landed end
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_nets {VDD VSS}]
-puts "held every cell and signal net"
+hold_everything
