@@ -112,3 +112,11 @@ net came back from the router 0.5 ps lower than its estimate, which is the
 whole of the band's guard. A landing near the bottom of the band could
 therefore end just below 0 ps after the ECO. The band case lands nearest
 1.5 ps, which keeps this risk small but does not remove it.
+
+The two cases now share their helpers in ``tests/cases/eco_hold_common.tcl``
+(the flow hold, the hold buffer test, the bypass, the rerouting of bypassed
+nets and the final hold). ``make eco_hold_test_cases`` of both grades on the
+release 2.2 layouts then gave the same edits and results: the band case
+landed at 2.1 and 2.0 ps and ended the stage at +1.6 and +1.8 ps, and the
+below case ended at -12.7 and -8.0 ps and failed the stage on the negative
+hold.
