@@ -737,6 +737,11 @@ unit's enable OR the synchronized reset, and whose test enable is ``scan_en``.
 At least 90% of the compute-domain flops sit behind a clock gate; the
 pass-through stages are not counted.
 
+The root of each clock tree is a BUFx12f, which the tree builder takes as
+given. The memories join the compute clock's root net after the tree is built,
+and a root that the builder sizes for the tree alone drives them with a slow
+edge that delays every register's clock as well.
+
 The seven memories hang just below the root buffer of the compute clock's
 tree, so they are clocked before the registers that write into them. Their
 inputs then meet the 50 ps hold of their views without hold buffers, and

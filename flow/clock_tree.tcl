@@ -58,7 +58,7 @@ puts "[llength $detached] memories detached from their clock"
 # Build the trees
 log_step "clock tree synthesis"
 estimate_parasitics -placement
-clock_tree_synthesis {*}$clock_tree_args
+clock_tree_synthesis -root_buf $clock_root_buffer {*}$clock_tree_args
 report_cts
 
 # Hang each memory just below the root buffer of its flops' tree

@@ -177,6 +177,10 @@ set clock_tree_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set clock_tree_args $::env(CTS_ARGS)
 }
+# Root buffer of both trees. The memories join the compute clock's root net only after the tree is built, so the root
+# drives them as well as the tree. Left to the builder, the root is sized for its one child, and its slow edge delays
+# every register's clock, by up to 90 ps at SS.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 # A memory clock pin further than this from its root buffer (um, Manhattan) gets a buffer beside the root, and a
