@@ -159,7 +159,7 @@ south from y = 2.151 to 212.499 um. They are its supply pins.
 Meet every strap with the chip's own M9 straps of the same net, at the same x
 and at least as wide, or with bump vias onto each strap. Sign-off computes the
 block's static drop with every strap fed along its whole length. With the
-workload's power (48.1 mW at TT with the memories' Liberty power, and the requirement's
+workload's power at 900 MHz (48.5 mW at TT with the memories' Liberty power, and the requirement's
 18.5 mW allowance for the memories in their place), the block drops 2.00% (14.0 mV) on VDD
 and 1.79% (12.5 mV) on VSS, of its 3% for each rail. Drops add across the levels, so
 the chip's grid must deliver the M9 straps within the chip's budget less
@@ -173,19 +173,20 @@ those figures.
      - Current (mA)
      - With the memory allowance (mA)
    * - re-detect
-     - 48.1
-     - 68.7
-     - 95.1
+     - 48.5
+     - 69.2
+     - 95.7
    * - no sector activity
-     - 24.7
-     - 35.3
-     - 61.7
+     - 24.9
+     - 35.5
+     - 62.0
    * - capture alone
-     - 25.3
-     - 36.2
-     - 62.6
+     - 25.5
+     - 36.5
+     - 62.9
 
-The three loads are those of ``vardar_ddnp_power.rpt``: re-detect (a retry
+The table gives the 900 MHz grade, and `Speed grades`_ the 1.0 GHz grade's
+figures. The three loads are those of ``vardar_ddnp_power.rpt``: re-detect (a retry
 with both lanes running), no sector activity, and capture alone. Memory power
 in the first two columns comes from the memories' typical Liberty views and
 is an estimate. The last column adds the requirement's 3 mW for each
@@ -198,8 +199,9 @@ Clocks and resets
 ``clk`` (900 MHz, or 1.0 GHz in that grade) and ``fab_clk`` (600 MHz) are asynchronous, and no signal
 crosses between them inside the block. The clock trees are built into the
 block. The latency from the clock pin to the registers, averaged over the
-registers, is given below as the hand-off constraints state it, with the 5%
-derate in the early and late figures:
+registers, is given below for each grade as its release 2.3 hand-off
+constraints state it, with the 5% derate in the early and late figures.
+Every other section refers to this table.
 
 .. list-table::
    :header-rows: 1
@@ -207,23 +209,28 @@ derate in the early and late figures:
    * - Clock
      - Corner
      - Registers
-     - Arrival, early / mean / late (ps)
+     - 900 MHz grade, early / mean / late (ps)
+     - 1.0 GHz grade, early / mean / late (ps)
    * - ``clk``
      - SS
      - 10,305
-     - 238.3 / 259.5 / 280.7
+     - 219.4 / 240.1 / 260.8
+     - 216.3 / 236.9 / 257.5
    * - ``clk``
      - FF
      - 10,305
-     - 160.5 / 173.7 / 186.8
+     - 140.1 / 152.2 / 164.2
+     - 141.2 / 153.3 / 165.4
    * - ``fab_clk``
      - SS
      - 578
-     - 186.2 / 200.8 / 215.4
+     - 177.5 / 192.1 / 206.6
+     - 184.0 / 199.0 / 214.0
    * - ``fab_clk``
      - FF
      - 578
-     - 127.9 / 137.4 / 146.9
+     - 125.8 / 135.6 / 145.3
+     - 127.5 / 137.2 / 146.9
 
 Balance your clock tree so that the block's clock pin is reached that much
 earlier than your registers that talk to it, or take the latency into your
@@ -325,8 +332,8 @@ The 1.0 GHz grade is built from the same RTL, floorplan and scripts as the
 900 MHz grade, with the constraints of its own period, so only the netlist's
 cell sizes and threshold voltages, the clock trees and the repairs differ.
 Release 2.0 gave both grades a new, smaller outline with new pin positions,
-and both grades share the outline, pins and memory places. Releases 2.1 and
-2.2 keep them: sign-off's frozen check holds every pin's shape, edge and order and the
+and both grades share the outline, pins and memory places. Releases 2.1 to
+2.3 keep them: sign-off's frozen check holds every pin's shape, edge and order and the
 outline of each grade to release 2.0's layout of the same grade.
 
 These are the same in both grades:
@@ -338,7 +345,7 @@ These are the same in both grades:
   count, clocks and order of their ports, and the 100 MHz shift;
 - ``fab_clk`` at 600 MHz and the bus budget of 833 ps.
 
-These differ (figures of the release 2.2 hand-off, ``runs/release_2_2.rst``):
+These differ (figures of the release 2.3 hand-off, ``runs/release_2_3.rst``; the register arrivals of each grade are in `Clocks and resets`_):
 
 .. list-table::
    :header-rows: 1
@@ -353,34 +360,28 @@ These differ (figures of the release 2.2 hand-off, ``runs/release_2_2.rst``):
        ``scan_`` in function mode
      - 444, 556, 500 and 556 ps
      - 400, 500, 450 and 500 ps
-   * - mean ``clk`` arrival at the registers, SS / FF
-     - 278.7 / 174.0 ps
-     - 316.1 / 190.3 ps
-   * - mean ``fab_clk`` arrival at the registers, SS / FF
-     - 189.2 / 133.6 ps
-     - 211.7 / 147.3 ps
    * - largest clock-to-output in ``vardar_ddnp_ss.lib``, ``clk`` / ``fab_clk``
-     - 883 / 935 ps
-     - 899 / 876 ps
+     - 837 / 935 ps
+     - 800 / 842 ps
    * - largest clock-to-output in ``vardar_ddnp_ff.lib``, ``clk`` / ``fab_clk``
-     - 461 / 469 ps
-     - 478 / 443 ps
+     - 457 / 471 ps
+     - 449 / 425 ps
    * - re-detect power at TT, with the memories' Liberty power
-     - 48.1 mW, 68.7 mA
+     - 48.5 mW, 69.2 mA
      - 53.7 mW, 76.7 mA
    * - re-detect current with the memory allowance
-     - 95.1 mA (3 mW and 0.5 mW a memory)
-     - 106.2 mA (3.34 mW and 0.56 mW a memory)
+     - 95.7 mA (3 mW and 0.5 mW a memory)
+     - 106.1 mA (3.34 mW and 0.56 mW a memory)
    * - no sector activity and capture alone, with the allowance
-     - 61.8 and 62.7 mA
-     - 68.5 and 69.5 mA
+     - 62.0 and 62.9 mA
+     - 68.2 and 69.3 mA
    * - static IR drop, VDD / VSS
      - 2.00% / 1.79%
      - 2.21% / 1.98%
 
-Both grades build their clock trees of the same SLVT cells. In release 2.2
-their registers see the clock pin within 37.4 ps of each other at SS and
-16.3 ps at FF (24.3 and 12.9 ps in release 2.1). Take the arrivals of the grade that you place from its own hand-off
+Both grades build their clock trees of the same SLVT cells, with the same
+root buffer. In release 2.3 their registers' mean ``clk`` arrivals lie
+within 3.2 ps of each other at SS and 1.1 ps at FF. Take the arrivals of the grade that you place from its own hand-off
 constraints, which state them for each corner, and balance the chip's clock
 tree to them.
 
@@ -423,8 +424,7 @@ release 1.1. The chip's floorplan needs nothing:
      - 3,458
      - 3,798
 
-These views change, so take all of them from the release 1.2 hand-off:
-the GDS, the netlist, the parasitics, both Liberty views, the power report and
+These views changed: the GDS, the netlist, the parasitics, both Liberty views, the power report and
 the scan description. The 26 new flops join the compute chain of the flop
 nearest each, so chain lengths change; the chains keep their ports, clocks
 and order, and the scan description gives the new lengths. The ECO touched
@@ -452,10 +452,8 @@ flops, and the timing views moved by a few picoseconds, with one larger move
      - 112.6 to 112.9 mA
 
 The largest move is the fast view's ``clk`` clock-to-output of the 1.0 GHz
-grade, now at ``llr_valid[1]`` (450 ps, and 448 ps at ``llr_valid[0]``):
-check hold and setup at the chip's LLR inputs against the new view. The
-arrivals moved by up to 2.9 ps; balance the chip's clock tree to the
-release 1.2 constraints.
+grade, now at ``llr_valid[1]`` (450 ps, and 448 ps at ``llr_valid[0]``).
+The arrivals moved by up to 2.9 ps.
 
 Release 1.3: lower power
 ------------------------
@@ -478,7 +476,7 @@ The chip's floorplan needs nothing:
 - The scan chains keep their ports, clocks and order of ports. Their flops
   and lengths change, and the scan description gives them.
 
-Take every view from the release 1.3 hand-off. These figures moved:
+These figures moved:
 
 .. list-table::
    :header-rows: 1
@@ -511,12 +509,9 @@ Take every view from the release 1.3 hand-off. These figures moved:
      - 1.96% / 1.55%, unchanged
      - 2.17% to 2.18% / 1.72% to 1.73%
 
-The 900 MHz grade's clocks now reach its registers about 106 ps sooner at
-SS and 40 ps sooner at FF, so a chip's clock tree that was balanced to
-release 1.2 of that grade must be balanced again to the release 1.3
-constraints. Check hold and setup at the chip's inputs from the block
-against the new Liberty views, where the clock-to-output moved by up to
-165 ps at 900 MHz and 59 ps at 1.0 GHz.
+The 900 MHz grade's clocks reached its registers about 106 ps sooner at SS
+and 40 ps sooner at FF than in release 1.2, and the clock-to-output moved by
+up to 165 ps at 900 MHz and 59 ps at 1.0 GHz.
 
 Release 2.0: a smaller outline
 ------------------------------
@@ -546,7 +541,7 @@ take the new abstract:
 - The scan chains keep their ports, clocks and order of ports; their flops
   and lengths change, and the scan description gives them.
 
-Take every view from the release 2.0 hand-off. These figures moved:
+These figures moved:
 
 .. list-table::
    :header-rows: 1
@@ -582,17 +577,14 @@ Take every view from the release 2.0 hand-off. These figures moved:
      - 1.96% to 2.00% / 1.55% to 1.79%
      - 2.18% to 2.22% / 1.73% to 1.99%
 
-The 1.0 GHz grade's ``clk`` now reaches its registers 25.7 ps later at SS
-and 22.5 ps later at FF than in release 1.3, and the 900 MHz grade's 3.8 and
-10.3 ps later: balance the chip's clock tree again to the release 2.0
-constraints of the grade that you place. Check hold and setup at the chip's
-inputs from the block against the new Liberty views, where the 1.0 GHz
-grade's slow clock-to-output rose by up to 64 ps.
+The 1.0 GHz grade's ``clk`` reached its registers 25.7 ps later at SS and
+22.5 ps later at FF than in release 1.3, and the 900 MHz grade's 3.8 and
+10.3 ps later. The 1.0 GHz grade's slow clock-to-output rose by up to 64 ps.
 
 Release 2.1: spare cells and memory clocks
 ------------------------------------------
 
-Release 2.1 is the layout of each grade for tape-out. Its function, RTL,
+Release 2.1 gave each grade a layout with spare cells in its base layers. Its function, RTL,
 outline and pins are release 2.0's, and firmware sees no difference. Its base
 layers hold 13 groups of spare cells (520 gates and 104 flops), so that a
 later functional fix changes the metal masks only, and each memory clock pin
@@ -602,26 +594,17 @@ has a buffer of its own. For the chip:
   2.0's line for line, and the frozen check holds every pin's shape, edge and
   order and the outline of each grade to release 2.0's layout.
 - The views keep their file names, the Liberty cell name and the clocks' and
-  modes' names. Take every view from the release 2.1 hand-off.
+  modes' names.
 - The spare cells are internal. Their inputs are tied low inside the block
   and their outputs are open, so they add no port, no clock sink and no scan
   flop. The 16 scan chains keep their ports, clocks and order; the scan
   description gives their flops and lengths.
-- The registers' clock arrivals moved (table above): the 900 MHz grade's
-  ``clk`` arrives 2.5 ps later at SS and 8.5 ps earlier at FF than in release
-  2.0, and the 1.0 GHz grade's 32.4 and 27.0 ps earlier. Balance the chip's
-  clock tree again to the release 2.1 constraints of the grade that you
-  place, and check the chip's paths to and from the block against the new
-  Liberty views, where the 1.0 GHz grade's slow ``fab_clk`` clock-to-output
-  rose by up to 33 ps.
+- The registers' clock arrivals moved: the 900 MHz grade's ``clk`` arrived
+  2.5 ps later at SS and 8.5 ps earlier at FF than in release 2.0, and the
+  1.0 GHz grade's 32.4 and 27.0 ps earlier. The 1.0 GHz grade's slow
+  ``fab_clk`` clock-to-output rose by up to 33 ps.
 - The static IR drop is release 2.0's (2.00% and 1.79% at 900 MHz, 2.22%
   and 1.99% at 1.0 GHz), and the re-detect current rose by at most 0.4 mA.
-
-A metal-only fix reuses this base: ``make eco-metal-*`` in the
-specification's section Metal-only ECOs maps a patch onto the spares and
-routes it, and its own sign-off configuration holds the base layers, pins
-and outline to release 2.1's ``final.def``. The chip then needs new metal
-masks and new views of the block, with the same abstract.
 
 Release 2.2: port order mends
 -----------------------------
@@ -646,20 +629,41 @@ For the chip:
 - The abstract keeps its pins and outline: the frozen check holds every
   pin's shape, edge and order and the outline of each grade to release
   2.0's layout. The views keep their file names, the Liberty cell name and
-  the clocks' and modes' names. Take every view from the release 2.2
-  hand-off.
-- The base layers change, so a chip that holds release 2.1's base masks
-  needs new masks of every layer. A later metal-only fix starts from
-  release 2.2's layout, whose 780 spare cells are all free.
-- The registers' clock arrivals moved (table above): the 900 MHz grade's
-  ``clk`` arrives 16.7 ps later at SS and 8.8 ps later at FF than in
-  release 2.1, and the 1.0 GHz grade's 78.4 and 38.0 ps later. Balance the
-  chip's clock tree again to the release 2.2 constraints of the grade that
-  you place, and check the chip's paths to and from the block against the
-  new Liberty views, where the 900 MHz grade's slow ``fab_clk``
-  clock-to-output rose by 39 ps and the 1.0 GHz grade's slow ``clk``
-  clock-to-output by 67 ps.
+  the clocks' and modes' names.
+- The base layers changed, so a chip that held release 2.1's base masks
+  needed new masks of every layer. The 780 spare cells are all free.
+- The registers' clock arrivals moved: the 900 MHz grade's ``clk`` arrived
+  16.7 ps later at SS and 8.8 ps later at FF than in release 2.1, and the
+  1.0 GHz grade's 78.4 and 38.0 ps later. The 900 MHz grade's slow
+  ``fab_clk`` clock-to-output rose by 39 ps and the 1.0 GHz grade's slow
+  ``clk`` clock-to-output by 67 ps.
 - The re-detect current with the memory allowance moved by at most 0.4 mA,
+  and the static IR drop by at most 0.01 points.
+
+Release 2.3: clock tree root
+----------------------------
+
+Release 2.3 is a new layout of each grade from release 2.2's RTL, so
+firmware sees the block exactly as in release 2.2. The flow now gives both
+clock trees a BUFx12f root buffer, which brings the registers' clock in
+earlier and takes the 1.0 GHz grade's standard-cell area back within its
+target. For the chip:
+
+- The abstract keeps its pins and outline: the frozen check holds every
+  pin's shape, edge and order and the outline of each grade to release
+  2.0's layout. The views keep their file names, the Liberty cell name and
+  the clocks' and modes' names. Take every view from the release 2.3
+  hand-off.
+- The base layers change, so a chip that holds release 2.2's base masks
+  needs new masks of every layer. A later metal-only fix starts from
+  release 2.3's layout, whose 780 spare cells are all free.
+- The registers' clock arrives earlier (`Clocks and resets`_): the 900 MHz
+  grade's ``clk`` 38.6 ps at SS and 21.8 ps at FF, and the 1.0 GHz grade's
+  79.2 and 37.0 ps, against release 2.2. Balance the chip's clock tree again
+  to the release 2.3 constraints of the grade that you place, and check the
+  chip's paths to and from the block against the new Liberty views, where
+  the slow ``clk`` clock-to-output fell by up to 99 ps.
+- The re-detect current with the memory allowance moved by at most 0.6 mA,
   and the static IR drop by at most 0.01 points.
 
 Estimates

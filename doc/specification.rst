@@ -517,14 +517,14 @@ the synchronized reset sits at the root of the lanes' reset tree.
 Size
 ----
 
-Synthesis of the two-lane design gives 60,352 standard cells with 10,883
+Synthesis of the two-lane design gives 60,740 standard cells with 10,883
 flops. Each lane holds about 23,800 cells, of which the branch metrics take
 13,500 and the survivor registers 7,200, against the plan's estimate of
-19,000 to 28,000 a lane. Layout adds about 780 port buffers, about 1,000
+19,000 to 28,000 a lane. Layout adds about 780 port buffers, 800 to 900
 hold buffers, the clock trees, the router's repair buffers and the taps,
-and the routed block holds about 71,000 placed cells (``runs/release_2_0.rst``
-gives each grade's count). The planned size of 51,000 placed cells is
-therefore corrected to about 71,000, within the locked ceiling of 102,000.
+and the routed block holds 69,628 placed cells at 900 MHz and 72,333 at
+1.0 GHz (``runs/release_2_3.rst``). The planned size of 51,000 placed cells
+is therefore corrected to about 72,000, within the locked ceiling of 102,000.
 Release 2.0 took 10% of the standard-cell area out of release 1.3's
 implementation (``runs/area_02_recovery.rst``).
 runs/synthesis_lanes.rst gives the counts for one, two and three lanes of an
@@ -752,8 +752,8 @@ that the pin sees a short wire and a sharp edge. Where the pin lies more than
 and a further BUFx12f splits any wire longer than 150 um (the register file,
 190 um from the root, has two). The way runs along x from the root through
 the north strip and then down to the pin. Every memory clock pin is then
-within the 60 ps of the register clock pins at TT (34.3 ps at most, ``make
-review-memory-clocks``), and 53.2 ps at most at SS (``make review-layout``).
+within the 60 ps of the register clock pins at TT (34.5 ps at most, ``make
+review-memory-clocks``), and 53.4 ps at most at SS (``make review-layout``).
 A memory pin put straight on a tree net slowed the flops there by up to
 170 ps, and one buffer at the nearest flop, driven from the root net, left
 sample memory 0's clock pin at 124.9 ps at SS in release 2.0.

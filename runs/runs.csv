@@ -85,3 +85,8 @@ layout_10_eco_mode_case_1ghz,10_eco,0.024,0.000,0.006,,0,31279
 release_2_2_900mhz,10_eco,0.035,0.000,0.014,,0,31229
 release_2_2_1ghz,10_eco,0.013,0.000,0.014,,0,31465
 metal_eco_trial_2_2_900mhz,10_eco_metal,0.035,0.000,0.014,,0,31229
+area_03_clock_root_900mhz,10_eco,0.028,0.000,0.013,,0,31124
+area_03_clock_root_1ghz,10_eco,0.012,0.000,0.009,,0,31356
+release_2_3_900mhz,10_eco,0.028,0.000,0.013,,0,31124
+release_2_3_1ghz,10_eco,0.012,0.000,0.009,,0,31356
+metal_eco_trial_2_3_900mhz,10_eco_metal,0.028,0.000,0.013,,0,31124

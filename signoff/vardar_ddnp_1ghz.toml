@@ -25,8 +25,8 @@ name = "shift"
 sdc = ["constraints/vardar_ddnp.sdc"]
 vars = { GRADE = "1ghz" }
 
-# Release 2.2 keeps release 2.0's outline and pins, so the block's abstract stays the same
+# Release 2.3 keeps release 2.0's outline and pins, so the block's abstract stays the same
 [frozen]
 start = "build/1ghz/frozen_start/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.2 is a new run of the flow from the mended RTL, with the spare cells and memory clock buffers of release 2.1, and keeps every pin shape, the pin order and the outline of release 2.0"
+reason = "release 2.3 is a new run of the flow from release 2.2's RTL, with a fixed root buffer on the clock trees and the spare cells and memory clock buffers of release 2.1, and keeps every pin shape, the pin order and the outline of release 2.0"
