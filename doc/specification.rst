@@ -986,7 +986,7 @@ Functional ECOs
 ~~~~~~~~~~~~~~~
 
 A functional ECO starts from the routed layout of a release, whose commit
-``ECO_START_COMMIT`` names (release 2.2's ``e31ef8d`` unless you set it). The current sources and scripts
+``ECO_START_COMMIT`` names (release 2.3's ``2fc4b00`` unless you set it). The current sources and scripts
 rebuild its layout in ``build/GRADE`` (``make eco-start``), and ``make
 eco-start-check`` also builds the release commit itself in
 ``build/eco_start/GRADE`` and fails unless the synthesized netlist,
@@ -1096,7 +1096,7 @@ base layers. Every cell, fill cell and tap stays where it is, as it is, and
 only wires and vias change. The new logic is built from the spare cells that
 ``5b_spare_cells`` placed, and the cones that the change leaves unread stay in
 place. The start is the routed layout of the release that
-``METAL_ECO_START_COMMIT`` names (release 2.2's ``e31ef8d`` unless you set
+``METAL_ECO_START_COMMIT`` names (release 2.3's ``2fc4b00`` unless you set
 it). Every release from 2.1 holds spare cells in its base layers. You put the RTL change as patches in ``eco/NAME/``, as for a
 functional ECO, and run for each grade:
 
@@ -1138,7 +1138,7 @@ The settings are make variables:
      - Default
      - Meaning
    * - ``METAL_ECO_START_COMMIT``
-     - release 2.2's commit
+     - release 2.3's commit
      - the release whose layout the ECO edits
    * - ``METAL_ECO_START_LAYOUT``
      - ``build/GRADE/layout``

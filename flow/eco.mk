@@ -3,9 +3,9 @@
 # Start layout: the routed layout of the release that ECO_START_COMMIT names,
 # which the current sources and scripts rebuild in the grade's own folder.
 # eco-start-check rebuilds it from the release commit itself, in a folder of
-# its own, and compares the two. It names release 2.2, whose layouts the
+# its own, and compares the two. It names release 2.3, whose layouts the
 # next ECO edits; set it to another release commit to start from that.
-ECO_START_COMMIT ?= e31ef8d
+ECO_START_COMMIT ?= 2fc4b00
 ECO_START_LAYOUT := $(LAYOUT_DIR)
 ECO_START_SYNTH := $(SYNTH_NETLIST)
 ECO_RELEASE := build/eco_start/$(GRADE)

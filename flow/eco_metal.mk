@@ -1,12 +1,12 @@
 # Metal-only ECOs on the spare cells of a routed layout
 
 # Start layout: the routed layout of the release that METAL_ECO_START_COMMIT
-# names, release 2.2 by default. Release 2.1 was the first release whose base
+# names, release 2.3 by default. Release 2.1 was the first release whose base
 # layers hold spare cells. The current sources rebuild it in the grade's own folder, and
 # eco-metal-start-check builds the commit itself and compares the two.
 # METAL_ECO_START_LAYOUT and METAL_ECO_START_SYNTH can name a copy of a routed
 # layout and its synthesized netlist instead.
-METAL_ECO_START_COMMIT ?= e31ef8d
+METAL_ECO_START_COMMIT ?= 2fc4b00
 METAL_ECO_START_LAYOUT ?= $(LAYOUT_DIR)
 METAL_ECO_START_SYNTH ?= $(SYNTH_NETLIST)
 

@@ -159,6 +159,35 @@ of all at 1.0 GHz:
      - 95.1 to 95.7 mA
      - 106.2 to 106.1 mA
 
+Release runs
+------------
+
+The release runs of the sign-off command ran side by side in a clone at
+``2fc4b00`` beside the locked limits, with the build folder of the record
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Verdict
+   * - ``signoff run signoff/vardar_ddnp.toml --release -j 8 --out
+       build/900mhz/signoff/release``
+     - 1,684 s
+     - SIGNOFF PASS, 30 passed (lock, frozen and record among them); 27 of
+       30 mutants caught (2 proved equivalent), 19 of 20 control mutants
+   * - ``signoff run signoff/vardar_ddnp_1ghz.toml --release -j 7 --out
+       build/1ghz/signoff/release``
+     - 1,859 s
+     - SIGNOFF PASS, 30 passed; the same mutant figures
+
+Not applicable in both: antenna, rebuilt, levels and faults.
+
+After the release, ``ECO_START_COMMIT`` and ``METAL_ECO_START_COMMIT`` name
+``2fc4b00``, so the next functional or metal-only ECO starts from release
+2.3's layout.
+
 Metal-only trial on the new layout
 ----------------------------------
 
