@@ -186,7 +186,13 @@ Not applicable in both: antenna, rebuilt, levels and faults.
 
 After the release, ``ECO_START_COMMIT`` and ``METAL_ECO_START_COMMIT`` name
 ``2fc4b00``, so the next functional or metal-only ECO starts from release
-2.3's layout.
+2.3's layout. ``make eco-start-check`` with that commit passed at both
+grades (291 s and 286 s): the current sources and the release commit give
+the same synthesized netlist and the same ``9_detail_route.def`` and
+``final.def``.
+
+``.ci/run`` (``make ci``) on a clean clone of ``055e9a0`` with an empty HOME
+passed in 647 s, with nothing else running on the machine.
 
 Metal-only trial on the new layout
 ----------------------------------
