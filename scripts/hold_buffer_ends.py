@@ -9,13 +9,12 @@ import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
 import netlist_graph as ng
-from unit_attribution import HOLD
+from unit_attribution import HOLD, plain
 
 
 def group_name(instance, pin):
     """Register name with bit indices and the synthesis suffix taken off, cut to three levels."""
-    name = re.sub(r"\\", "", instance)
-    name = re.sub(r"\[\d+\]", "[]", name)
+    name = re.sub(r"\[\d+\]", "[]", plain(instance))
     name = re.sub(r"\$.*", "", name)
     return ".".join(name.split(".")[:3]), pin
 
